@@ -1,0 +1,411 @@
+.. ==========================================================================
+.. spec.rst  Tortona-CSI block specification
+.. ==========================================================================
+
+=====================================
+Tortona-CSI Specification
+=====================================
+
+1 Overview
+==========
+
+Tortona-CSI computes the enhanced Type II codebook report for coherent joint
+transmission from up to four transmission points. Channel estimates arrive on
+a 128-bit stream at the west edge and are written into one half of a
+ping-pong field of 32 channel banks. A complex multiply-accumulate array
+projects each point onto its oversampled beam grid, forms per frequency unit
+the beam-domain covariance, finds one or two eigenvectors by power iteration,
+and forms the effective channels and the inter-point Gram terms. A sorter
+selects beams and frequency-domain bases, a quantizer sets amplitudes,
+phases and inter-point offsets, and a search scores every point subset and
+co-phasing candidate. A packer sends the report on a 64-bit stream at the
+east edge in the report clock domain.
+
+The block is one flat level, ``tortona_csi``, in ASAP7, with 36
+``fakeram7_256x32`` and 4 ``fakeram7_64x28`` macros. Ports, packets,
+registers and the report format are in the interface specification
+(Tortona-CSI Interface, all sections). The customer requirements
+(Tortona-CSI requirements) bind wherever this document is silent.
+
+1.1 Fixed dimensions
+--------------------
+
+The codebook dimensions are fixed for this design, as given below.
+
+======================================  =====================================
+Item                                    Value
+======================================  =====================================
+Transmission points (NP)                1 to 4
+CSI-RS ports per point                  16 (2 polarizations, N1 = 4, N2 = 2)
+Oversampling                            O1 = O2 = 4, 128 grid beams
+Receive antennas                        4
+Frequency units (N3)                    1 to 13
+Selected beams per point (L)            2 or 4, giving 2L beam rows
+Layers (rank)                           1 or 2
+Frequency-domain bases (Mv)             1 to 4, at most N3
+Power iterations per layer              4
+Sample format                           16-bit I and 16-bit Q
+======================================  =====================================
+
+1.2 Sizing parameter
+--------------------
+
+``BEAMS`` is the number of grid beams evaluated in parallel, with four lanes
+per beam slot (one per receive antenna). It is a parameter of the top level,
+1 to 3, and is set to 2. Results do not depend on ``BEAMS``; only cycle
+counts do.
+
+2 Arithmetic
+============
+
+All arithmetic is on two's-complement integers. ``x >>> s`` is an
+arithmetic shift right (rounding towards minus infinity) and is applied to
+the I and Q parts of a complex value separately. ``conj`` negates Q. A
+complex product is formed exactly before any shift. The reference model
+(``model/``) is the executable form of this section and is bit-exact with
+the RTL.
+
+2.1 Tables
+----------
+
+The spatial phase table has 16 entries, ``W16[k] = (C, S)`` with
+``C = round(1024 cos(2 pi k / 16))`` and ``S = round(1024 sin(2 pi k / 16))``:
+
+====  ======  ======  ====  ======  ======
+k     C       S       k     C       S
+====  ======  ======  ====  ======  ======
+0     1024    0       8     -1024   0
+1     946     392     9     -946    -392
+2     724     724     10    -724    -724
+3     392     946     11    -392    -946
+4     0       1024    12    0       -1024
+5     -392    946     13    392     -946
+6     -724    724     14    724     -724
+7     -946    392     15    946     -392
+====  ======  ======  ====  ======  ======
+
+The frequency-domain table has 91 entries, ``F[N3][m]`` for N3 = 1 to 13
+and m = 0 to N3 - 1, with ``C = round(1024 cos(2 pi m / N3))`` and
+``S = round(1024 sin(2 pi m / N3))``, rounded to the nearest integer. Entry
+``(N3, m)`` lies at index ``N3 (N3 - 1) / 2 + m``.
+
+The log table has 16 entries, ``LF[m] = round(16 log2(1 + m / 16))``:
+0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 15.
+
+2.2 Common operations
+---------------------
+
+``mulc(a, w)`` multiplies a sample by the conjugate of a table phasor:
+``I = aI C + aQ S`` and ``Q = aQ C - aI S``.
+
+``norm(u)`` block-normalizes a complex vector. Let ``mx`` be the largest
+of ``|uI[r]|`` and ``|uQ[r]|`` over all entries. If ``mx = 0`` the vector
+is returned unchanged. Otherwise ``e = floor(log2 mx)``; for ``e >= 13``
+every part is shifted ``>>> (e - 13)``, and for ``e < 13`` it is shifted
+left by ``13 - e``. The result has its largest part between 8192 and 16383
+in magnitude and fits 16 bits.
+
+``psk16(x)`` is the 16-PSK code of a complex value: the ``k`` in 0..15
+that maximizes ``xI C[k] + xQ S[k]`` with the spatial table, the lowest
+``k`` on a tie.
+
+``ampcode(p, pmax)`` for powers ``0 <= p <= pmax`` is the largest ``j`` in
+0..7 with ``p * 2^j <= pmax``.
+
+``logcap(x)`` for ``x >= 1``: ``e = floor(log2 x)``,
+``m = ((x << 4) >> e) & 15``, and the value is ``16 e + LF[m]``.
+
+2.3 Channel words
+-----------------
+
+``h[n][p][a][f]`` is the sample of point n, port p (0..15), receive antenna
+a (0..3) and frequency unit f, as a 16-bit I and a 16-bit Q. Port p
+belongs to polarization ``pol = p / 8`` and has ``i1 = p % 4`` and
+``i2 = (p / 4) % 2``.
+
+2.4 Grid projection and beam power
+----------------------------------
+
+Grid beam ``b`` (0..127) has ``b1 = b / 8`` (0..15) and ``b2 = b % 8``
+(0..7). Its phase index at port p is ``k = (b1 i1 + 2 b2 i2) % 16``. For
+each point, beam, polarization, antenna and frequency unit::
+
+    acc = sum over the 8 ports of pol of mulc(h[n][p][a][f], W16[k])
+    y[n][b][pol][a][f] = acc >>> 14          (16-bit I and Q)
+
+The beam power is ``P[n][b][pol] = (sum over a and f of yI^2 + yQ^2) >> 4``
+(32 bits, unsigned), and the beam metric is
+``E[n][b] = P[n][b][0] + P[n][b][1]`` (33 bits).
+
+2.5 Beam selection
+------------------
+
+For each point, the sorter selects the L beams with the largest metric E,
+in descending order, the lower beam index first on a tie. Selected beam l
+(0..L-1) gives rows ``r = l`` (polarization 0) and ``r = L + l``
+(polarization 1).
+
+2.6 Per frequency unit eigen problem
+------------------------------------
+
+For each point n and frequency unit f the array solves one problem.
+
+Selected-beam projection, for each row r and antenna a, is ``z[r][a]``,
+computed as ``y`` in section 2.4 with the row's beam and polarization.
+
+Covariance, for rows r and s::
+
+    R[r][s] = (sum over a of z[r][a] conj(z[s][a])) >>> 17   (16-bit I and Q)
+
+Layer 0 starts from ``v[r] = 8192`` (Q = 0) for every row and iterates four
+times::
+
+    u[r] = sum over s of R[r][s] v[s]
+    v    = norm(u)
+
+The result is ``v0``. For rank 2, layer 1 first forms
+``n1 = (sum over r of |v0[r]|^2) >> 16``, starts from ``v[r] = 8192`` for
+even r and ``-8192`` for odd r, and iterates four times::
+
+    t    = norm(R v)
+    d    = (sum over r of conj(v0[r]) t[r]) >>> 16
+    v    = norm(n1 t - v0 d)
+
+The result is ``v1``. The eigenvector coefficients ``v[n][l][r][f]`` are
+``v0`` and ``v1``.
+
+Effective channels, for each layer and antenna::
+
+    g[n][l][a][f] = (sum over r of conj(v_l[r]) z[r][a]) >>> 18   (16-bit I and Q)
+
+2.7 Gram terms and inter-point offsets
+--------------------------------------
+
+For each pair of present points ``n <= m``, layer and frequency unit::
+
+    G[n][m][l][f] = (sum over a of conj(g[n][l][a][f]) g[m][l][a][f]) >>> 17
+
+``G[n][n]`` is real. For ``n > m``, ``G[n][m] = conj(G[m][n])``.
+
+The point strength is ``s[n] = sum over f of G[n][n][0][f]``. The
+reference point ``ref`` has the largest strength, the lowest n on a tie.
+Each point's amplitude offset code is ``ampcode(s[n], s[ref])``. Its phase
+offset code is ``psk16(conj(D[n]))`` with
+``D[n] = sum over f of G[ref][n][0][f]``. The reference point has both
+codes 0.
+
+2.8 Subset and co-phasing search
+--------------------------------
+
+A candidate is a non-empty subset S of the present points and a rotation
+``rho[n]`` in 0..3 for each member but the lowest. The phase of a member is
+``phi[n] = (poff[n] + 4 rho[n]) % 16``, with ``rho = 0`` for the lowest
+member. Subsets are taken by ascending mask (bit n for point n), and inside a
+subset the rotations count in base 4 with the highest member as the least
+significant digit. Four points give 15 subsets and 156 candidates.
+
+For each layer l below the rank and each frequency unit f::
+
+    q = sum over n in S of GI[n][n][l][f]
+      + sum over n < m in S of (C[d] GI[n][m][l][f] - S[d] GQ[n][m][l][f]) >>> 9
+    with d = (phi[m] - phi[n]) % 16, and q = 0 where the sum is negative
+
+The candidate's score is the sum of ``logcap(q + 1)`` over every layer and
+frequency unit. The best candidate has the highest score, the earliest on a
+tie.
+
+2.9 Frequency-domain projection and basis selection
+---------------------------------------------------
+
+For each point, layer, row and basis m (0..N3-1)::
+
+    c[r][m] = (sum over f of mulc(v[l][r][f], F[N3][(m f) % N3])) >>> 16   (14-bit I and Q)
+
+The basis energy ``B[m]`` is the sum of ``cI^2 + cQ^2`` over the layers and
+rows of one point. The sorter selects the Mv bases with the largest energy,
+in descending order, the lower index first on a tie. Only the coefficients
+of the selected bases are stored, as slot k = 0..Mv-1.
+
+2.10 Coefficient quantization
+-----------------------------
+
+For each point and layer, the strongest coefficient is the largest
+``|c|^2`` over the rows and selected slots, scanned row by row and slot by
+slot, the first on a tie. Each coefficient gets the amplitude code
+``ampcode(|c|^2, |c_strongest|^2)`` and the phase code ``psk16(c)``.
+
+3 Data flow and phases
+======================
+
+3.1 Halves and configuration
+----------------------------
+
+Each channel half is free, filling, full or busy. The ingest fills one half
+at a time, starting with half 0. When the first channel header of a report
+is accepted into a free half, the staging configuration and the header's
+report number are copied into that half. Each point's packet sets the
+point's bit in the half's mask. When every point below NP has arrived, the
+half is full, its last beat is the report's last input beat, and the ingest
+turns to the other half. A channel header that needs a half that is not
+free waits with ``chn_ready`` low, and so does everything behind it.
+
+The array takes full halves in order of completion. When it starts a report,
+it copies the half's configuration into the report context, which the
+frequency-domain projection, the quantizer and the packer use until the
+report's last word has been sent or the report has been discarded. The half
+itself is released when the search has read the last Gram term, and only
+then can the ingest fill it again.
+
+3.2 Phases of a report
+----------------------
+
+The phases run in this order, each on the report context. The cycle budget
+is for P = 2, N3 = 13, L = 4, rank 2 and four points; every row but the
+grid is a ceiling that includes pipeline and dependency waits.
+
+=========================  =================================================  ===========
+Phase                      Work                                               Cycles
+=========================  =================================================  ===========
+Grid and beam power        64 passes of 208 words per point                   53,248
+Beam selection             128 metrics per point, beside the next point       hidden
+Eigen problems             52 problems, two working sets interleaved          8,000
+Gram terms                 10 pairs x 4 antennas x 13 FU x 2 layers           130
+Offsets                    strengths and offset codes                         20
+Frequency-domain passes    13 then Mv bases, search in parallel               1,872
+Tail                       last quantization, packing, report crossing        400
+Total                                                                         63,650
+=========================  =================================================  ===========
+
+The grid phase reads, for one point, the four antenna banks at one address
+every cycle, and broadcasts each antenna's sample to that antenna's lane in
+every beam slot. Beam powers are written to the point's beam-domain bank.
+Once the point's beams are selected, the eigenvector coefficients of every
+frequency unit and layer (208 words at most) are written over them. The
+effective channels and the Gram terms are written into the processed half's
+channel banks over words that have already been read, so no memory holds
+the selected-beam coefficients of a whole point.
+
+The report's latency is counted in core cycles from its last input beat to
+its last report beat. It is at most 65,000 cycles at ``BEAMS = 2`` for a
+report whose last beat arrives when at most 1,350 cycles of the previous
+report's array work remain. This is the minimum report interval. Reports
+that arrive back to back at that interval run at the full sustained rate,
+since the ingest of one report overlaps the search of the previous one.
+
+3.3 Result banks and report release
+-----------------------------------
+
+A processed report holds its point's frequency-domain bank (coefficients,
+then codes) and its report context until its last word has been written to
+the report FIFO. A report is sent only when a request is pending
+(``sb_report_req``). The next report's frequency-domain phase waits while
+the previous report is requested and not yet sent. If it is not requested
+when the next report reaches its frequency-domain phase, the older report
+is discarded and counted in ``DROPS``. A long ``rpt_ready`` stall so holds
+the array, then the ingest, and never overwrites an unsent report.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The clocks are listed below.
+
+=========  ==========  ==============  ========================================
+Clock      Port        Period          Domain
+=========  ==========  ==============  ========================================
+clk        clk         0.667 ns        Everything but the report output side
+clk_rpt    clk_rpt     2.034 ns        FIFO read side, ``rpt_*`` registers
+shift      both        5.0 ns          Scan shift, every chain
+=========  ==========  ==============  ========================================
+
+The two functional clocks are asynchronous. The only data crossing is
+``csi_rpt_fifo`` (Gray pointers, two-flop synchronizers). The reset states
+and the reply acknowledge cross through ``csi_sync``.
+
+4.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``rst_rpt_n`` the report domain, both
+active low. Each enters ``csi_reset_sync``, a chain of two synchronizer
+flops and a third stage, so that both assertion and release are
+synchronous to the domain's clock. The second stage clears the port
+registers (``chn_ready``, ``rpt_valid``), and the third stage resets the
+logic behind them one cycle later. A port therefore changes only on its
+own clock edge and never accepts a transfer while the logic behind it is in
+reset. Past the synchronizer every register resets synchronously, because
+ASAP7's scan flops have no reset pin, and every ``csi_clock_gate`` is
+forced open while its domain's reset is asserted.
+
+Each domain also sees the other's reset through a ``csi_sync``.
+
+* A core reset alone clears the ingest, the array, both halves and the
+  packer. The report side closes a report that is open on ``rpt_*`` with one
+  abort word carrying ``rpt_last``, then drops every other word in the
+  FIFO. The FIFO write pointer is not cleared by the core reset, so the
+  report side never sees a pointer move that the reset caused.
+* A report reset alone drops the words in the FIFO and the rest of the
+  report being sent, which counts in ``DROPS``. A read reply is kept in the
+  packer until the report side has sent it, and is sent again after a
+  report reset that flushed it.
+* Both resets together return the block to its reset state.
+
+Each reset must be held low for at least 8 ``clk`` cycles and 4 ``clk_rpt``
+cycles, whichever is longer (8.2 ns in function mode). This covers two
+synchronizer stages, the port stage and the logic stage in its own domain,
+the gate enable, and two synchronizer stages and the flush stage of the
+other domain. The two sides leave reset up to 4 ``clk`` cycles or 3
+``clk_rpt`` cycles apart.
+
+4.3 Modes
+---------
+
+In ``func`` both clocks run at their periods. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 5.0 ns. All flops are scan flops.
+Chains never cross a clock domain: seven core chains and one report chain,
+on ``scan_in[7:0]`` and ``scan_out[7:0]``, and no chain ends on a
+synchronizer's first stage. Every clock gate is an ``ICGx*`` cell behind
+``csi_clock_gate``, with its test enable on ``scan_en``. Gating is by unit
+and by lane slot.
+
+5 Floorplan
+===========
+
+The outline is 1.6 times as wide as it is high and is sized at RTL freeze
+for 57% utilization (cells, taps and macros over the core). The first
+estimate, from about 15,000 um2 of cells and 12,991 um2 of macros, is a core
+of about 280 x 175 um.
+
+* The north band holds the 16 half-0 channel banks and the south band the 16
+  half-1 banks, flush with the north and south core edges and starting at the
+  west edge. From west to east each band holds points 0 to 3, each as two
+  facing pairs (antennas 0 and 1, then 2 and 3) with a 9 um channel, and ends
+  with one facing pair of beam-domain banks (points 0 and 1 north, 2 and 3
+  south). A band is 9 x 25.72 = 231.5 um wide.
+* Macros are in R0 or MY only, so that their M4 pins face a channel.
+* Each pair channel holds its banks' write and read registers and that
+  point's share of the distribution and read pipeline.
+* The west end of the centre band holds the ``chn_*`` pin registers, skid
+  buffer and parser. The centre band holds the write distribution, the read
+  multiplexers and the MAC array at mid-width, with the sorter and the four
+  ``fakeram7_64x28`` banks east of the array.
+* East of the bands are the quantizer, search and packer, and the east edge
+  holds ``csi_rpt_fifo`` and the ``rpt_*`` registers.
+* West pins lie inside revision B's centre band, on M4 and M6. East pins lie
+  below 85% of the base core height. North pins lie over a pair channel or
+  east of the north band. South pins lie near mid-width, where the clock root
+  is.
+
+Signals route on M1 to M7, and M8 and M9 carry power. The grid has rails on
+M1 and M2, straps on M5 to M7 and wide M8 and M9 straps, fed from bumps
+50 um apart in one row centred on each macro band.
+
+5.1 Revision B
+--------------
+
+Revision B takes a full-width strip off the north edge, so that utilization
+becomes 64% (core height times 57/64). It reuses the frozen revision A
+netlist with buffering and resizing only, proven equivalent, keeps the west,
+east and south pins at their exact coordinates, and keeps the north pins'
+order and x positions on the new edge.
