@@ -1,0 +1,171 @@
+.. ==========================================================================
+.. design_review.rst  Review findings, fixes and the runs that show them
+.. ==========================================================================
+
+=====================================
+Tortona-CSI Design Review
+=====================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by readers who had no part
+in it, in two rounds. Each finding below gives the failing case, its
+severity, the fix now in the specification, and the bench run, flow run or
+sign-off check that shows it. Bench runs are named by their ``+test``
+argument. No requirement was eased.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - R1
+     - At L = 4 one point's selected-beam pass gives 416 words that the
+       covariance needs after the channel half is released, and no memory
+       holds them.
+     - High
+     - One (point, FU) problem at a time in register working sets. Only
+       eigenvectors (beam-domain bank), effective channels (over consumed
+       channel words) and Gram terms (spare channel words) leave it. The half
+       is held until the search has read the Gram terms.
+     - Flop count per unit at the first synthesis (runs/). An assertion in
+       the RTL that no channel read hits a released half.
+   * - R2
+     - Back-to-back reports took about 124,600 cycles, since the array was
+       still busy with the previous report.
+     - High
+     - The specification states a minimum report interval (at most 1,350
+       cycles of the previous report's array work left at the last beat).
+     - ``workload`` prints the largest ``report_cycles``.
+   * - R3
+     - Power iterations were counted without dependency waits, and at the
+       smallest sizes an issue without a wait reads the old vector.
+     - Medium
+     - Two interleaved working sets and an operand scoreboard in
+       ``csi_beam_seq``. The eigen row is a ceiling of 8,000 cycles.
+     - ``stalls`` (smallest and two-point cases) at ``BEAMS`` = 2, and the
+       same bench built at ``BEAMS`` = 1 and 3 outside sign-off.
+   * - R4
+     - Projecting onto all 13 bases gives 208 coefficients per point, and the
+       frequency-domain bank holds 64.
+     - Medium
+     - Two passes: basis energies first, then only the Mv selected bases.
+     - ``stalls`` with the case whose strongest bases are 9 to 12.
+   * - R5
+     - One configuration set served two reports in flight, so report k+1 ran
+       with a later configuration.
+     - High
+     - A staging copy, captured by each half with its first channel header.
+     - ``config`` (N3 13 to 6 and back, points 4 to 2, L 4 to 2).
+   * - R6
+     - The 16-entry phase table cannot form the DFT for most N3.
+     - High
+     - A 91-entry table of 2 pi m / N3 for N3 from 1 to 13.
+     - ``shapes`` (N3 = 13, 12, 7 and 3, one basis per row).
+   * - R7
+     - A clock gate whose enable resets to 0 hid registers from reset, and
+       ``chn_ready`` took a beat in the first reset edge.
+     - High
+     - Gates forced open in reset, port registers cleared by the
+       synchronizer, and a minimum reset length per clock.
+     - ``first_edge``, ``reset_min``, and gate-level simulation from random
+       starts.
+   * - R8
+     - A read accepted just after ``rst_rpt_n`` rose lost its reply.
+     - Medium
+     - A reply waits in the packer until the report side has sent it.
+     - ``reset_rpt`` (a read in each cycle from 4 before to 16 after the
+       rise).
+   * - R9
+     - A long ``rpt_ready`` stall let the next report overwrite an unsent one.
+     - Medium
+     - The next report's frequency-domain phase waits for the previous
+       report's release.
+     - ``rpt_stall`` (60,000 cycles).
+   * - R10
+     - With 16-PSK co-phasing the search did not fit the cycles left.
+     - High
+     - Four rotations on each quantized offset (156 candidates), four terms
+       per cycle, in parallel with the frequency-domain passes.
+     - ``workload`` ``report_cycles``, and the model's candidate count.
+   * - R11
+     - One feed point per bump put static drop over 3%.
+     - High
+     - Each bump is the M9 strap points under its 16 um pad, one bump row
+       centred on each macro band.
+     - Grid analysis with the macro currents on the floorplan, then the
+       sign-off ``ir`` check.
+   * - R12
+     - The macro bands left 2 um of core width and did not fit at
+       ``BEAMS`` = 1.
+     - High
+     - Bands start at the west edge with 9 um channels (231.5 um), and the
+       floorplan script checks band against core width.
+     - Floorplan stage and floorplan check.
+   * - R13
+     - Revision B's centre band was 72% full while the channels were 13%
+       full.
+     - Medium
+     - Each point's distribution and read stages sit in its pair channels,
+       and the floorplan check holds each region to a density limit.
+     - Revision B global placement compared with revision A.
+   * - S1
+     - The next report's first header replaced the configuration copy of a
+       half whose report was still in its frequency-domain phase, quantizer
+       or packer.
+     - High
+     - The array copies the half's configuration into a report context when
+       it starts the report, and every later unit uses that context.
+     - ``config`` with ``rpt_ready`` stalled while the next report's header
+       arrives.
+   * - S2
+     - A report arriving as the previous one entered its frequency-domain
+       phase took 65,522 cycles.
+     - Medium
+     - The minimum report interval counts at most 1,350 cycles of the
+       previous report's array work left at the last beat.
+     - ``workload``.
+   * - S3
+     - A report reset alone lost a read reply that was already in the FIFO.
+     - Medium
+     - The packer keeps the reply until the report side acknowledges its
+       transfer. The acknowledge is held in a flop that ``rst_rpt_n`` does not
+       clear, and a flushed reply is sent again.
+     - ``reset_rpt``.
+   * - S4
+     - A complete report that was never requested blocked the ingest or the
+       next report.
+     - Medium
+     - The last beat starts the array. An unrequested processed report is
+       discarded when the next report needs the frequency-domain banks.
+     - ``discard``.
+   * - S5
+     - Clearing the FIFO write pointer in a core reset could present a stale
+       word as valid to the report side.
+     - High
+     - The core reset does not clear the write pointer. The report side
+       closes an open report with an abort word and flushes.
+     - ``reset_min`` (a reset in each cycle of a word's transfer) and
+       ``reset_core``.
+   * - S6
+     - The asynchronous reset changed ``chn_ready`` and ``rpt_valid`` inside
+       the neighbours' setup window.
+     - Medium
+     - Reset assertion is synchronized too. The second synchronizer stage
+       clears the port registers and the third resets the logic a cycle
+       later.
+     - ``first_edge``, and the port paths in timing sign-off.
+
+2 Checked without a fault
+=========================
+
+The switch between function and scan-shift modes, the channel bank
+occupancy (208 of 256 words), the 64-word frequency-domain bank, the grid
+row of 53,248 cycles, the macro area, the report stream rate (37 words for
+the largest report), the west and north port timing and the SRAM read path
+into the bank register showed no fault.
