@@ -92,7 +92,7 @@ below.
 ========  ============  =====  ============  =========================================
 Address   Name          Type   Reset         Fields
 ========  ============  =====  ============  =========================================
-0x00      ``CONFIG``    rw     0x0000037F    [1:0] NP - 1, [5:2] N3, [6] L = 4,
+0x00      ``CONFIG``    rw     0x000003F7    [1:0] NP - 1, [5:2] N3, [6] L = 4,
                                              [7] rank 2, [9:8] Mv - 1
 0x01      ``SCRATCH``   rw     0x00000000    [31:0] free for software
 0x04      ``ERRORS``    ro     0             [15:0] malformed packets and rejected
