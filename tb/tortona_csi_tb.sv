@@ -443,7 +443,7 @@ module tortona_csi_tb;
     end else if (rpt_high_edges < 1000000) begin
       rpt_high_edges++;
     end
-    if (rpt_low_edges >= 5)
+    if (rpt_low_edges >= 4)
       rpt_started = 1;
   end
 
