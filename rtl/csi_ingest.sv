@@ -40,7 +40,8 @@ module csi_ingest (
   output logic         error_event,
   output logic         malformed_seen,
   output logic         filling,
-  output logic [1:0]   half_used
+  output logic [1:0]   half_used,
+  output logic [1:0]   half_busy
 );
 
   localparam logic [1:0] HALF_FREE    = 2'd0;
@@ -491,6 +492,7 @@ module csi_ingest (
 
     assign half_full[h]          = half_state[h] == HALF_FULL;
     assign half_used[h]          = half_state[h] != HALF_FREE;
+    assign half_busy[h]          = half_state[h] == HALF_BUSY;
     assign half_cfg[10*h +: 10]  = config_q;
     assign half_report[8*h +: 8] = number_q;
   end

@@ -90,6 +90,7 @@ module tortona_csi #(
   logic [1:0]   half_release;
   logic         filling;
   logic [1:0]   half_used;
+  logic [1:0]   half_busy;
   logic         malformed_seen;
 
   // Channel store
@@ -197,7 +198,8 @@ module tortona_csi #(
     .error_event    (error_event),
     .malformed_seen (malformed_seen),
     .filling        (filling),
-    .half_used      (half_used)
+    .half_used      (half_used),
+    .half_busy      (half_busy)
   );
 
   csi_regs u_regs (
@@ -427,5 +429,15 @@ module tortona_csi #(
     .rpt_data     (rpt_data),
     .rpt_last     (rpt_last)
   );
+
+  // ------------------------------------------------------------------------
+  // Channel half ownership
+  // ------------------------------------------------------------------------
+
+  // The array and the search touch only a half that the array holds, so a
+  // released half is never read or written behind the ingest's back.
+  half_read_busy : assert property (@(posedge clk) disable iff (rst_core) rd_valid |-> half_busy[rd_half]);
+  half_back_busy : assert property (@(posedge clk) disable iff (rst_core) xw_valid |-> half_busy[xw_half]);
+  half_srch_busy : assert property (@(posedge clk) disable iff (rst_core) sr_valid |-> half_busy[sr_half]);
 
 endmodule
