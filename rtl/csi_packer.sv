@@ -407,7 +407,11 @@ module csi_packer (
 
   always_comb begin
     coef_word = tag2_first ? 64'd0 : coef_acc;
-    coef_word[8*tag2_byte +: 8] = {1'b0, pk_rd_code};
+    for (int j = 0; j < 8; j++) begin
+      if (tag2_byte == 3'(j)) begin
+        coef_word[8*j +: 8] = {1'b0, pk_rd_code};
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -509,8 +509,10 @@ module csi_search (
       end else if (amp_fits) begin
         amp_work <= code_k;
       end
-      if (code_k == 3'd7 && code_n != ref_point) begin
-        amp_off[3*code_n +: 3] <= amp_fits ? 3'd7 : amp_work;
+      for (int n = 0; n < 4; n++) begin
+        if (code_k == 3'd7 && code_n != ref_point && code_n == 2'(n)) begin
+          amp_off[3*n +: 3] <= amp_fits ? 3'd7 : amp_work;
+        end
       end
     end
   end
@@ -559,8 +561,10 @@ module csi_search (
         psk_value <= m3_value;
         psk_k     <= m3_k;
       end
-      if (m3_last && m3_point != ref_point) begin
-        phase_off[4*m3_point +: 4] <= psk_new;
+      for (int n = 0; n < 4; n++) begin
+        if (m3_last && m3_point != ref_point && m3_point == 2'(n)) begin
+          phase_off[4*n +: 4] <= psk_new;
+        end
       end
     end
   end
@@ -1267,8 +1271,10 @@ module csi_search (
       end
     end
     result_rho = {2'd0, middle_rho(best_mask, best_mid)};
-    if (popcount4(best_mask) != 3'd1) begin
-      result_rho[2*result_high +: 2] = best_lane;
+    for (int n = 1; n < 4; n++) begin
+      if (popcount4(best_mask) != 3'd1 && result_high == 2'(n)) begin
+        result_rho[2*n +: 2] = best_lane;
+      end
     end
   end
 
