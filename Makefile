@@ -1,0 +1,147 @@
+# ==========================================================================
+# Makefile  Synthesis, floorplan and placement of tortona_csi
+# ==========================================================================
+
+REV   ?= a
+BEAMS ?= 2
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export REV
+
+SHELL       := bash
+.SHELLFLAGS := -o pipefail -c
+
+RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC    := sdc/tortona_csi_func.sdc
+SDC_FILES   := $(wildcard sdc/*.sdc)
+
+# Revision B reuses the frozen revision A netlist.
+SYNTH_DIR := build/a/synth
+RUN_DIR   := build/$(REV)
+PNR_DIR   := $(RUN_DIR)/pnr
+STAMPS    := $(RUN_DIR)/stamps
+LOGS      := $(RUN_DIR)/logs
+
+export RESULTS_DIR   := $(PNR_DIR)
+export REPORTS_DIR   := $(RUN_DIR)/reports
+export SYNTH_NETLIST := $(SYNTH_DIR)/tortona_csi.v
+export SDC_FILE      := $(FUNC_SDC)
+
+include tools/tools.mk
+export NUM_THREADS
+
+.PHONY: all synth floorplan place early eqcheck check-floorplan picture ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+
+# A stage reruns when the checksum of its inputs changes, whatever the
+# file dates say. Each stamp lists the inputs and the settings in force.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "BEAMS=$(BEAMS)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_COMMON := flow/common.tcl Makefile tools/tools.mk
+
+$(SYNTH_DIR)/synth.sum: FORCE
+	$(call stamp,$(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl Makefile tools/tools.mk)
+
+$(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$< $(SDC_FILES) flow/floorplan.tcl $(FLOW_COMMON))
+
+$(STAMPS)/macros.sum: $(PNR_DIR)/1_floorplan.odb FORCE
+	$(call stamp,$< flow/macros.tcl $(FLOW_COMMON))
+
+$(STAMPS)/pins.sum: $(PNR_DIR)/2_macros.odb FORCE
+	$(call stamp,$< flow/pins.tcl $(FLOW_COMMON))
+
+$(STAMPS)/pdn.sum: $(PNR_DIR)/3_pins.odb FORCE
+	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON))
+
+$(STAMPS)/scan.sum: $(PNR_DIR)/4_pdn.odb FORCE
+	$(call stamp,$< flow/scan_swap.tcl $(FLOW_COMMON))
+
+$(STAMPS)/global.sum: $(PNR_DIR)/5_scan.odb FORCE
+	$(call stamp,$< $(SDC_FILES) flow/global_place.tcl flow/scan_stitch.tcl flow/timing.tcl $(FLOW_COMMON))
+
+$(STAMPS)/detail.sum: $(PNR_DIR)/6_global.odb FORCE
+	$(call stamp,$< $(SDC_FILES) flow/detail_place.tcl flow/timing.tcl $(FLOW_COMMON))
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) $(SYNTH_DIR) $(BEAMS) $(FUNC_SDC) $(RTL_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	python3 scripts/netlist_stats.py $@ > $(SYNTH_DIR)/reports/units.txt
+
+eqcheck: $(SYNTH_DIR)/eqcheck/pass
+
+# --------------------------------------------------------------------------
+# Floorplan: die, macros, pins, taps and grid
+# --------------------------------------------------------------------------
+
+floorplan: $(PNR_DIR)/4_pdn.odb
+
+$(PNR_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sum
+	@mkdir -p $(LOGS)
+	$(call RUN_STAGE,flow/floorplan.tcl,$(LOGS)/1_floorplan.log)
+
+$(PNR_DIR)/2_macros.odb: $(STAMPS)/macros.sum
+	$(call RUN_STAGE,flow/macros.tcl,$(LOGS)/2_macros.log)
+
+$(PNR_DIR)/3_pins.odb: $(STAMPS)/pins.sum
+	$(call RUN_STAGE,flow/pins.tcl,$(LOGS)/3_pins.log)
+
+$(PNR_DIR)/4_pdn.odb: $(STAMPS)/pdn.sum
+	$(call RUN_STAGE,flow/pdn.tcl,$(LOGS)/4_pdn.log)
+
+# --------------------------------------------------------------------------
+# Scan and placement
+# --------------------------------------------------------------------------
+
+place: $(PNR_DIR)/7_placed.def
+
+$(PNR_DIR)/5_scan.odb: $(STAMPS)/scan.sum
+	$(call RUN_STAGE,flow/scan_swap.tcl,$(LOGS)/5_scan.log)
+
+$(PNR_DIR)/6_global.odb: $(STAMPS)/global.sum
+	$(call RUN_STAGE,flow/global_place.tcl,$(LOGS)/6_global.log)
+
+$(PNR_DIR)/7_placed.odb $(PNR_DIR)/7_placed.def &: $(STAMPS)/detail.sum
+	$(call RUN_STAGE,flow/detail_place.tcl,$(LOGS)/7_placed.log)
+
+# --------------------------------------------------------------------------
+# Checks and pictures
+# --------------------------------------------------------------------------
+
+early: $(PNR_DIR)/7_placed.def
+	signoff run signoff/tortona_csi.toml --early $<
+
+check-floorplan: $(PNR_DIR)/7_placed.def
+	python3 scripts/check_floorplan.py --def $< --rev $(REV) --flow flow
+	python3 scripts/utilization.py --def $< --max-slvt 28
+
+picture: $(REPORTS_DIR)/placed.png
+
+$(REPORTS_DIR)/placed.png: $(PNR_DIR)/7_placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
+	  openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+ci: check-floorplan early
+
+clean:
+	rm -rf $(RUN_DIR)
+
+# Clock trees, routing and the final layout follow placement.
+-include flow/backend.mk

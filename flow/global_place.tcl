@@ -1,0 +1,44 @@
+# ==========================================================================
+# global_place.tcl  Global placement with the scan chains stitched
+# ==========================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $results/5_scan.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Sizing and buffering keep each cell's threshold. Only the paths that
+# still miss after them take SLVT, by threshold swaps alone, which keeps
+# the SLVT share near what synthesis chose.
+set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
+set_opt_config -keep_sizing_vt 1
+
+# --------------------------------------------------------------------------
+# Scan order from a first placement
+# --------------------------------------------------------------------------
+
+global_placement -density 0.65 -skip_routability
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# --------------------------------------------------------------------------
+# Placement for timing and routes
+# --------------------------------------------------------------------------
+
+global_placement -skip_initial_place -density 0.65 -timing_driven -routability_driven
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup -skip_vt_swap
+
+set_opt_config -keep_sizing_vt 0
+repair_timing -setup -sequence vt_swap
+
+set stage 6_global
+source [file join [file dirname [info script]] timing.tcl]
+
+write_db $results/6_global.odb

@@ -1,0 +1,314 @@
+# ==========================================================================
+# scan_stitch.tcl  Scan chains by location and the scan_en tree
+# ==========================================================================
+#
+# Sourced by global_place.tcl between its two placements.
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc port_net {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst pin} {
+  global block
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# --------------------------------------------------------------------------
+# Clock domain of each scan flop
+# --------------------------------------------------------------------------
+
+# Before the clock tree a flop's clock comes from a port, possibly through
+# the unit and slot clock gates.
+proc clock_root {net} {
+  global roots
+  if {[dict exists $roots $net]} {
+    return [dict get $roots $net]
+  }
+  set root ""
+  set bterms [$net getBTerms]
+  if {[llength $bterms]} {
+    set root [[lindex $bterms 0] getName]
+  } else {
+    set inst [driver_inst $net]
+    if {$inst ne "" && [regexp {^(ICG|BUF|INV)} [[$inst getMaster] getName] kind]} {
+      set input [expr {$kind eq "ICG" ? "CLK" : "A"}]
+      set root [clock_root [[$inst findITerm $input] getNet]]
+    }
+  }
+  dict set roots $net $root
+  return $root
+}
+
+set roots [dict create]
+set domain [dict create clk {} clk_rpt {}]
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    if {![dict exists $domain $root]} {
+      error "[$inst getName] is clocked from '$root', outside both scan domains"
+    }
+    dict lappend domain $root $inst
+  }
+}
+
+# --------------------------------------------------------------------------
+# Synchronizer first stages
+# --------------------------------------------------------------------------
+
+# A first stage has, within a few gates of its D, a flop of the other
+# domain or an asynchronous reset pin (the reset-state synchronizers take
+# the other side's reset through the test-mode bypass). No chain may end on
+# one, because its output can be metastable in function mode.
+proc crosses {inst others} {
+  set frontier [list [[$inst findITerm D] getNet]]
+  set seen [dict create]
+  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [dict exists $seen $net] || [dict size $seen] > 64} {
+        continue
+      }
+      dict set seen $net 1
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] in {rst_n rst_rpt_n}} {
+          return 1
+        }
+      }
+      set driver [driver_inst $net]
+      if {$driver eq ""} {
+        continue
+      }
+      if {[dict exists $others $driver]} {
+        return 1
+      }
+      if {[[$driver getMaster] isBlock] || [string match SDF* [[$driver getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
+}
+
+set first_stage [dict create]
+foreach {root other} {clk clk_rpt clk_rpt clk} {
+  set others [dict create]
+  foreach inst [dict get $domain $other] {
+    dict set others $inst 1
+  }
+  foreach inst [dict get $domain $root] {
+    if {[crosses $inst $others]} {
+      dict set first_stage $inst 1
+    }
+  }
+}
+puts "synchronizer first stages: [dict size $first_stage]"
+
+# --------------------------------------------------------------------------
+# Chain order
+# --------------------------------------------------------------------------
+
+# A chain runs as a serpentine through bands this high, turning at each
+# band, so that every hop is short.
+set band_step 5.0
+
+proc serpentine {insts downward} {
+  global band_step
+  set rows [dict create]
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    dict lappend rows [expr {int(floor($y / $band_step))}] [list $x $inst]
+  }
+  set keys [lsort -integer [dict keys $rows]]
+  if {$downward} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  set eastward 1
+  foreach key $keys {
+    set row [lsort -real -index 0 [dict get $rows $key]]
+    if {!$eastward} {
+      set row [lreverse $row]
+    }
+    foreach item $row {
+      lappend order [lindex $item 1]
+    }
+    set eastward [expr {!$eastward}]
+  }
+  return $order
+}
+
+# The last flop of a chain drives scan_out, so a first stage there is
+# moved back behind the last flop that is not one.
+proc settle_tail {order} {
+  global first_stage
+  set index [expr {[llength $order] - 1}]
+  while {$index >= 0 && [dict exists $first_stage [lindex $order $index]]} {
+    incr index -1
+  }
+  if {$index < 0} {
+    error "a chain holds only synchronizer first stages"
+  }
+  set item [lindex $order $index]
+  return [concat [lreplace $order $index $index] [list $item]]
+}
+
+# Core chains take equal shares of the core flops in strips from west to
+# east. Each strip is walked south down its west half and back north up its
+# east half, since both of its pins lie on the north edge.
+set core_flops [lsort -real -index 0 [lmap inst [dict get $domain clk] { list [lindex [centre $inst] 0] $inst }]]
+set core_chains 7
+set share [expr {int(ceil([llength $core_flops] / double($core_chains)))}]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set strip [lmap item [lrange $core_flops [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]] { lindex $item 1 }]
+  set half [expr {[llength $strip] / 2}]
+  set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] 1] [serpentine [lrange $strip $half end] 0]]
+  lappend chains $chain [settle_tail $order]
+}
+lappend chains 7 [settle_tail [serpentine [dict get $domain clk_rpt] 1]]
+
+# --------------------------------------------------------------------------
+# Stitching
+# --------------------------------------------------------------------------
+
+# SI takes the previous flop's QN, so a chain inverts at every stage. The
+# tail is ANDed with test_mode, which holds scan_out at 0 in function mode
+# in place of the tie cell that the netlist has there.
+set test_mode_net [port_net test_mode]
+set and_master    [$db findMaster AND2x2_ASAP7_75t_L]
+
+set report [open $reports/scan_chains.txt w]
+foreach {chain order} $chains {
+  set previous [port_net scan_in\[$chain\]]
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst QN]
+  }
+
+  # The netlist ties scan_out low, through a port buffer on a shared tie.
+  set out_net [port_net scan_out\[$chain\]]
+  set driver [driver_inst $out_net]
+  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set tie_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    set driver [driver_inst $tie_net]
+    if {[llength [$tie_net getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tie_net
+    }
+    set driver ""
+  }
+  if {$driver ne ""} {
+    if {![string match TIELO* [[$driver getMaster] getName]]} {
+      error "scan_out\[$chain\] is driven by [$driver getName], not by a tie cell"
+    }
+    odb::dbInst_destroy $driver
+  }
+  set gate [odb::dbInst_create $block $and_master scan_out_gate_$chain]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm Y] connect $out_net
+  lassign [centre [lindex $order end]] x y
+  $gate setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $gate setPlacementStatus PLACED
+
+  puts $report [format "chain %d  %5d flops  head %s  tail %s" $chain [llength $order] \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+close $report
+
+# --------------------------------------------------------------------------
+# scan_en tree
+# --------------------------------------------------------------------------
+
+# scan_en is constant in both modes, so no repair step buffers it. Leaf
+# buffers serve the enables of one tile, a middle level serves the leaves of
+# a larger tile, and one root buffer by the pin drives the middle level.
+# All of it is made dont_touch once wired, or timing-driven placement
+# strips it again.
+proc buffer_level {loads tile most master prefix} {
+  global block db dbu
+  set groups [dict create]
+  foreach iterm $loads {
+    lassign [centre [$iterm getInst]] x y
+    dict lappend groups [expr {int($x / $tile)}],[expr {int($y / $tile)}] [list $x $y $iterm]
+  }
+  set buffers {}
+  dict for {key members} $groups {
+    set members [lsort -real -index 0 $members]
+    for {set start 0} {$start < [llength $members]} {incr start $most} {
+      set part [lrange $members $start [expr {$start + $most - 1}]]
+      set name ${prefix}_[llength $buffers]
+      set net [odb::dbNet_create $block $name]
+      set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+      [$buffer findITerm Y] connect $net
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $part {
+        lassign $member x y iterm
+        $iterm disconnect
+        $iterm connect $net
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      $buffer setLocation [expr {int($sum_x / [llength $part] * $dbu)}] [expr {int($sum_y / [llength $part] * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      lappend buffers [$buffer findITerm A]
+    }
+  }
+  return $buffers
+}
+
+set scan_enable [port_net scan_en]
+set enables [lmap iterm [$scan_enable getITerms] { set iterm }]
+set leaves  [buffer_level $enables 16.0 40 BUFx4_ASAP7_75t_L scan_en_leaf]
+set middles [buffer_level $leaves  64.0 16 BUFx12f_ASAP7_75t_L scan_en_mid]
+set roots   [buffer_level $middles 1e6  64 BUFx12f_ASAP7_75t_L scan_en_root]
+foreach iterm $roots {
+  $iterm connect $scan_enable
+}
+foreach iterm [concat $leaves $middles $roots] {
+  [$iterm getInst] setDoNotTouch 1
+  [[[$iterm getInst] findITerm Y] getNet] setDoNotTouch 1
+}
+puts "scan_en tree: [llength $enables] enables, [llength $leaves] leaves, [llength $middles] middle buffers"
+
+global_connect
