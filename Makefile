@@ -3,7 +3,7 @@
 # ==========================================================================
 
 REV   ?= a
-BEAMS ?= 2
+BEAMS ?= 1
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -52,8 +52,13 @@ Sample format                           16-bit I and 16-bit Q
 
 ``BEAMS`` is the number of grid beams evaluated in parallel, with four lanes
 per beam slot (one per receive antenna). It is a parameter of the top level,
-1 to 3, and is set to 2. Results do not depend on ``BEAMS``; only cycle
-counts do.
+1 to 3, and results do not depend on it; only cycle counts do. It was
+planned at 2. The first full synthesis gave 133,895 cells at ``BEAMS`` = 2
+and 102,198 at ``BEAMS`` = 1, against about 80,000 placed instances planned
+and about 110,000 synthesized cells that sign-off fits in one level, so the
+block is built at ``BEAMS`` = 1. A full four-point report then takes about
+125,400 cycles, and the 65,000-cycle goal, which is stated for
+``BEAMS`` = 2, is not met.
 
 2 Arithmetic
 ============

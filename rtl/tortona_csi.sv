@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module tortona_csi #(
-  parameter int BEAMS = 2
+  parameter int BEAMS = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

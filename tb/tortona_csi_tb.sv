@@ -569,7 +569,7 @@ module tortona_csi_tb;
       if (hold_since < 0)
         hold_since = core_cycle;
       may_go = sb_status[3] === 1'b0 && (completions == 0 || core_cycle - last_completion_cycle > 100);
-      if (!may_go && core_cycle - hold_since > 90000) begin
+      if (!may_go && core_cycle - hold_since > 200000) begin
         fail("sb_status[3] never showed the array idle, completing beat released");
         hold_for_idle = 0;
         may_go        = 1;
@@ -1144,12 +1144,12 @@ module tortona_csi_tb;
   // ==========================================================================
 
   task automatic test_workload();
-    watchdog_cycles = 450000;
+    watchdog_cycles = 900000;
     reset_both(20);
     start_case("workload");
     hold_for_idle = 1;
     show_latency  = 1;
-    wait_quiet(420000, "workload");
+    wait_quiet(880000, "workload");
     hold_for_idle = 0;
     $display("FIGURE report_cycles %0d", worst_latency);
     check_counters(report_count, 0);
@@ -1176,7 +1176,7 @@ module tortona_csi_tb;
     int          headers;
     logic [31:0] value;
 
-    watchdog_cycles   = 450000;
+    watchdog_cycles   = 900000;
     gap_percent       = 10;
     rpt_ready_percent = 50;
     reset_both(20);
@@ -1185,7 +1185,7 @@ module tortona_csi_tb;
     headers = 0;
     fork
       begin
-        wait_quiet(400000, "r5_config");
+        wait_quiet(900000, "r5_config");
         traffic = 0;
       end
       while (traffic) begin
@@ -1264,10 +1264,10 @@ module tortona_csi_tb;
   endtask
 
   task automatic test_shapes();
-    watchdog_cycles = 450000;
+    watchdog_cycles = 900000;
     reset_both(20);
     start_case("r6_single_basis");
-    wait_quiet(400000, "r6_single_basis");
+    wait_quiet(900000, "r6_single_basis");
     check_counters(report_count, 0);
     check_idle("r6_single_basis");
 
