@@ -973,14 +973,25 @@ module csi_mac_array #(
     end
   end
 
+  // Term index of each slot, taken a cycle ahead of the slot sums
+  logic [5:0] term_index [BEAMS];
+  logic [3:0] term_slot  [BEAMS];
+
+  always_ff @(posedge gclk) begin
+    for (int s = 0; s < BEAMS; s++) begin
+      term_index[s] <= 6'(st_cnt[8]) * 6'(BEAMS) + 6'(s);
+      term_slot[s]  <= gram_slot(4'(6'(st_cnt[8]) * 6'(BEAMS) + 6'(s)));
+    end
+  end
+
   // Covariance
   always_ff @(posedge gclk) begin
     if (rt_kind == K_RC) begin
       for (int s = 0; s < BEAMS; s++) begin
         if (sum_valid[s]) begin
-          r_i[st_ws[9]][6'(st_cnt[9]) * 6'(BEAMS) + 6'(s)] <= sum_i[s][32:17];
-          r_q[st_ws[9]][6'(st_cnt[9]) * 6'(BEAMS) + 6'(s)] <= sum_q[s][32:17];
-          r_x[st_ws[9]][6'(st_cnt[9]) * 6'(BEAMS) + 6'(s)] <= (sum_q[s][16:0] == 17'd0);
+          r_i[st_ws[9]][term_index[s]] <= sum_i[s][32:17];
+          r_q[st_ws[9]][term_index[s]] <= sum_q[s][32:17];
+          r_x[st_ws[9]][term_index[s]] <= (sum_q[s][16:0] == 17'd0);
         end
       end
     end
@@ -1080,7 +1091,7 @@ module csi_mac_array #(
     if (rt_kind == K_GRAM) begin
       for (int s = 0; s < BEAMS; s++) begin
         if (sum_valid[s]) begin
-          coll[gram_slot(4'(st_cnt[9] * 6'(BEAMS) + 6'(s)))] <= {sum_i[s][32:17], sum_q[s][32:17]};
+          coll[term_slot[s]] <= {sum_i[s][32:17], sum_q[s][32:17]};
         end
       end
       coll_fu    <= st_f[9];
@@ -1384,10 +1395,11 @@ module csi_mac_array #(
   logic         ser_grid;
   logic [4:0]   ser_step;
   logic [4:0]   ser_len;
-  logic         ser_valid [BEAMS];
-  logic [31:0]  ser_p0    [BEAMS];
-  logic [31:0]  ser_p1    [BEAMS];
-  logic [6:0]   ser_beam  [BEAMS];
+  logic         ser_valid  [BEAMS];
+  logic [31:0]  ser_p0     [BEAMS];
+  logic [31:0]  ser_p1     [BEAMS];
+  logic [32:0]  ser_metric [BEAMS];
+  logic [6:0]   ser_beam   [BEAMS];
   logic [1:0]   ser_point;
   logic [6:0]   ser_round;
   logic [31:0]  ser_energy [LANES];
@@ -1414,10 +1426,11 @@ module csi_mac_array #(
       ser_point <= end_point;
       ser_round <= end_round;
       for (int s = 0; s < BEAMS; s++) begin
-        ser_valid[s] <= sqb_end[s];
-        ser_p0[s]    <= pacc[s][0][35:4];
-        ser_p1[s]    <= pacc[s][1][35:4];
-        ser_beam[s]  <= end_beam[s];
+        ser_valid[s]  <= sqb_end[s];
+        ser_p0[s]     <= pacc[s][0][35:4];
+        ser_p1[s]     <= pacc[s][1][35:4];
+        ser_metric[s] <= 33'(pacc[s][0][35:4]) + 33'(pacc[s][1][35:4]);
+        ser_beam[s]   <= end_beam[s];
         for (int a = 0; a < 4; a++) begin
           ser_energy[4 * s + a] <= eacc[s][a];
         end
@@ -1463,7 +1476,7 @@ module csi_mac_array #(
         if (!ser_step[0]) begin
           ins_valid = 1'b1;
           ins_clear = (ser_beam[slot] == 7'd0);
-          ins_key   = 33'(ser_p0[slot]) + 33'(ser_p1[slot]);
+          ins_key   = ser_metric[slot];
           ins_index = ser_beam[slot];
           ins_final = (ser_beam[slot] == 7'd127);
         end
@@ -1540,11 +1553,14 @@ module csi_mac_array #(
       sel_beams <= '0;
       sel_bases <= '0;
     end else if (cap_valid) begin
-      for (int k = 0; k < 4; k++) begin
-        if (cap_grid) begin
-          sel_beams[7 * (4 * 32'(cap_point) + k) +: 7] <= (3'(k) < beams_l) ? top_index[7 * k +: 7] : 7'd0;
-        end else begin
-          sel_bases[4 * (4 * 32'(cap_point) + k) +: 4] <= (3'(k) < mv) ? top_index[7 * k +: 4] : 4'd0;
+      for (int n = 0; n < 4; n++) begin
+        for (int k = 0; k < 4; k++) begin
+          if (cap_grid && cap_point == 2'(n)) begin
+            sel_beams[7 * (4 * n + k) +: 7] <= (3'(k) < beams_l) ? top_index[7 * k +: 7] : 7'd0;
+          end
+          if (!cap_grid && cap_point == 2'(n)) begin
+            sel_bases[4 * (4 * n + k) +: 4] <= (3'(k) < mv) ? top_index[7 * k +: 4] : 4'd0;
+          end
         end
       end
     end
