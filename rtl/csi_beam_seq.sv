@@ -390,7 +390,16 @@ module csi_beam_seq #(
   assign gram_ready = (phase == PH_EIGEN) && (gram_fu != cfg_n3) && (ge_count == points)
                       && due(cnt_gbuf) && due(cnt_coll) && !gram_busy;
 
-  // Issue choice: Gram terms, then the older problem, then the younger
+  // Issue choice: Gram terms, then a short layer-1 step of the younger
+  // problem while the older one has none, then the older, then the younger
+  logic [1:0] short_op;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      short_op[w] = ws_ready[w] && (ws_pc[w] == PC_D || ws_pc[w] == PC_CB || ws_pc[w] == PC_N1);
+    end
+  end
+
   logic       pick_gram;
   logic       pick_ws_go;
   logic       pick_ws;
@@ -402,6 +411,9 @@ module csi_beam_seq #(
     pick_ws    = ws_old;
     if (gram_ready) begin
       pick_gram = 1'b1;
+    end else if (ws_ready[!ws_old] && short_op[!ws_old] && !short_op[ws_old]) begin
+      pick_ws_go = 1'b1;
+      pick_ws    = !ws_old;
     end else if (ws_ready[ws_old]) begin
       pick_ws_go = 1'b1;
       pick_ws    = ws_old;
@@ -604,25 +616,25 @@ module csi_beam_seq #(
             cnt_r[pick_ws] <= load_len + 7'd4;
           end
           PC_U0: begin
-            cnt_va[pick_ws]     <= load_len + 7'd4;
-            cnt_va_all[pick_ws] <= norm_len + 7'd3;
-            cnt_norm            <= norm_len;
+            cnt_va[pick_ws]     <= load_len + 7'd5;
+            cnt_va_all[pick_ws] <= norm_len + 7'd4;
+            cnt_norm            <= norm_len + 7'd1;
           end
           PC_N1: begin
             cnt_n1[pick_ws] <= load_len + 7'd4;
           end
           PC_U1: begin
-            cnt_vb[pick_ws]     <= load_len + 7'd4;
-            cnt_vb_all[pick_ws] <= norm_len + 7'd3;
-            cnt_norm            <= norm_len;
+            cnt_vb[pick_ws]     <= load_len + 7'd5;
+            cnt_vb_all[pick_ws] <= norm_len + 7'd4;
+            cnt_norm            <= norm_len + 7'd1;
           end
           PC_D: begin
             cnt_d[pick_ws] <= load_len + 7'd4;
           end
           PC_CB: begin
-            cnt_vb[pick_ws]     <= load_len + 7'd4;
-            cnt_vb_all[pick_ws] <= norm_len + 7'd3;
-            cnt_norm            <= norm_len;
+            cnt_vb[pick_ws]     <= load_len + 7'd5;
+            cnt_vb_all[pick_ws] <= norm_len + 7'd4;
+            cnt_norm            <= norm_len + 7'd1;
           end
           PC_GE: begin
             if (cnt_gbuf <= load_len + 7'd3) begin

@@ -35,7 +35,8 @@ module csi_mac_norm #(
   logic        [35:0] load_mask;
   logic        [35:0] full_mask;
   logic        [5:0]  exponent;
-  logic        [5:0]  load_exponent;
+  logic        [5:0]  mask_exponent;
+  logic               armed;
   logic               drain;
   logic        [1:0]  pair;
   logic        [3:0]  tag;
@@ -54,14 +55,14 @@ module csi_mac_norm #(
     end
   end
 
-  // Leading one of every row seen so far
   assign full_mask = load_first ? load_mask : (mask | load_mask);
 
+  // Leading one of every row, found in the cycle after the last load
   always_comb begin
-    load_exponent = 6'd13;
+    mask_exponent = 6'd13;
     for (int b = 0; b < 36; b++) begin
-      if (full_mask[b]) begin
-        load_exponent = 6'(b);
+      if (mask[b]) begin
+        mask_exponent = 6'(b);
       end
     end
   end
@@ -75,20 +76,29 @@ module csi_mac_norm #(
           buf_q[3'(4'(j) + load_base)] <= load_q[j];
         end
       end
-      mask     <= full_mask;
-      exponent <= load_exponent;
-      tag      <= load_tag;
+      mask <= full_mask;
+      tag  <= load_tag;
     end
   end
 
-  // Drain two rows per cycle after the last load
+  // Drain two rows per cycle from the second cycle after the last load
+  always_ff @(posedge clk) begin
+    if (armed) begin
+      exponent <= mask_exponent;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      armed <= 1'b0;
       drain <= 1'b0;
       pair  <= '0;
-    end else if (load_valid && load_last) begin
+    end else if (armed) begin
+      armed <= 1'b0;
       drain <= 1'b1;
       pair  <= '0;
+    end else if (load_valid && load_last) begin
+      armed <= 1'b1;
     end else if (drain) begin
       if (out_end) begin
         drain <= 1'b0;
@@ -118,6 +128,6 @@ module csi_mac_norm #(
   assign out_end   = drain && ({pair, 1'b1} == 3'(rows - 4'd1));
   assign out_even  = {norm[0][15:0], norm[1][15:0]};
   assign out_odd   = {norm[2][15:0], norm[3][15:0]};
-  assign busy      = drain;
+  assign busy      = armed | drain;
 
 endmodule

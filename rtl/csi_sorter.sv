@@ -23,6 +23,8 @@ module csi_sorter (
   // the entries already held and the lower index stays first on a tie.
   logic [3:0] keep;
   logic [3:0] live;
+  logic [3:0] keep_prev;
+  logic [3:0] live_prev;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -31,18 +33,19 @@ module csi_sorter (
     end
   end
 
+  assign keep_prev = {keep[2:0], 1'b1};
+  assign live_prev = {live[2:0], 1'b0};
+
   // Insert and shift down
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
     end else if (ins_valid) begin
       for (int i = 0; i < 4; i++) begin
-        if (keep[i]) begin
-          entry_valid[i] <= 1'b1;
-        end else if (i == 0 || keep[i - 1]) begin
+        if (keep[i] || keep_prev[i]) begin
           entry_valid[i] <= 1'b1;
         end else begin
-          entry_valid[i] <= live[i - 1];
+          entry_valid[i] <= live_prev[i];
         end
       end
     end
@@ -50,11 +53,15 @@ module csi_sorter (
 
   always_ff @(posedge clk) begin
     if (ins_valid) begin
-      for (int i = 0; i < 4; i++) begin
+      if (!keep[0]) begin
+        entry_key[0]   <= ins_key;
+        entry_index[0] <= ins_index;
+      end
+      for (int i = 1; i < 4; i++) begin
         if (keep[i]) begin
           entry_key[i]   <= entry_key[i];
           entry_index[i] <= entry_index[i];
-        end else if (i == 0 || keep[i - 1]) begin
+        end else if (keep[i - 1]) begin
           entry_key[i]   <= ins_key;
           entry_index[i] <= ins_index;
         end else begin
