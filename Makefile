@@ -145,3 +145,38 @@ clean:
 
 # Clock trees, routing and the final layout follow placement.
 -include flow/backend.mk
+
+# --------------------------------------------------------------------------
+# Bench at other BEAMS settings
+# --------------------------------------------------------------------------
+
+# The block is built at BEAMS = 1. The bench also runs the small cases and
+# the workload at 2 and 3, so that the results are shown not to depend on
+# the slot count. The top is copied with another default, because the
+# bench overrides no parameter.
+BENCH_DIR   := build/bench
+BEAMS_TRIED := 2 3
+VERILATOR   ?= verilator
+
+.PHONY: bench-beams
+
+bench-beams: $(foreach beams,$(BEAMS_TRIED),$(BENCH_DIR)/beams$(beams)/pass)
+
+$(BENCH_DIR)/beams%/pass: $(RTL_SOURCES) tb/tortona_csi_tb.sv tb/models/ICGx1_ASAP7_75t_L.sv models/fakeram7_256x32.sv models/fakeram7_64x28.sv design.json
+	@mkdir -p $(@D)
+	sed 's/^  parameter int BEAMS = 1$$/  parameter int BEAMS = $*/' rtl/tortona_csi.sv > $(@D)/tortona_csi.sv
+	grep -q 'parameter int BEAMS = $*$$' $(@D)/tortona_csi.sv
+	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" \
+	  | sed 's|^rtl/tortona_csi.sv$$|$(@D)/tortona_csi.sv|' > $(@D)/files.f
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-ZERODLY -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j 4 \
+	  --Mdir $(@D)/obj -o bench tb/models/ICGx1_ASAP7_75t_L.sv models/fakeram7_256x32.sv \
+	  models/fakeram7_64x28.sv -f $(@D)/files.f --top-module tortona_csi_tb > $(@D)/build.log 2>&1 \
+	  || { tail -20 $(@D)/build.log; exit 1; }
+	for run in stalls workload; do \
+	  timeout 600 $(@D)/obj/bench +test=$$run +seed=1 +period_ns=0.667 > $(@D)/$$run.log 2>&1; \
+	  ! grep -q 'BENCH FAIL' $(@D)/$$run.log && grep '^BENCH' $(@D)/$$run.log | tail -1 | grep -qx 'BENCH PASS' \
+	    || { echo "BEAMS $* $$run failed"; grep -m5 -E 'ERROR|BENCH' $(@D)/$$run.log; exit 1; }; \
+	  grep -h FIGURE $(@D)/$$run.log | sed 's/^/BEAMS $* /' || true; \
+	done
+	touch $@
