@@ -36,6 +36,115 @@ name  = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Bumps 50 um apart in one row centred on each macro band, each taken as the
+# M9 strap points under its 16 um pad. Copied from the grid stage's report
+# (build/a/reports/power_sources.toml) for the frozen outline.
+[power]
+sources.VDD = [
+  ["M9", 8.480, 14.080],
+  ["M9", 8.480, 22.080],
+  ["M9", 8.480, 30.080],
+  ["M9", 19.280, 14.080],
+  ["M9", 19.280, 22.080],
+  ["M9", 19.280, 30.080],
+  ["M9", 62.480, 14.080],
+  ["M9", 62.480, 22.080],
+  ["M9", 62.480, 30.080],
+  ["M9", 73.280, 14.080],
+  ["M9", 73.280, 22.080],
+  ["M9", 73.280, 30.080],
+  ["M9", 116.480, 14.080],
+  ["M9", 116.480, 22.080],
+  ["M9", 116.480, 30.080],
+  ["M9", 159.680, 14.080],
+  ["M9", 159.680, 22.080],
+  ["M9", 159.680, 30.080],
+  ["M9", 170.480, 14.080],
+  ["M9", 170.480, 22.080],
+  ["M9", 170.480, 30.080],
+  ["M9", 213.680, 14.080],
+  ["M9", 213.680, 22.080],
+  ["M9", 213.680, 30.080],
+  ["M9", 267.680, 14.080],
+  ["M9", 267.680, 22.080],
+  ["M9", 267.680, 30.080],
+  ["M9", 8.480, 147.040],
+  ["M9", 8.480, 155.040],
+  ["M9", 8.480, 163.040],
+  ["M9", 19.280, 147.040],
+  ["M9", 19.280, 155.040],
+  ["M9", 19.280, 163.040],
+  ["M9", 62.480, 147.040],
+  ["M9", 62.480, 155.040],
+  ["M9", 62.480, 163.040],
+  ["M9", 73.280, 147.040],
+  ["M9", 73.280, 155.040],
+  ["M9", 73.280, 163.040],
+  ["M9", 116.480, 147.040],
+  ["M9", 116.480, 155.040],
+  ["M9", 116.480, 163.040],
+  ["M9", 159.680, 147.040],
+  ["M9", 159.680, 155.040],
+  ["M9", 159.680, 163.040],
+  ["M9", 170.480, 147.040],
+  ["M9", 170.480, 155.040],
+  ["M9", 170.480, 163.040],
+  ["M9", 213.680, 147.040],
+  ["M9", 213.680, 155.040],
+  ["M9", 213.680, 163.040],
+  ["M9", 267.680, 147.040],
+  ["M9", 267.680, 155.040],
+  ["M9", 267.680, 163.040]
+]
+sources.VSS = [
+  ["M9", 35.480, 14.080],
+  ["M9", 35.480, 22.080],
+  ["M9", 35.480, 30.080],
+  ["M9", 46.280, 14.080],
+  ["M9", 46.280, 22.080],
+  ["M9", 46.280, 30.080],
+  ["M9", 89.480, 14.080],
+  ["M9", 89.480, 22.080],
+  ["M9", 89.480, 30.080],
+  ["M9", 143.480, 14.080],
+  ["M9", 143.480, 22.080],
+  ["M9", 143.480, 30.080],
+  ["M9", 186.680, 14.080],
+  ["M9", 186.680, 22.080],
+  ["M9", 186.680, 30.080],
+  ["M9", 197.480, 14.080],
+  ["M9", 197.480, 22.080],
+  ["M9", 197.480, 30.080],
+  ["M9", 240.680, 14.080],
+  ["M9", 240.680, 22.080],
+  ["M9", 240.680, 30.080],
+  ["M9", 35.480, 147.040],
+  ["M9", 35.480, 155.040],
+  ["M9", 35.480, 163.040],
+  ["M9", 46.280, 147.040],
+  ["M9", 46.280, 155.040],
+  ["M9", 46.280, 163.040],
+  ["M9", 89.480, 147.040],
+  ["M9", 89.480, 155.040],
+  ["M9", 89.480, 163.040],
+  ["M9", 143.480, 147.040],
+  ["M9", 143.480, 155.040],
+  ["M9", 143.480, 163.040],
+  ["M9", 186.680, 147.040],
+  ["M9", 186.680, 155.040],
+  ["M9", 186.680, 163.040],
+  ["M9", 197.480, 147.040],
+  ["M9", 197.480, 155.040],
+  ["M9", 197.480, 163.040],
+  ["M9", 240.680, 147.040],
+  ["M9", 240.680, 155.040],
+  ["M9", 240.680, 163.040]
+]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
