@@ -47,3 +47,23 @@ $(EQ_DIR)/pass: $(SYNTH_NETLIST) tools/eqcheck.yaml
 	sed -e "s|@LIBS@|$${libs%, }|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && timeout $(STAGE_LIMIT) eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
 	touch $@
+
+# --------------------------------------------------------------------------
+# Equivalence of the final netlist against the RTL
+# --------------------------------------------------------------------------
+
+# The chains drive scan_out only in shift mode, so the scan outputs are
+# taken off both sides and the job holds scan_en and test_mode at 0.
+EQ_FINAL_DIR := $(RUN_DIR)/final/eqcheck
+
+$(EQ_FINAL_DIR)/pass: $(RUN_DIR)/final/tortona_csi.v tools/eqcheck.yaml scripts/drop_port.py
+	rm -rf $(EQ_FINAL_DIR) && mkdir -p $(EQ_FINAL_DIR)/in
+	gatesyn ref --top tortona_csi -G BEAMS=$(BEAMS) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_FINAL_DIR)/in/findings.txt -o $(EQ_FINAL_DIR)/in/ref.v $(RTL_SOURCES) > $(EQ_FINAL_DIR)/ref.log 2>&1
+	python3 scripts/drop_port.py --port scan_out $< $(EQ_FINAL_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_FINAL_DIR)/in/stages
+	libs="$$(printf "'%s', " $(EQ_LIBS))"; \
+	golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_FINAL_DIR)/in/findings.txt && echo dont_care || echo free); \
+	sed -e "s|@LIBS@|$${libs%, }|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck.yaml > $(EQ_FINAL_DIR)/job.yaml
+	cd $$(realpath $(EQ_FINAL_DIR)) && timeout $(STAGE_LIMIT) eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
+	touch $@
