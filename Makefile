@@ -31,7 +31,7 @@ export SDC_FILE      := $(FUNC_SDC)
 include tools/tools.mk
 export NUM_THREADS
 
-.PHONY: all synth floorplan place early eqcheck check-floorplan picture ci clean FORCE
+.PHONY: all synth floorplan place early eqcheck eqcheck-final check-floorplan picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -44,14 +44,14 @@ all: place
 # file dates say. Each stamp lists the inputs and the settings in force.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "BEAMS=$(BEAMS)"; sha256sum $(1); } > $@.new
+	@{ echo "BEAMS=$(BEAMS) THREADS=$(NUM_THREADS)"; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON := flow/common.tcl Makefile tools/tools.mk
+FLOW_COMMON := flow/common.tcl
 
 $(SYNTH_DIR)/synth.sum: FORCE
-	$(call stamp,$(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl Makefile tools/tools.mk)
+	$(call stamp,$(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl)
 
 $(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$< $(SDC_FILES) flow/floorplan.tcl $(FLOW_COMMON))
@@ -86,6 +86,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
 	python3 scripts/netlist_stats.py $@ > $(SYNTH_DIR)/reports/units.txt
 
 eqcheck: $(SYNTH_DIR)/eqcheck/pass
+
+eqcheck-final: $(RUN_DIR)/final/eqcheck/pass
 
 # --------------------------------------------------------------------------
 # Floorplan: die, macros, pins, taps and grid
@@ -138,7 +140,27 @@ $(REPORTS_DIR)/placed.png: $(PNR_DIR)/7_placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
 	  openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
-ci: check-floorplan early
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+
+# Each step stops the run on a failure, so reaching the last line means
+# every step passed. The layout checks read the final DEF, and the
+# sign-off command fails there on a check that signoff/pending does not
+# list.
+CI_DIR     := build/ci
+CI_STEPS   := function bench-beams flow early eqcheck floorplan layout
+CI_SIGNOFF := signoff run signoff/tortona_csi.toml -j 4
+
+ci:
+	$(CI_SIGNOFF) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	$(MAKE) bench-beams
+	$(MAKE) final
+	$(CI_SIGNOFF) --early $(PNR_DIR)/7_placed.def --out $(CI_DIR)/early
+	$(MAKE) eqcheck-final
+	$(MAKE) check-floorplan
+	$(CI_SIGNOFF) --only placement,macros,grid,routing,slack --out $(CI_DIR)/layout
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 clean:
 	rm -rf $(RUN_DIR)

@@ -277,7 +277,7 @@ proc buffer_level {loads tile most master prefix} {
     for {set start 0} {$start < [llength $members]} {incr start $most} {
       set part [lrange $members $start [expr {$start + $most - 1}]]
       set name ${prefix}_[llength $buffers]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
       [$buffer findITerm Y] connect $net
       set sum_x 0.0

@@ -1,0 +1,123 @@
+# ==========================================================================
+# backend.mk  Clock trees, routing, ECO, final layout and views
+# ==========================================================================
+
+FINAL_DIR      := $(RUN_DIR)/final
+VIEWS_DIR      := $(RUN_DIR)/views
+SHIFT_SDC_FILE := sdc/tortona_csi_shift.sdc
+export FINAL_DIR VIEWS_DIR SHIFT_SDC_FILE
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+BACKEND_COMMON := flow/corners.tcl flow/clock_figures.tcl
+VIEW_CORNERS   := slow typical fast
+
+.PHONY: cts shift grt route eco final routed-picture views compare-pins
+
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+
+$(STAMPS)/cts.sum: $(PNR_DIR)/7_placed.odb FORCE
+	$(call stamp,$< $(SDC_FILES) flow/cts.tcl $(BACKEND_COMMON))
+
+$(STAMPS)/shift.sum: $(PNR_DIR)/8_cts.odb FORCE
+	$(call stamp,$< $(SDC_FILES) flow/shift_hold.tcl $(BACKEND_COMMON))
+
+$(STAMPS)/grt.sum: $(PNR_DIR)/8_shift.odb FORCE
+	$(call stamp,$< $(SDC_FILES) flow/global_route.tcl $(BACKEND_COMMON))
+
+$(STAMPS)/route.sum: $(PNR_DIR)/9_grt.odb FORCE
+	$(call stamp,$< $(SDC_FILES) flow/route.tcl $(BACKEND_COMMON))
+
+$(STAMPS)/eco.sum: $(PNR_DIR)/10_route.odb $(PNR_DIR)/10_route.spef FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SDC_FILES) flow/eco.tcl $(BACKEND_COMMON))
+
+$(STAMPS)/finish.sum: $(PNR_DIR)/11_eco.odb FORCE
+	$(call stamp,$< flow/finish.tcl $(BACKEND_COMMON))
+
+$(STAMPS)/views.sum: $(FINAL_DIR)/tortona_csi.odb $(VIEWS_DIR)/tortona_csi_views.sdc FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/views.tcl $(BACKEND_COMMON))
+
+# --------------------------------------------------------------------------
+# Clock trees, shift hold, global and detailed route, ECO
+# --------------------------------------------------------------------------
+
+cts: $(PNR_DIR)/8_cts.odb
+
+$(PNR_DIR)/8_cts.odb: $(STAMPS)/cts.sum
+	@mkdir -p $(LOGS)
+	$(call RUN_STAGE,flow/cts.tcl,$(LOGS)/8_cts.log)
+
+shift: $(PNR_DIR)/8_shift.odb
+
+$(PNR_DIR)/8_shift.odb: $(STAMPS)/shift.sum
+	$(call RUN_STAGE,flow/shift_hold.tcl,$(LOGS)/8_shift.log)
+
+grt: $(PNR_DIR)/9_grt.odb
+
+$(PNR_DIR)/9_grt.odb: $(STAMPS)/grt.sum
+	$(call RUN_STAGE,flow/global_route.tcl,$(LOGS)/9_grt.log)
+
+route: $(PNR_DIR)/10_route.odb
+
+$(PNR_DIR)/10_route.odb $(PNR_DIR)/10_route.spef &: $(STAMPS)/route.sum
+	$(call RUN_STAGE,flow/route.tcl,$(LOGS)/10_route.log)
+
+eco: $(PNR_DIR)/11_eco.odb
+
+$(PNR_DIR)/11_eco.odb $(PNR_DIR)/11_eco.spef &: $(STAMPS)/eco.sum
+	$(call RUN_STAGE,flow/eco.tcl,$(LOGS)/11_eco.log)
+
+# --------------------------------------------------------------------------
+# Final layout
+# --------------------------------------------------------------------------
+
+final: $(FINAL_DIR)/tortona_csi.def $(FINAL_DIR)/tortona_csi.gds routed-picture
+
+$(FINAL_DIR)/tortona_csi.odb $(FINAL_DIR)/tortona_csi.def $(FINAL_DIR)/tortona_csi.v &: $(STAMPS)/finish.sum
+	$(call RUN_STAGE,flow/finish.tcl,$(LOGS)/12_finish.log)
+
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+            $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+KIT_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FINAL_DIR)/tortona_csi.gds: $(FINAL_DIR)/tortona_csi.def flow/stream_gds.py
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --out $@ \
+	  > $(LOGS)/13_gds.log 2>&1 || { tail -30 $(LOGS)/13_gds.log; exit 1; }
+
+routed-picture: runs/tortona_csi_$(REV)_routed.png
+
+runs/tortona_csi_$(REV)_routed.png: $(FINAL_DIR)/tortona_csi.def flow/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
+	  openroad -exit flow/routed_picture.tcl > $(LOGS)/routed_picture.log 2>&1
+
+# --------------------------------------------------------------------------
+# Hand-off views, one session a corner
+# --------------------------------------------------------------------------
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/tortona_csi_$(corner).lib)
+
+# The views' SDC leaves out set_driving_cell, whose cell the timing model
+# would count into every arc.
+$(VIEWS_DIR)/tortona_csi_views.sdc: $(SDC_FILES)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' sdc/tortona_csi_common.sdc > $(@D)/tortona_csi_common.sdc
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
+
+$(VIEWS_DIR)/tortona_csi_%.lib: $(STAMPS)/views.sum
+	VIEW_CORNER=$* $(call RUN_STAGE,flow/views.tcl,$(LOGS)/views_$*.log)
+
+$(VIEWS_DIR)/tortona_csi.lef $(VIEWS_DIR)/tortona_csi.v $(VIEWS_DIR)/tortona_csi.sdc: $(VIEWS_DIR)/tortona_csi_typical.lib
+
+# --------------------------------------------------------------------------
+# Revision pins
+# --------------------------------------------------------------------------
+
+compare-pins:
+	python3 scripts/compare_pins.py --a build/a/final/tortona_csi.def --b build/b/final/tortona_csi.def

@@ -1,0 +1,103 @@
+# ==========================================================================
+# eco.tcl  Timing ECO on the routed database
+# ==========================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_figures.tcl]
+
+read_db $results/10_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+foreach corner $corner_names {
+  read_spef -corner $corner $results/10_route.spef
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_thread_count 8
+
+# --------------------------------------------------------------------------
+# Violations left by the route
+# --------------------------------------------------------------------------
+
+set setup_slack [worst_slack -max]
+set hold_slack  [worst_slack -min]
+puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+write_slack_report $reports/eco_slack_before.txt
+file delete -force $reports/eco_drc.rpt
+
+# --------------------------------------------------------------------------
+# Patch
+# --------------------------------------------------------------------------
+
+# A clean route passes through unchanged. Otherwise the cells already in
+# place are locked around the legalization, so that only new and resized
+# cells move, and the touched nets are routed again from their old wires.
+# Setup is repaired 6 ps past zero, because a patch repaired to 2 ps came
+# back at -0.3 ps once it was routed and extracted.
+if {$setup_slack < 0 || $hold_slack < 0} {
+  set block [ord::get_db_block]
+  set masters {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+
+  # The last setup paths already run on the largest LVT cells. The ECO may
+  # take SLVT for them, since the share stands near 10% against a cap of
+  # 28% and a patch changes some dozens of cells.
+  unset_dont_use *_ASAP7_75t_SL
+  set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+
+  global_route -start_incremental
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin 6
+  }
+  if {[worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin 4
+  }
+
+  # Repair may have removed some of the cells, so they are found by name.
+  set locked {}
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+
+  detailed_route \
+    -output_drc           $reports/eco_drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer    M7 \
+    -droute_end_iter      64 \
+    -verbose              1
+}
+
+set summary [open $reports/eco_summary.txt w]
+puts $summary [format "%-28s %6d" "router DRC markers" [count_markers $reports/eco_drc.rpt]]
+close $summary
+
+# Extraction drops the router's patches from the session, so the database
+# is written first.
+write_db $results/11_eco.odb
+
+# --------------------------------------------------------------------------
+# Extraction and reports
+# --------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/11_eco.spef
+foreach corner $corner_names {
+  read_spef -corner $corner $results/11_eco.spef
+}
+
+write_clock_report $reports/eco_clock.txt
+write_slack_report $reports/eco_slack.txt
