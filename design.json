@@ -47,7 +47,8 @@
       "+test=reset_min",
       "+test=rpt_stall",
       "+test=discard",
-      "+test=first_edge"
+      "+test=first_edge",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -8,14 +8,15 @@
 //   workload    three full reports back to back, FIGURE report_cycles
 //   stalls      valid gaps and rpt_ready backpressure, three small cases
 //   config      r5_config with SCRATCH traffic against reports
-//   malformed   malformed case, ERRORS, sb_status[7], sb_slot drops
+//   malformed   malformed case, ERRORS to its limit, sb_status[7], sb_slot drops
 //   shapes      r6_single_basis and regs
 //   reset_core  rst_n during a report, abort word, beat at release
 //   reset_rpt   rst_rpt_n during a report, reads around its release
 //   reset_min   minimum resets, resets across a word crossing
-//   rpt_stall   rpt_ready low for 60,000 core cycles
+//   rpt_stall   rpt_ready low for 60,000 core cycles, then a full FIFO
 //   discard     unrequested reports, DROPS
 //   first_edge  beat offered on the falling edge of each reset
+//   test_mode   reports with test_mode high and scan_en low
 
 module tortona_csi_tb;
 
@@ -506,6 +507,7 @@ module tortona_csi_tb;
     bit           read;
     bit           check;
     bit           restore;
+    bit           more;
     logic [31:0]  value;
     int           tag;
   } inject_t;
@@ -527,6 +529,7 @@ module tortona_csi_tb;
   bit           offer_push;
   inject_t      offer_inject;
   bit           offer_mid_packet;
+  bit           inject_open;
 
   bit           accept_in_packet;
   logic [3:0]   accept_kind;
@@ -546,6 +549,7 @@ module tortona_csi_tb;
     offered          = 0;
     offer_fires      = 0;
     offer_mid_packet = 0;
+    inject_open      = 0;
     accept_in_packet = 0;
     feed_stop        = feed_next;
     inject_q.delete();
@@ -583,16 +587,17 @@ module tortona_csi_tb;
     logic [131:0] beat;
     bit           may_go;
 
-    if (inject_q.size() != 0 && !offer_mid_packet) begin
+    if (inject_q.size() != 0 && (inject_open || !offer_mid_packet)) begin
       offer_inject = inject_q.pop_front();
       if (offer_inject.restore)
         offer_inject.data = register_beat(PKT_WRITE, REG_SCRATCH, scratch_shadow);
       offer_index      = -1;
       offered          = 1;
       chn_data         = offer_inject.data;
-      chn_last         = 1'b1;
+      chn_last         = !offer_inject.more;
+      inject_open      = offer_inject.more;
       offer_mid_packet = 0;
-    end else if (feed_next < feed_stop && !chance(gap_percent)) begin
+    end else if (!inject_open && feed_next < feed_stop && !chance(gap_percent)) begin
       may_go = 1;
       if (beat_report[feed_next] >= 0)
         completing_beat_may_go(may_go);
@@ -737,6 +742,34 @@ module tortona_csi_tb;
     item.value = value;
     item.tag   = ++inject_issued;
     inject_q.push_back(item);
+  endtask
+
+  // A read of two beats is malformed and gets no reply
+  task automatic queue_long_read(input logic [7:0] address);
+    inject_t item;
+    item      = '{default: '0};
+    item.data = register_beat(PKT_READ, address, 32'h0);
+    item.more = 1;
+    item.tag  = ++inject_issued;
+    inject_q.push_back(item);
+    item      = '{default: '0};
+    item.data = {random32(), random32(), random32(), random32()};
+    item.tag  = ++inject_issued;
+    inject_q.push_back(item);
+  endtask
+
+  // Single beats of types 0 and 4 to 15
+  task automatic queue_bad_beats(input int count);
+    inject_t    item;
+    logic [3:0] kind;
+    for (int k = 0; k < count; k++) begin
+      kind      = 4'(random32() % 13);
+      item      = '{default: '0};
+      item.data = {random32(), random32(), random32(), random32()};
+      item.data[3:0] = kind == 4'd0 ? 4'd0 : kind + 4'd3;
+      item.tag  = ++inject_issued;
+      inject_q.push_back(item);
+    end
   endtask
 
   task automatic wait_injected(input longint limit);
@@ -971,14 +1004,16 @@ module tortona_csi_tb;
     settle_ns = 5.0 * rpt_period_ns + 5.0 * period_ns;
 
     // chn_ready low from the third edge in reset to the second edge after
-    if (core_low_edges >= 3 && core_high_edges <= 2 && chn_ready !== 1'b0)
+    // In test mode the reset comes straight from the pin, so the port may
+    // take its first beat at the first edge after the release.
+    if (core_low_edges >= 3 && core_high_edges <= (test_mode === 1'b1 ? 0 : 2) && chn_ready !== 1'b0)
       monitor_fail(0, $sformatf("chn_ready is %b with the core in reset (%0d edges low, %0d high)",
                      chn_ready, core_low_edges, core_high_edges));
 
     if (core_started) begin
       if ($isunknown({chn_ready, sb_status}))
         monitor_fail(1, $sformatf("X or Z on core outputs: chn_ready %b sb_status %b", chn_ready, sb_status));
-      if (rpt_started && scan_out !== 8'h00)
+      if (rpt_started && test_mode !== 1'b1 && scan_out !== 8'h00)
         monitor_fail(2, $sformatf("scan_out is %b in function mode", scan_out));
     end
 
@@ -998,7 +1033,7 @@ module tortona_csi_tb;
   end
 
   always @(negedge clk_rpt) begin
-    if (rpt_low_edges >= 3 && rpt_high_edges <= 2 && rpt_valid !== 1'b0)
+    if (rpt_low_edges >= 3 && rpt_high_edges <= (test_mode === 1'b1 ? 0 : 2) && rpt_valid !== 1'b0)
       monitor_fail(6, $sformatf("rpt_valid is %b with the report side in reset (%0d edges low, %0d high)",
                      rpt_valid, rpt_low_edges, rpt_high_edges));
     if (rpt_started && $isunknown({rpt_valid, rpt_last, rpt_data}))
@@ -1211,7 +1246,10 @@ module tortona_csi_tb;
   endtask
 
   task automatic test_malformed();
-    watchdog_cycles   = 300000;
+    logic [31:0] count;
+    longint      start;
+
+    watchdog_cycles   = 400000;
     gap_percent       = 10;
     rpt_ready_percent = 70;
 
@@ -1261,6 +1299,49 @@ module tortona_csi_tb;
     sb_slot = 1'b1;
     wait_quiet(40000, "sb_slot during processing");
     check_idle("sb_slot");
+
+    // sb_slot while a third report's header waits for a half in the skid
+    // buffer. The beats taken before it are parsed first, so the drop
+    // takes the half as soon as point 0 starts to fill it, and point 1's
+    // packet then fills it again until a second sb_slot.
+    feed(segment_first(0), segment_end[1], 1);
+    wait_completion(completions + 2, 10000);
+    status_checks = 0;
+    feed_segment(0, 0);
+    start = core_cycle;
+    while (!(offered && offer_index >= segment_first(0) + 2 && chn_ready === 1'b0) && core_cycle - start < 20000)
+      after_negedge();
+    if (chn_ready !== 1'b0)
+      fail("the third header never waited for a half");
+    wait_clk(3);
+    after_negedge();
+    sb_slot = 1'b1;
+    wait_quiet(40000, "sb_slot behind a waiting header");
+    wait_clk(20);
+    if (sb_status[0] !== 1'b1)
+      fail($sformatf("sb_status %08b: point 1 of the dropped report is not filling a half", sb_status));
+    after_negedge();
+    sb_slot = 1'b1;
+    check_dropped("sb_slot behind a waiting header");
+    status_checks = 1;
+    small_report("report after sb_slot behind a waiting header");
+
+    // a read of two beats counts once and gets no reply
+    malformed_allowed = 1;
+    reg_read(REG_ERRORS, count);
+    queue_long_read(REG_SCRATCH);
+    reg_expect(REG_ERRORS, count + 1);
+    wait_quiet(5000, "read of two beats");
+
+    // ERRORS stops at 0xFFFF
+    queue_bad_beats(32'hFFFE - (count + 1));
+    wait_injected(80000);
+    reg_expect(REG_ERRORS, 32'hFFFE);
+    queue_bad_beats(3);
+    reg_expect(REG_ERRORS, 32'hFFFF);
+    wait_quiet(5000, "ERRORS at its limit");
+    if (sb_status[7] !== 1'b1)
+      fail($sformatf("sb_status[7] is %b after the malformed beats", sb_status[7]));
   endtask
 
   task automatic test_shapes();
@@ -1558,6 +1639,7 @@ module tortona_csi_tb;
 
   task automatic test_rpt_stall();
     logic [31:0] drops;
+    int          seen;
 
     watchdog_cycles   = 150000;
     rpt_ready_percent = 100;
@@ -1573,6 +1655,21 @@ module tortona_csi_tb;
     wait_quiet(40000, "reports after the stall");
     reg_expect(REG_DROPS, drops);
     check_counters(report_count, 0);
+
+    // With rpt_ready low from the start, a reply and two reports fill the
+    // output register and the FIFO, so the third header waits for space
+    use_case("smallest");
+    seen = reports_seen;
+    rpt_ready_hold_low = 1;
+    queue_read(REG_SCRATCH, 1, 32'h0);
+    feed(0, in_count, 1);
+    wait_completion(report_count, 20000);
+    wait_clk(12000);
+    if (reports_seen != seen)
+      fail("a report moved while rpt_ready was low from its first word");
+    rpt_ready_hold_low = 0;
+    wait_quiet(40000, "reports after a stall from the first word");
+    check_counters(2 * report_count, 0);
     check_idle("rpt_stall");
   endtask
 
@@ -1669,6 +1766,29 @@ module tortona_csi_tb;
     check_idle("first_edge");
   endtask
 
+  // Capture in test mode, where both resets come straight from the pins
+  task automatic test_test_mode();
+    watchdog_cycles   = 60000;
+    rpt_ready_percent = 100;
+    test_mode         = 1'b1;
+    reset_both(20);
+    check_reset_values();
+    use_case("smallest");
+    small_report("report in test mode");
+
+    after_negedge();
+    pulse_resets(1, 0, reset_min_ns);
+    wait_clk(20);
+    clear_expectations();
+    small_report("report after a core reset in test mode");
+
+    @(negedge clk_rpt);
+    pulse_resets(0, 1, reset_min_ns);
+    wait_clk(20);
+    small_report("report after a report reset in test mode");
+    check_idle("test_mode");
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1733,6 +1853,7 @@ module tortona_csi_tb;
     offer_index           = -1;
     offer_push            = 0;
     offer_mid_packet      = 0;
+    inject_open           = 0;
     accept_in_packet      = 0;
     accept_cycle          = 0;
     beats_taken           = 0;
@@ -1795,6 +1916,7 @@ module tortona_csi_tb;
       "rpt_stall":  test_rpt_stall();
       "discard":    test_discard();
       "first_edge": test_first_edge();
+      "test_mode":  test_test_mode();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
