@@ -1,5 +1,5 @@
 # ==========================================================================
-# tools.mk  Tool commands for synthesis, layout and equivalence
+# tools.mk  Tool commands for synthesis, layout, equivalence and simulation
 # ==========================================================================
 
 NUM_THREADS  := 8
@@ -67,3 +67,11 @@ $(EQ_FINAL_DIR)/pass: $(RUN_DIR)/final/tortona_csi.v tools/eqcheck.yaml scripts/
 	sed -e "s|@LIBS@|$${libs%, }|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck.yaml > $(EQ_FINAL_DIR)/job.yaml
 	cd $$(realpath $(EQ_FINAL_DIR)) && timeout $(STAGE_LIMIT) eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
 	touch $@
+
+# --------------------------------------------------------------------------
+# Gate-level simulation
+# --------------------------------------------------------------------------
+
+# The checks fill in {files} and {top} and append their plusargs. The
+# netlist runs from X on the kit's cell models, with timing off.
+SIMULATE := poppy sim -nospecify --threads 4 --build-threads 4 --seed 1 -f {files} --top {top}
