@@ -141,6 +141,48 @@ $(REPORTS_DIR)/placed.png: $(PNR_DIR)/7_placed.def flow/picture.tcl
 	  openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 # --------------------------------------------------------------------------
+# Gate-level scan and reset checks
+# --------------------------------------------------------------------------
+
+# Both run on the final netlist. GATE_NETLIST=$(RUN_DIR)/checks/placed.v
+# runs them on the placed layout instead, and the reset check also takes
+# the synthesized netlist.
+GATE_NETLIST ?= $(RUN_DIR)/final/tortona_csi.v
+CHECKS_DIR   := $(RUN_DIR)/checks
+CHAIN_REPORT := $(REPORTS_DIR)/scan_chains.txt
+GATE_MODELS  := models/fakeram7_256x32.sv models/fakeram7_64x28.sv
+SCAN_CHECK   := tests/scan/scan_shift.py tests/scan/scan_shift_tb.sv tests/scan/cell_models.py
+RESET_CHECK  := tests/reset/reset_x.py tests/reset/reset_x_tb.sv tests/scan/cell_models.py
+
+.PHONY: scan-shift reset-x
+
+scan-shift: $(CHECKS_DIR)/scan_shift/pass
+
+reset-x: $(CHECKS_DIR)/reset_x/pass
+
+$(CHECKS_DIR)/scan_shift.sum: $(GATE_NETLIST) FORCE
+	$(call stamp,$< $(CHAIN_REPORT) $(SCAN_CHECK) $(GATE_MODELS))
+
+$(CHECKS_DIR)/reset_x.sum: $(GATE_NETLIST) FORCE
+	$(call stamp,$< $(RESET_CHECK) $(GATE_MODELS))
+
+$(CHECKS_DIR)/scan_shift/pass: $(CHECKS_DIR)/scan_shift.sum
+	rm -rf $(@D) && mkdir -p $(@D)
+	SIMULATOR='$(SIMULATE)' python3 tests/scan/scan_shift.py --netlist $(GATE_NETLIST) \
+	  --chains $(CHAIN_REPORT) --models $(GATE_MODELS) --work $(@D) | tee $(@D)/result.txt
+	touch $@
+
+$(CHECKS_DIR)/reset_x/pass: $(CHECKS_DIR)/reset_x.sum
+	rm -rf $(@D) && mkdir -p $(@D)
+	SIMULATOR='$(SIMULATE)' python3 tests/reset/reset_x.py --netlist $(GATE_NETLIST) \
+	  --models $(GATE_MODELS) --work $(@D) | tee $(@D)/result.txt
+	touch $@
+
+$(CHECKS_DIR)/placed.v: $(PNR_DIR)/7_placed.def tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	DEF_FILE=$< NETLIST_FILE=$@ $(call RUN_STAGE,tests/scan/write_netlist.tcl,$(CHECKS_DIR)/placed.log)
+
+# --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
 
@@ -149,7 +191,7 @@ $(REPORTS_DIR)/placed.png: $(PNR_DIR)/7_placed.def flow/picture.tcl
 # sign-off command fails there on a check that signoff/pending does not
 # list.
 CI_DIR     := build/ci
-CI_STEPS   := function bench-beams flow early eqcheck floorplan layout
+CI_STEPS   := function bench-beams flow early eqcheck floorplan gate layout
 CI_SIGNOFF := signoff run signoff/tortona_csi.toml -j 4
 
 ci:
@@ -159,6 +201,7 @@ ci:
 	$(CI_SIGNOFF) --early $(PNR_DIR)/7_placed.def --out $(CI_DIR)/early
 	$(MAKE) eqcheck-final
 	$(MAKE) check-floorplan
+	$(MAKE) scan-shift reset-x
 	$(CI_SIGNOFF) --only placement,macros,grid,routing,slack --out $(CI_DIR)/layout
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
