@@ -76,6 +76,12 @@ set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_dont_touch $clock_gates
 puts "clock gates kept: [llength $clock_gates]"
 
+# The reset bypass cells stay as written, so that case analysis on
+# test_mode cuts the reset pin from the logic.
+set bypass_cells [get_cells -hierarchical -filter "ref_name =~ AO22*"]
+set_dont_touch $bypass_cells
+puts "reset bypass cells kept: [llength $bypass_cells]"
+
 # --------------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------------
