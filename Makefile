@@ -227,7 +227,7 @@ VERILATOR   ?= verilator
 
 bench-beams: $(foreach beams,$(BEAMS_TRIED),$(BENCH_DIR)/beams$(beams)/pass)
 
-$(BENCH_DIR)/beams%/pass: $(RTL_SOURCES) tb/tortona_csi_tb.sv tb/models/ICGx1_ASAP7_75t_L.sv models/fakeram7_256x32.sv models/fakeram7_64x28.sv design.json
+$(BENCH_DIR)/beams%/pass: $(RTL_SOURCES) tb/tortona_csi_tb.sv $(wildcard tb/models/*.sv) models/fakeram7_256x32.sv models/fakeram7_64x28.sv design.json
 	@mkdir -p $(@D)
 	sed 's/^  parameter int BEAMS = 1$$/  parameter int BEAMS = $*/' rtl/tortona_csi.sv > $(@D)/tortona_csi.sv
 	grep -q 'parameter int BEAMS = $*$$' $(@D)/tortona_csi.sv
@@ -235,7 +235,7 @@ $(BENCH_DIR)/beams%/pass: $(RTL_SOURCES) tb/tortona_csi_tb.sv tb/models/ICGx1_AS
 	  | sed 's|^rtl/tortona_csi.sv$$|$(@D)/tortona_csi.sv|' > $(@D)/files.f
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-ZERODLY -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j 4 \
-	  --Mdir $(@D)/obj -o bench tb/models/ICGx1_ASAP7_75t_L.sv models/fakeram7_256x32.sv \
+	  --Mdir $(@D)/obj -o bench $(wildcard tb/models/*.sv) models/fakeram7_256x32.sv \
 	  models/fakeram7_64x28.sv -f $(@D)/files.f --top-module tortona_csi_tb > $(@D)/build.log 2>&1 \
 	  || { tail -20 $(@D)/build.log; exit 1; }
 	for run in stalls workload; do \

@@ -13,6 +13,8 @@ module csi_reset_sync (
   logic stage1;
   logic stage2;
   logic stage3;
+  logic rst_pin;
+  logic test_mode_n;
 
   // Synchronous assertion and release
   always_ff @(posedge clk) begin
@@ -21,8 +23,31 @@ module csi_reset_sync (
     stage3 <= stage2;
   end
 
-  // Scan takes the reset straight from the pin
-  assign rst_port = test_mode ? ~rst_n : stage2;
-  assign rst      = test_mode ? ~rst_n : stage3;
+  // ------------------------------------------------------------------------
+  // Scan bypass
+  // ------------------------------------------------------------------------
+
+  // Scan takes the reset straight from the pin. The bypass muxes are kit
+  // cells, because synthesis built an inferred mux with a redundant term
+  // from the pin that function mode's case analysis on test_mode does not
+  // cut, so the raw reset reached the logic in the timing graph.
+  assign rst_pin     = ~rst_n;
+  assign test_mode_n = ~test_mode;
+
+  AO22x1_ASAP7_75t_L u_port_bypass (
+    .A1 (test_mode),
+    .A2 (rst_pin),
+    .B1 (test_mode_n),
+    .B2 (stage2),
+    .Y  (rst_port)
+  );
+
+  AO22x1_ASAP7_75t_L u_logic_bypass (
+    .A1 (test_mode),
+    .A2 (rst_pin),
+    .B1 (test_mode_n),
+    .B2 (stage3),
+    .Y  (rst)
+  );
 
 endmodule
