@@ -404,7 +404,29 @@ of about 280 x 175 um.
 
 Signals route on M1 to M7, and M8 and M9 carry power. The grid has rails on
 M1 and M2, straps on M5 to M7 and wide M8 and M9 straps, fed from bumps
-50 um apart in one row centred on each macro band.
+50 um apart in one row centred on each macro band. Each bump feeds the M9
+straps of its net that pass under its 16 um pad.
+
+The centre band lies 60 to 70 um from either bump row, so the drop is set by
+how well the grid carries current north and south. The grid in the table
+below meets the 3% limit with the macros at their planned powers (1.5 mW
+for each ``fakeram7_256x32`` and 0.5 mW for each ``fakeram7_64x28``, 56 mW
+in all) and up to 173 mW of further power spread over the core. That 173 mW is the
+logic power budget, and it also covers the macros' own clock and access
+power beyond the planned figures. Every macro clock is gated by its chip
+enable, so an idle macro draws no clock power.
+
+=====  ===========  ============  ======================================
+Layer  Width (um)   Pitch (um)    Use
+=====  ===========  ============  ======================================
+M1     0.018        row           rails
+M2     0.018        row           rails
+M5     0.120        4.05          vertical straps, one pair a pitch
+M6     0.288        5.4           horizontal straps
+M7     0.544        10.8          vertical straps
+M8     1.800        5.6           horizontal straps, power only
+M9     1.800        5.6           vertical straps, power only
+=====  ===========  ============  ======================================
 
 5.1 Revision B
 --------------

@@ -130,12 +130,16 @@ proc drop_idle_leaf {inst} {
 # --------------------------------------------------------------------------
 
 # The tree builder gives macros a tree of their own, which clocked banks
-# far ahead of their registers. Their pins come off now and are hung on the
-# register tree below.
+# far ahead of their registers. Each bank's clock gate comes off now and is
+# hung on the register tree below.
 set bank_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm clk]
+    set gate [driver_of [[$inst findITerm clk] getNet]]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName] has no clock gate of its own"
+    }
+    set iterm [$gate findITerm CLK]
     lappend bank_clocks [list $iterm [$iterm getNet]]
     $iterm disconnect
   }
@@ -283,8 +287,19 @@ foreach clock {clk clk_rpt} {
   }
 }
 
+# A bank leaf is judged at the macro's clock pin, behind its clock gate
 proc leaf_sinks {leaf} {
-  get_pins -of_objects [get_nets [[[$leaf findITerm Y] getNet] getName]] -filter "direction == input"
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets [[[$leaf findITerm Y] getNet] getName]] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set gated [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      lappend pins {*}[get_pins -of_objects $gated -filter "direction == input"]
+    } else {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }
 
 proc feed_nets {leaf} {

@@ -35,11 +35,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
+# The centre band lies 60 to 70 um from either bump row, so M9 carries its
+# current north and south at about a third of the layer for each net. The
+# M5 straps are close enough that no cell is more than 2 um of its thin
+# rails from a via stack.
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 4.05 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.8 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.800 -pitch 10.8 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.800 -spacing 1.000 -pitch 5.6  -offset 1.000
+add_pdn_stripe -grid core -layer M9 -width 1.800 -spacing 1.000 -pitch 5.6  -offset 1.000
 
 # Cut pitches above M6 follow the via spacing rules of the kit's deck
 # (V6 and V7 at 0.078 um, V8 at 0.114 um); pdngen's default arrays break them.
@@ -113,33 +117,80 @@ foreach net_name {VDD VSS} {
 close $toml
 
 # --------------------------------------------------------------------------
-# Drop with the banks' currents alone
+# Drop at the planned powers
 # --------------------------------------------------------------------------
 
-# The platform gives M8 and M9 no resistance, which stops the solver.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
-# Standard cells are unplaced here, so only the banks draw current, at
-# their planned powers.
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq "fakeram7_256x32"} {
-    set_pdnsim_inst_power -inst [$inst getName] -power 1.5e-3
-  } elseif {$master eq "fakeram7_64x28"} {
-    set_pdnsim_inst_power -inst [$inst getName] -power 0.5e-3
-  }
+# Sheet resistances are the platform's per-um wire resistances at each
+# layer's minimum width, and its via resistances per cut. The platform gives
+# M8 and M9 none, so they take M7's, as sign-off does.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {
+  M1 1.268  V1 17.2  M2 0.832  V2 17.2  M3 0.654  V3 17.2  M4 0.487
+  V4 11.8   M5 0.463 V5 11.8   M6 0.380 V6 8.2   M7 0.401  V7 8.2
+  M8 0.401  V8 6.3   M9 0.401
+} {
+  [$tech findLayer $layer] setResistance $ohms
 }
 
 foreach {net_name volts} {VDD 0.7 VSS 0.0} {
   set vsrc [open $reports/${net_name}_bumps.src w]
   foreach point [dict get $sources $net_name] {
-    puts $vsrc [format "%.3f,%.3f,1.6,%.2f" {*}$point $volts]
+    puts $vsrc [format "%.3f,%.3f,1.8,%.2f" {*}$point $volts]
   }
   close $vsrc
   set_pdnsim_net_voltage -net $net_name -voltage $volts
-  analyze_power_grid -net $net_name -vsrc $reports/${net_name}_bumps.src \
-    -voltage_file $reports/${net_name}_macro_drop.csv > $reports/${net_name}_macro_drop.txt
 }
+
+# First the banks alone, at their planned powers. Then a trial logic load
+# spread evenly over the taps, which stand in for the unplaced cells. The
+# drop grows linearly with it, which gives the logic power that the 3%
+# limit leaves.
+set banks {}
+set taps {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram7_256x32"} {
+    lappend banks $inst 1.5e-3
+  } elseif {$master eq "fakeram7_64x28"} {
+    lappend banks $inst 0.5e-3
+  } elseif {$master eq $tap_cell} {
+    lappend taps $inst
+  }
+}
+
+# Worst drop in percent, read from the voltage file
+proc worst_drop {net_name volts stem} {
+  global reports
+  set csv $reports/${net_name}_$stem.csv
+  analyze_power_grid -net $net_name -vsrc $reports/${net_name}_bumps.src -voltage_file $csv
+  set channel [open $csv]
+  gets $channel
+  set drop 0.0
+  while {[gets $channel line] >= 0} {
+    set drop [expr {max($drop, abs([lindex [split $line ,] end] - $volts))}]
+  }
+  close $channel
+  expr {100.0 * $drop / 0.7}
+}
+
+set trial_logic 100.0
+set drop_report [open $reports/grid_drop.txt w]
+puts $drop_report [format "%-5s %10s %14s %14s" net banks_pct trial_pct logic_mw_at_3]
+foreach {net_name volts} {VDD 0.7 VSS 0.0} {
+  foreach {inst power} $banks {
+    set_pdnsim_inst_power -inst [$inst getName] -power $power
+  }
+  foreach inst $taps {
+    set_pdnsim_inst_power -inst [$inst getName] -power 0.0
+  }
+  set banks_only [worst_drop $net_name $volts macro_drop]
+  foreach inst $taps {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$trial_logic * 1e-3 / [llength $taps]}]
+  }
+  set with_logic [worst_drop $net_name $volts trial_drop]
+  set allowed [expr {$trial_logic * (3.0 - $banks_only) / ($with_logic - $banks_only)}]
+  puts $drop_report [format "%-5s %10.2f %14.2f %14.1f" $net_name $banks_only $with_logic $allowed]
+}
+close $drop_report
 
 write_db $results/4_pdn.odb

@@ -260,10 +260,11 @@ close $report
 # --------------------------------------------------------------------------
 
 # scan_en is constant in both modes, so no repair step buffers it. Leaf
-# buffers serve the enables of one tile, a middle level serves the leaves of
-# a larger tile, and one root buffer by the pin drives the middle level.
-# All of it is made dont_touch once wired, or timing-driven placement
-# strips it again.
+# buffers serve the enables of one tile, and each level above serves a
+# larger tile, so that no net of the tree spans more than about 100 um and
+# every pin stays under the 320 ps slew limit. A root at the centre drives
+# the top level, and a buffer at the pin drives the root. All of it is made
+# dont_touch once wired, or timing-driven placement strips it again.
 proc buffer_level {loads tile most master prefix} {
   global block db dbu
   set groups [dict create]
@@ -299,16 +300,28 @@ proc buffer_level {loads tile most master prefix} {
 
 set scan_enable [port_net scan_en]
 set enables [lmap iterm [$scan_enable getITerms] { set iterm }]
-set leaves  [buffer_level $enables 16.0 40 BUFx4_ASAP7_75t_L scan_en_leaf]
-set middles [buffer_level $leaves  64.0 16 BUFx12f_ASAP7_75t_L scan_en_mid]
-set roots   [buffer_level $middles 1e6  64 BUFx12f_ASAP7_75t_L scan_en_root]
+set leaves  [buffer_level $enables 16.0 24 BUFx6f_ASAP7_75t_L  scan_en_leaf]
+set middles [buffer_level $leaves  48.0 12 BUFx12f_ASAP7_75t_L scan_en_mid]
+set uppers  [buffer_level $middles 96.0 16 BUFx16f_ASAP7_75t_L scan_en_upper]
+set roots   [buffer_level $uppers  1e6  16 BUFx16f_ASAP7_75t_L scan_en_root]
+
+# Pin buffer
+set pin_box [lindex [[lindex [[$block findBTerm scan_en] getBPins] 0] getBoxes] 0]
+set pin_buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] scan_en_pin]
+set pin_net [odb::dbNet_create $block scan_en_pin_net]
+[$pin_buffer findITerm Y] connect $pin_net
 foreach iterm $roots {
-  $iterm connect $scan_enable
+  $iterm connect $pin_net
 }
-foreach iterm [concat $leaves $middles $roots] {
+$pin_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] + 2 * $dbu}]
+$pin_buffer setPlacementStatus PLACED
+set roots [list [$pin_buffer findITerm A]]
+[lindex $roots 0] connect $scan_enable
+
+foreach iterm [concat $leaves $middles $uppers $roots] {
   [$iterm getInst] setDoNotTouch 1
   [[[$iterm getInst] findITerm Y] getNet] setDoNotTouch 1
 }
-puts "scan_en tree: [llength $enables] enables, [llength $leaves] leaves, [llength $middles] middle buffers"
+puts "scan_en tree: [llength $enables] enables, [llength $leaves] leaves, [llength $middles] middle and [llength $uppers] upper buffers"
 
 global_connect
