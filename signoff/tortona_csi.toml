@@ -163,3 +163,21 @@ scheme = "reset"
 from   = ["rst_n", "rst_rpt_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, synchronized in both domains"
+
+# Report FIFO pointers and handshakes, each into a two-stage synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rpt_fifo.wr_gray", "u_rpt_fifo.rd_gray", "u_rpt_fifo.ack_flag", "u_rpt_fifo.sent_flag"]
+reason = "Gray-coded FIFO pointers, and the reply acknowledge and sent toggles, which change once per transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rst_core.stage3", "u_rst_rpt.stage2", "u_rpt_fifo.u_sync_core_rst.q"]
+reason = "reset state of each domain, and its echo, seen by the other domain for the FIFO flush and the write hold"
+
+# FIFO words are read only once the synchronized write pointer shows them
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rpt_fifo.g_entry[*].word"]
+to     = ["u_rpt_fifo.out_reply", "u_rpt_fifo.report_open", "u_rpt_fifo.rpt_data", "u_rpt_fifo.rpt_last"]
+reason = "report FIFO words, written a full synchronizer delay before the read side can select them"
