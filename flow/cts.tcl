@@ -139,6 +139,9 @@ foreach inst [$block getInsts] {
     if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
       error "[$inst getName] has no clock gate of its own"
     }
+    # A gate of the smallest size drives the macro pin at 327 ps of slew
+    # at the slow corner, over the 320 ps limit.
+    $gate swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
     set iterm [$gate findITerm CLK]
     lappend bank_clocks [list $iterm [$iterm getNet]]
     $iterm disconnect

@@ -22,7 +22,8 @@ set_thread_count 8
 
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
-puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+set slew_misses [sta::max_slew_violation_count]
+puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew misses" $setup_slack $hold_slack $slew_misses]
 write_slack_report $reports/eco_slack_before.txt
 file delete -force $reports/eco_drc.rpt
 
@@ -35,7 +36,7 @@ file delete -force $reports/eco_drc.rpt
 # cells move, and the touched nets are routed again from their old wires.
 # Setup is repaired 6 ps past zero, because a patch repaired to 2 ps came
 # back at -0.3 ps once it was routed and extracted.
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
   set block [ord::get_db_block]
   set masters {}
   foreach inst [$block getInsts] {
@@ -51,7 +52,18 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
   global_route -start_incremental
-  if {$setup_slack < 0} {
+
+  # Long nets that placement's estimates passed, such as the scan_en trunk,
+  # can miss the slew limit once routed and extracted.
+  if {$slew_misses > 0} {
+    repair_design
+  }
+  # The last paths are long control cones that already run on SLVT, where
+  # repair stopped at -8 ps because each step cost more area than the
+  # default trade allows. The patch touches a few hundred cells, so the
+  # area counts for little here.
+  set_opt_config -area_per_period 20
+  if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 6
   }
   if {[worst_slack -min] < 0} {

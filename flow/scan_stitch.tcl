@@ -261,16 +261,19 @@ close $report
 
 # scan_en is constant in both modes, so no repair step buffers it. Leaf
 # buffers serve the enables of one tile, and each level above serves a
-# larger tile, so that no net of the tree spans more than about 100 um and
+# larger tile, up to one branch buffer in each quarter of the die, so that
 # every pin stays under the 320 ps slew limit. A root at the centre drives
-# the top level, and a buffer at the pin drives the root. All of it is made
+# the four branches, and a buffer at the pin drives the root. All of it is made
 # dont_touch once wired, or timing-driven placement strips it again.
-proc buffer_level {loads tile most master prefix} {
+proc buffer_level {loads tile most master prefix {tile_y ""}} {
   global block db dbu
+  if {$tile_y eq ""} {
+    set tile_y $tile
+  }
   set groups [dict create]
   foreach iterm $loads {
     lassign [centre [$iterm getInst]] x y
-    dict lappend groups [expr {int($x / $tile)}],[expr {int($y / $tile)}] [list $x $y $iterm]
+    dict lappend groups [expr {int($x / $tile)}],[expr {int($y / $tile_y)}] [list $x $y $iterm]
   }
   set buffers {}
   dict for {key members} $groups {
@@ -303,7 +306,13 @@ set enables [lmap iterm [$scan_enable getITerms] { set iterm }]
 set leaves  [buffer_level $enables 16.0 24 BUFx6f_ASAP7_75t_L  scan_en_leaf]
 set middles [buffer_level $leaves  48.0 12 BUFx12f_ASAP7_75t_L scan_en_mid]
 set uppers  [buffer_level $middles 96.0 16 BUFx16f_ASAP7_75t_L scan_en_upper]
-set roots   [buffer_level $uppers  1e6  16 BUFx16f_ASAP7_75t_L scan_en_root]
+
+# One branch buffer for each quarter of the die
+set die [$block getDieArea]
+set quarter_x [expr {[$die dx] / 2.0 / $dbu + 0.01}]
+set quarter_y [expr {[$die dy] / 2.0 / $dbu + 0.01}]
+set branches [buffer_level $uppers $quarter_x 16 BUFx16f_ASAP7_75t_L scan_en_branch $quarter_y]
+set roots    [buffer_level $branches 1e6 16 BUFx16f_ASAP7_75t_L scan_en_root]
 
 # Pin buffer
 set pin_box [lindex [[lindex [[$block findBTerm scan_en] getBPins] 0] getBoxes] 0]
@@ -318,10 +327,10 @@ $pin_buffer setPlacementStatus PLACED
 set roots [list [$pin_buffer findITerm A]]
 [lindex $roots 0] connect $scan_enable
 
-foreach iterm [concat $leaves $middles $uppers $roots] {
+foreach iterm [concat $leaves $middles $uppers $branches $roots] {
   [$iterm getInst] setDoNotTouch 1
   [[[$iterm getInst] findITerm Y] getNet] setDoNotTouch 1
 }
-puts "scan_en tree: [llength $enables] enables, [llength $leaves] leaves, [llength $middles] middle and [llength $uppers] upper buffers"
+puts "scan_en tree: [llength $enables] enables, [llength $leaves] leaves, [llength $middles] middle, [llength $uppers] upper and [llength $branches] branch buffers"
 
 global_connect

@@ -48,7 +48,9 @@ estimate_parasitics -placement
 
 # With test_mode high, rst_n reaches the logic behind the reset bypass
 # under its 667 ps bound, which function mode never times. The chain heads
-# take scan_in straight from the pins, so they need hold buffers.
+# take scan_in straight from the pins, so they need hold buffers. Their
+# margin covers the routing, which took 16 ps off one head at the fast
+# corner, since no later stage times shift mode.
 #
 # Every function path has nanoseconds to spare in shift, so an open repair
 # here strips hold buffers, shrinks cells and rebuilds logic that function
@@ -57,7 +59,7 @@ estimate_parasitics -placement
 write_slack_report $reports/shift_slack_before.txt
 repair_timing -setup -setup_margin 5 \
   -skip_buffer_removal -skip_size_down -skip_vt_swap -skip_pin_swap -skip_gate_cloning -skip_last_gasp
-repair_timing -hold -hold_margin 10 -skip_size_down
+repair_timing -hold -hold_margin 25 -skip_size_down
 detailed_placement
 check_placement
 estimate_parasitics -placement
