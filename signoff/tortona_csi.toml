@@ -41,107 +41,209 @@ model = ["models/fakeram7_64x28.sv"]
 
 # Bumps 50 um apart in one row centred on each macro band, each taken as the
 # M9 strap points under its 16 um pad. Copied from the grid stage's report
-# (build/a/reports/power_sources.toml) for the frozen outline.
+# (build/a/reports/power_sources.toml) for the frozen outline and grid.
 [power]
 sources.VDD = [
-  ["M9", 8.480, 14.080],
-  ["M9", 8.480, 22.080],
-  ["M9", 8.480, 30.080],
-  ["M9", 19.280, 14.080],
-  ["M9", 19.280, 22.080],
-  ["M9", 19.280, 30.080],
-  ["M9", 62.480, 14.080],
-  ["M9", 62.480, 22.080],
-  ["M9", 62.480, 30.080],
-  ["M9", 73.280, 14.080],
-  ["M9", 73.280, 22.080],
-  ["M9", 73.280, 30.080],
-  ["M9", 116.480, 14.080],
-  ["M9", 116.480, 22.080],
-  ["M9", 116.480, 30.080],
-  ["M9", 159.680, 14.080],
-  ["M9", 159.680, 22.080],
-  ["M9", 159.680, 30.080],
-  ["M9", 170.480, 14.080],
-  ["M9", 170.480, 22.080],
-  ["M9", 170.480, 30.080],
-  ["M9", 213.680, 14.080],
-  ["M9", 213.680, 22.080],
-  ["M9", 213.680, 30.080],
-  ["M9", 267.680, 14.080],
-  ["M9", 267.680, 22.080],
-  ["M9", 267.680, 30.080],
-  ["M9", 8.480, 147.040],
-  ["M9", 8.480, 155.040],
-  ["M9", 8.480, 163.040],
-  ["M9", 19.280, 147.040],
-  ["M9", 19.280, 155.040],
-  ["M9", 19.280, 163.040],
-  ["M9", 62.480, 147.040],
-  ["M9", 62.480, 155.040],
-  ["M9", 62.480, 163.040],
-  ["M9", 73.280, 147.040],
-  ["M9", 73.280, 155.040],
-  ["M9", 73.280, 163.040],
-  ["M9", 116.480, 147.040],
-  ["M9", 116.480, 155.040],
-  ["M9", 116.480, 163.040],
-  ["M9", 159.680, 147.040],
-  ["M9", 159.680, 155.040],
-  ["M9", 159.680, 163.040],
-  ["M9", 170.480, 147.040],
-  ["M9", 170.480, 155.040],
-  ["M9", 170.480, 163.040],
-  ["M9", 213.680, 147.040],
-  ["M9", 213.680, 155.040],
-  ["M9", 213.680, 163.040],
-  ["M9", 267.680, 147.040],
-  ["M9", 267.680, 155.040],
-  ["M9", 267.680, 163.040]
+  ["M9", 10.480, 14.080],
+  ["M9", 10.480, 22.080],
+  ["M9", 10.480, 30.080],
+  ["M9", 16.080, 14.080],
+  ["M9", 16.080, 22.080],
+  ["M9", 16.080, 30.080],
+  ["M9", 21.680, 14.080],
+  ["M9", 21.680, 22.080],
+  ["M9", 21.680, 30.080],
+  ["M9", 60.880, 14.080],
+  ["M9", 60.880, 22.080],
+  ["M9", 60.880, 30.080],
+  ["M9", 66.480, 14.080],
+  ["M9", 66.480, 22.080],
+  ["M9", 66.480, 30.080],
+  ["M9", 72.080, 14.080],
+  ["M9", 72.080, 22.080],
+  ["M9", 72.080, 30.080],
+  ["M9", 111.280, 14.080],
+  ["M9", 111.280, 22.080],
+  ["M9", 111.280, 30.080],
+  ["M9", 116.880, 14.080],
+  ["M9", 116.880, 22.080],
+  ["M9", 116.880, 30.080],
+  ["M9", 122.480, 14.080],
+  ["M9", 122.480, 22.080],
+  ["M9", 122.480, 30.080],
+  ["M9", 161.680, 14.080],
+  ["M9", 161.680, 22.080],
+  ["M9", 161.680, 30.080],
+  ["M9", 167.280, 14.080],
+  ["M9", 167.280, 22.080],
+  ["M9", 167.280, 30.080],
+  ["M9", 172.880, 14.080],
+  ["M9", 172.880, 22.080],
+  ["M9", 172.880, 30.080],
+  ["M9", 212.080, 14.080],
+  ["M9", 212.080, 22.080],
+  ["M9", 212.080, 30.080],
+  ["M9", 217.680, 14.080],
+  ["M9", 217.680, 22.080],
+  ["M9", 217.680, 30.080],
+  ["M9", 223.280, 14.080],
+  ["M9", 223.280, 22.080],
+  ["M9", 223.280, 30.080],
+  ["M9", 262.480, 14.080],
+  ["M9", 262.480, 22.080],
+  ["M9", 262.480, 30.080],
+  ["M9", 268.080, 14.080],
+  ["M9", 268.080, 22.080],
+  ["M9", 268.080, 30.080],
+  ["M9", 273.680, 14.080],
+  ["M9", 273.680, 22.080],
+  ["M9", 273.680, 30.080],
+  ["M9", 10.480, 147.040],
+  ["M9", 10.480, 155.040],
+  ["M9", 10.480, 163.040],
+  ["M9", 16.080, 147.040],
+  ["M9", 16.080, 155.040],
+  ["M9", 16.080, 163.040],
+  ["M9", 21.680, 147.040],
+  ["M9", 21.680, 155.040],
+  ["M9", 21.680, 163.040],
+  ["M9", 60.880, 147.040],
+  ["M9", 60.880, 155.040],
+  ["M9", 60.880, 163.040],
+  ["M9", 66.480, 147.040],
+  ["M9", 66.480, 155.040],
+  ["M9", 66.480, 163.040],
+  ["M9", 72.080, 147.040],
+  ["M9", 72.080, 155.040],
+  ["M9", 72.080, 163.040],
+  ["M9", 111.280, 147.040],
+  ["M9", 111.280, 155.040],
+  ["M9", 111.280, 163.040],
+  ["M9", 116.880, 147.040],
+  ["M9", 116.880, 155.040],
+  ["M9", 116.880, 163.040],
+  ["M9", 122.480, 147.040],
+  ["M9", 122.480, 155.040],
+  ["M9", 122.480, 163.040],
+  ["M9", 161.680, 147.040],
+  ["M9", 161.680, 155.040],
+  ["M9", 161.680, 163.040],
+  ["M9", 167.280, 147.040],
+  ["M9", 167.280, 155.040],
+  ["M9", 167.280, 163.040],
+  ["M9", 172.880, 147.040],
+  ["M9", 172.880, 155.040],
+  ["M9", 172.880, 163.040],
+  ["M9", 212.080, 147.040],
+  ["M9", 212.080, 155.040],
+  ["M9", 212.080, 163.040],
+  ["M9", 217.680, 147.040],
+  ["M9", 217.680, 155.040],
+  ["M9", 217.680, 163.040],
+  ["M9", 223.280, 147.040],
+  ["M9", 223.280, 155.040],
+  ["M9", 223.280, 163.040],
+  ["M9", 262.480, 147.040],
+  ["M9", 262.480, 155.040],
+  ["M9", 262.480, 163.040],
+  ["M9", 268.080, 147.040],
+  ["M9", 268.080, 155.040],
+  ["M9", 268.080, 163.040],
+  ["M9", 273.680, 147.040],
+  ["M9", 273.680, 155.040],
+  ["M9", 273.680, 163.040]
 ]
 sources.VSS = [
-  ["M9", 35.480, 14.080],
-  ["M9", 35.480, 22.080],
-  ["M9", 35.480, 30.080],
-  ["M9", 46.280, 14.080],
-  ["M9", 46.280, 22.080],
-  ["M9", 46.280, 30.080],
-  ["M9", 89.480, 14.080],
-  ["M9", 89.480, 22.080],
-  ["M9", 89.480, 30.080],
-  ["M9", 143.480, 14.080],
-  ["M9", 143.480, 22.080],
-  ["M9", 143.480, 30.080],
-  ["M9", 186.680, 14.080],
-  ["M9", 186.680, 22.080],
-  ["M9", 186.680, 30.080],
-  ["M9", 197.480, 14.080],
-  ["M9", 197.480, 22.080],
-  ["M9", 197.480, 30.080],
-  ["M9", 240.680, 14.080],
-  ["M9", 240.680, 22.080],
-  ["M9", 240.680, 30.080],
-  ["M9", 35.480, 147.040],
-  ["M9", 35.480, 155.040],
-  ["M9", 35.480, 163.040],
-  ["M9", 46.280, 147.040],
-  ["M9", 46.280, 155.040],
-  ["M9", 46.280, 163.040],
-  ["M9", 89.480, 147.040],
-  ["M9", 89.480, 155.040],
-  ["M9", 89.480, 163.040],
-  ["M9", 143.480, 147.040],
-  ["M9", 143.480, 155.040],
-  ["M9", 143.480, 163.040],
-  ["M9", 186.680, 147.040],
-  ["M9", 186.680, 155.040],
-  ["M9", 186.680, 163.040],
-  ["M9", 197.480, 147.040],
-  ["M9", 197.480, 155.040],
-  ["M9", 197.480, 163.040],
-  ["M9", 240.680, 147.040],
-  ["M9", 240.680, 155.040],
-  ["M9", 240.680, 163.040]
+  ["M9", 35.680, 14.080],
+  ["M9", 35.680, 22.080],
+  ["M9", 35.680, 30.080],
+  ["M9", 41.280, 14.080],
+  ["M9", 41.280, 22.080],
+  ["M9", 41.280, 30.080],
+  ["M9", 46.880, 14.080],
+  ["M9", 46.880, 22.080],
+  ["M9", 46.880, 30.080],
+  ["M9", 86.080, 14.080],
+  ["M9", 86.080, 22.080],
+  ["M9", 86.080, 30.080],
+  ["M9", 91.680, 14.080],
+  ["M9", 91.680, 22.080],
+  ["M9", 91.680, 30.080],
+  ["M9", 97.280, 14.080],
+  ["M9", 97.280, 22.080],
+  ["M9", 97.280, 30.080],
+  ["M9", 136.480, 14.080],
+  ["M9", 136.480, 22.080],
+  ["M9", 136.480, 30.080],
+  ["M9", 142.080, 14.080],
+  ["M9", 142.080, 22.080],
+  ["M9", 142.080, 30.080],
+  ["M9", 147.680, 14.080],
+  ["M9", 147.680, 22.080],
+  ["M9", 147.680, 30.080],
+  ["M9", 186.880, 14.080],
+  ["M9", 186.880, 22.080],
+  ["M9", 186.880, 30.080],
+  ["M9", 192.480, 14.080],
+  ["M9", 192.480, 22.080],
+  ["M9", 192.480, 30.080],
+  ["M9", 198.080, 14.080],
+  ["M9", 198.080, 22.080],
+  ["M9", 198.080, 30.080],
+  ["M9", 237.280, 14.080],
+  ["M9", 237.280, 22.080],
+  ["M9", 237.280, 30.080],
+  ["M9", 242.880, 14.080],
+  ["M9", 242.880, 22.080],
+  ["M9", 242.880, 30.080],
+  ["M9", 248.480, 14.080],
+  ["M9", 248.480, 22.080],
+  ["M9", 248.480, 30.080],
+  ["M9", 35.680, 147.040],
+  ["M9", 35.680, 155.040],
+  ["M9", 35.680, 163.040],
+  ["M9", 41.280, 147.040],
+  ["M9", 41.280, 155.040],
+  ["M9", 41.280, 163.040],
+  ["M9", 46.880, 147.040],
+  ["M9", 46.880, 155.040],
+  ["M9", 46.880, 163.040],
+  ["M9", 86.080, 147.040],
+  ["M9", 86.080, 155.040],
+  ["M9", 86.080, 163.040],
+  ["M9", 91.680, 147.040],
+  ["M9", 91.680, 155.040],
+  ["M9", 91.680, 163.040],
+  ["M9", 97.280, 147.040],
+  ["M9", 97.280, 155.040],
+  ["M9", 97.280, 163.040],
+  ["M9", 136.480, 147.040],
+  ["M9", 136.480, 155.040],
+  ["M9", 136.480, 163.040],
+  ["M9", 142.080, 147.040],
+  ["M9", 142.080, 155.040],
+  ["M9", 142.080, 163.040],
+  ["M9", 147.680, 147.040],
+  ["M9", 147.680, 155.040],
+  ["M9", 147.680, 163.040],
+  ["M9", 186.880, 147.040],
+  ["M9", 186.880, 155.040],
+  ["M9", 186.880, 163.040],
+  ["M9", 192.480, 147.040],
+  ["M9", 192.480, 155.040],
+  ["M9", 192.480, 163.040],
+  ["M9", 198.080, 147.040],
+  ["M9", 198.080, 155.040],
+  ["M9", 198.080, 163.040],
+  ["M9", 237.280, 147.040],
+  ["M9", 237.280, 155.040],
+  ["M9", 237.280, 163.040],
+  ["M9", 242.880, 147.040],
+  ["M9", 242.880, 155.040],
+  ["M9", 242.880, 163.040],
+  ["M9", 248.480, 147.040],
+  ["M9", 248.480, 155.040],
+  ["M9", 248.480, 163.040]
 ]
 
 # ----------------------------------------------------------------------------
