@@ -31,7 +31,7 @@ export SDC_FILE      := $(FUNC_SDC)
 include tools/tools.mk
 export NUM_THREADS
 
-.PHONY: all synth floorplan place early eqcheck eqcheck-final check-floorplan picture ci clean FORCE
+.PHONY: all synth floorplan place early signoff eqcheck eqcheck-final check-floorplan picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -130,6 +130,10 @@ $(PNR_DIR)/7_placed.odb $(PNR_DIR)/7_placed.def &: $(STAMPS)/detail.sum
 early: $(PNR_DIR)/7_placed.def
 	signoff run signoff/tortona_csi.toml --early $<
 
+# The whole sign-off run on the final layout, one at a time
+signoff: $(RUN_DIR)/final/tortona_csi.def $(RUN_DIR)/final/tortona_csi.gds
+	signoff run signoff/tortona_csi.toml -j 4 --out build/signoff/tortona_csi
+
 check-floorplan: $(PNR_DIR)/7_placed.def
 	python3 scripts/check_floorplan.py --def $< --rev $(REV) --flow flow
 	python3 scripts/utilization.py --def $< --max-slvt 28
@@ -195,14 +199,14 @@ CI_STEPS   := function bench-beams flow early eqcheck floorplan gate layout
 CI_SIGNOFF := signoff run signoff/tortona_csi.toml -j 4
 
 ci:
-	$(CI_SIGNOFF) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	$(CI_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 	$(MAKE) bench-beams
 	$(MAKE) final
 	$(CI_SIGNOFF) --early $(PNR_DIR)/7_placed.def --out $(CI_DIR)/early
 	$(MAKE) eqcheck-final
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift reset-x
-	$(CI_SIGNOFF) --only placement,macros,grid,routing,slack --out $(CI_DIR)/layout
+	$(CI_SIGNOFF) --only placement,macros,grid,routing,slack,sdc,constrained --out $(CI_DIR)/layout
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 clean:

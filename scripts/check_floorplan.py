@@ -12,6 +12,9 @@ import tomllib
 
 from layout_db import Layout, LayoutError, fail
 
+# Die of each revision in um, fixed at RTL freeze
+FROZEN_DIE = {"a": (282.312, 177.120)}
+
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 BUFFERS = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
 
@@ -90,6 +93,14 @@ class Checker:
         ratio = (x1 - x0) / height
         if abs(ratio - self.settings["aspect_ratio"]) > 0.01:
             yield f"base core is {ratio:.3f} wide to 1 high, not {self.settings['aspect_ratio']}"
+
+    def outline(self):
+        if self.rev not in FROZEN_DIE:
+            return
+        x0, y0, x1, y1 = self.layout.die
+        width, height = FROZEN_DIE[self.rev]
+        if abs((x1 - x0) - width) > 0.001 or abs((y1 - y0) - height) > 0.001:
+            yield f"die is {x1 - x0:.3f} x {y1 - y0:.3f} um, frozen at {width:.3f} x {height:.3f} um"
 
     def bands(self):
         x0, y0, x1, y1 = self.core
@@ -405,6 +416,7 @@ def main():
     checker = Checker(layout, settings, args.rev, top_layer)
     checker.check("utilization", checker.utilization())
     checker.check("aspect ratio", checker.aspect())
+    checker.check("frozen outline", checker.outline())
     checker.check("macro bands and orientation", checker.bands())
     checker.check("keep-outs", checker.keepouts())
     checker.check("pin sides", checker.pins())
