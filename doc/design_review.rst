@@ -73,8 +73,10 @@ argument. No requirement was eased.
      - High
      - Gates forced open in reset, port registers cleared by the
        synchronizer, and a minimum reset length per clock.
-     - ``first_edge``, ``reset_min``, and gate-level simulation from random
-       starts.
+     - ``first_edge``, ``reset_min``, the sign-off gate-level simulation of
+       every run on the synthesized and the final netlist from three random
+       starts and from all ones, and the four-state reset run on the final
+       netlist with both resets at their minimum length (``make reset-x``).
    * - R8
      - A read accepted just after ``rst_rpt_n`` rose lost its reply.
      - Medium
@@ -97,9 +99,10 @@ argument. No requirement was eased.
      - One feed point per bump put static drop over 3%.
      - High
      - Each bump is the M9 strap points under its 16 um pad, one bump row
-       centred on each macro band.
-     - Grid analysis with the macro currents on the floorplan, then the
-       sign-off ``ir`` check.
+       centred on each macro band. Wide M8 and M9 straps and M5 straps at
+       4.05 um carry the centre band, and every macro clock is gated.
+     - Grid analysis at the grid stage with the macro powers and a trial
+       logic load, then the sign-off ``ir`` check at the workload's power.
    * - R12
      - The macro bands left 2 um of core width and did not fit at
        ``BEAMS`` = 1.

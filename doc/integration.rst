@@ -81,7 +81,10 @@ and M9, where the block's supply pins are. Static drop is analysed with
 each rail fed from bumps 50 um apart, one row centred on each macro band,
 each bump taken as the M9 strap points under its 16 um pad. The top level
 must place its bumps on that pitch over the bands, and its own drop adds to
-the block's within the 3% budget.
+the block's within the 3% budget. The M8 and M9 straps are 1.8 um wide at a
+5.6 um pitch for each net, so a 16 um pad covers two or three straps of
+its net. Every macro clock is gated by the macro's chip enable, so the
+block's supply current follows the memory traffic.
 
 6 Revision B
 ============
