@@ -69,10 +69,18 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
 
   # A register that still misses setup takes its clock through one more
   # buffer, where its own outputs have time to spare and its inputs hold
-  # with room. On A5 the sequencer's counters were clocked 57 ps after the
-  # counters that feed them, and their outputs had 40 ps to spare.
+  # with room, unless it is a port register. On A5 the sequencer's
+  # counters were clocked 57 ps after the counters that feed them, and
+  # their outputs had 40 ps to spare.
   set late_clocks {}
   set seen {}
+
+  # Port registers keep the tree's balanced leaves for the port-skew bar
+  foreach {group clock} $port_clocks {
+    foreach pin [port_register_pins $group] {
+      dict set seen [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
   foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0.0] {
     set cell [get_cells -of_objects [get_property $path_end endpoint]]
     set name [get_full_name $cell]
