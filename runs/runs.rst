@@ -1,0 +1,40 @@
+.. ==========================================================================
+.. runs.rst  Table of runs
+.. ==========================================================================
+
+=====================================
+Tortona-CSI Runs
+=====================================
+
+Each run is named by revision, number and ``BEAMS`` setting, and by the
+commit it was made from. Slacks are the flow's own slow-corner setup (WNS,
+TNS) and fast-corner hold figures with 5% derates and the specification's
+uncertainty; sign-off figures are in the run records. Overflow is the count
+of global-route gcell edges over capacity after the router's last pass,
+which detailed routing then cleared.
+
+======  =======  ============  ========  =======  =======  ========  ====  ==========================
+Run     Commit   Stage         WNS ps    TNS ps   Hold ps  Overflow  DRC   Area
+======  =======  ============  ========  =======  =======  ========  ====  ==========================
+A1-b2   07dab49  placed        +4.5      0        +11.0    0         -     146,316 cells, 62.3%
+A1-b1   d703491  placed        +18.6     0        +7.5     -         -     111,465 cells, 62.1%
+A2-b1   1255691  routed, ECO   +6.0      0        +7.9     59        0     65% (flow estimate)
+A3-b1   c240ffd  routed, ECO   +5.0      0        +5.4     80        0     124,468 cells, 64.6%
+B1-b1   c240ffd  placed        +9.0      0        +7.4     -         -     111,609 cells, 69.6%
+A4-b1   c4defce  routed, ECO   +5.0      0        +8.2     618       0     67% (flow estimate)
+A5-b1   7dca8be  routed, ECO   -5.5      -39      +14.8    706       0     67% (flow estimate)
+A6-b1   e1ca1f6  routed, ECO   +2.4      0        +9.2     706       0     148,325 cells, 68.7%
+B2-b1   607f549  routed, ECO   -24.4     -        +10.9    1,774     0     150,817 cells, 77.3%
+======  =======  ============  ========  =======  =======  ========  ====  ==========================
+
+A3 was built again from commit 89d05dc with the same figures. A4 gated
+every macro clock, took the reset bypass to kit cells and strengthened the
+grid, whose denser M5 straps raised the global-route overflow. A5 rebuilt
+the scan_en tree, and A6 added the ECO's late capture clocks. B2 took the
+same netlist through routing on revision B's outline as a first trial. It
+kept all 232 pins but is not closed: slow setup misses by 24.4 ps, global
+route overflowed on 1,774 edges before detailed routing cleared them, and
+utilization reached 77.3% against the 75% bar of the project's own check.
+Records:
+``first_synthesis.rst`` (A1), ``revb_placement.rst`` (B1) and
+``signoff_a6.rst`` (sign-off runs S1 to S4 on A3 to A6).
