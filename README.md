@@ -1,0 +1,127 @@
+# Tortona-CSI
+
+Tortona-CSI is the coherent joint-transmission CSI engine of a handset
+modem. It takes channel estimates of up to four transmission points on a
+128-bit stream, projects them onto oversampled beam grids, solves a small
+eigen problem per point and frequency unit, scores every point subset and
+co-phasing candidate, and sends the enhanced Type II report on a 64-bit
+stream in the report clock domain. It is one flat ASAP7 block with 36
+`fakeram7_256x32` and 4 `fakeram7_64x28` macros, closed at 1.5 GHz.
+
+![Routed layout, revision A](runs/tortona_csi_a_routed.png)
+
+**Status: not signed off.** The open items, each with its figure, are in
+`signoff/pending`, and the runs that measured them are in `runs/`.
+
+## Targets and results
+
+The table below gives each target of the requirements against the last
+measured figure. Sign-off figures come from run S5 (commit c3d8422, layout
+A7, `runs/signoff_a7.rst`), flow figures from the same layout.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock at SS 0.63 V 100 C, 5% OCV | 667 ps, setup slack >= 0 | +5.3 ps (function mode, slow corner) | S5 `slack` |
+| Hold at FF, both modes | slack >= 0 | +11.0 ps (fast corner, function and shift) | S5 `slack` |
+| Report clock, scan shift | 2.034 ns, 5 ns | met in both modes | S5 `slack` |
+| West, north, east port budgets | 433, 300, 814 ps | met | S5 `slack` |
+| SLVT share | at most 28% of instances | 3.08% (4,570 of 148,318) | `scripts/utilization.py`, final DEF of A7 |
+| Static IR drop per rail | at most 3% | 1.56% on VDD, 1.51% on VSS at 139 mW | S5 `ir` |
+| Signal layers | M1 to M7 | met | S5 `routing` |
+| Router DRC | none | 0 | flow ECO stage, S5 `routing` |
+| Utilization at freeze | 57% planned | 57.03% planned, 68.7% final | floorplan report, `scripts/utilization.py` |
+| Outline | 1.6 to 1 | die 282.312 x 177.120 um | floorplan report |
+| Report latency, full four-point report | 65,000 cycles at BEAMS = 2 | 125,443 at BEAMS = 1 (63,725 at BEAMS = 2 in the bench only) | `workload` run, `make bench-beams` |
+| Line and branch coverage | 90% | 97.7% of lines, 94.4% of branches | CI run at c3d8422, `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (five survivors explained in the run record) | CI run at c3d8422, `mutants` |
+| Revision B at 64% | signed off | placed only (run B1) | `runs/revb_placement.rst` |
+
+Open items:
+
+* The block is built at `BEAMS` = 1, the setting nearest the planned
+  80,000 placed instances, and misses the report latency goal, which is
+  stated for `BEAMS` = 2. `BEAMS` = 2 synthesizes to 133,895 cells, over the
+  110,000 that sign-off fits in one level.
+* Revision B is placed but not yet routed, and has no sign-off
+  configuration yet.
+
+## RTL freeze
+
+The RTL is frozen at commit 7abdde8. The outline that 57% utilization
+gives is a die of 282.312 x 177.120 um (core 280.152 x 174.960 um), which
+`scripts/check_floorplan.py` holds as a limit from here on. A later RTL
+change needs a reason from a report, a review finding or a failing test.
+
+## Building
+
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
+command on the lock, the design description, the bench, the mutants and
+coverage, the bench at the other `BEAMS` settings, the flow at full size
+through detailed routing and the ECO, the early sign-off run on the placed
+design, the equivalence check of the last netlist against the RTL, the
+floorplan and scan check, the scan shift and four-state reset simulations,
+and the sign-off layout checks (placement, macros, grid, routing, slack,
+constraints). `make signoff` runs the whole sign-off on the routed layout.
+Only a SIGNOFF PASS from it signs the block off.
+
+| Target | Result |
+|---|---|
+| `make synth` | synthesized netlist in `build/a/synth` |
+| `make place` | floorplan, macros, pins, grid, scan and placement in `build/a/pnr` |
+| `make route` | clock trees, global and detailed route |
+| `make eco` | timing ECO on the routed database |
+| `make final` | final DEF, netlist, GDS and the layout picture |
+| `make views` | LEF, Liberty and SPEF per corner, SDC |
+| `make REV=b ...` | the same for revision B |
+| `make compare-pins` | pin comparison of both revisions |
+| `make bench-beams` | bench at `BEAMS` = 2 and 3 |
+| `make eqcheck` | synthesized netlist against the RTL |
+| `make eqcheck-final` | final netlist against the RTL |
+| `make check-floorplan` | floorplan, pin, macro, scan and SLVT checks |
+| `make scan-shift` | scan shift simulation of every chain in the final netlist |
+| `make reset-x` | four-state simulation of both minimum resets on the final netlist |
+| `make signoff` | the whole sign-off run |
+
+`build/` is a link to a folder under `/var/cache`, made by hand, so that a
+fresh checkout starts empty.
+
+The project needs the installed `signoff` command (sign-off), the
+synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst`, OpenROAD and KLayout for pictures and the GDS,
+Verilator, and Python 3. The ASAP7 platform is read from `$FLOW_HOME`.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, design review, integration notes |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `models/` | behavioural models of the two SRAM macros |
+| `model/` | bit-exact reference model |
+| `tb/` | self-checking top-level testbench |
+| `tests/cases/` | test cases written by the model's generator |
+| `tests/scan/`, `tests/reset/` | gate-level scan shift and four-state reset checks |
+| `sdc/` | constraints by mode |
+| `flow/` | one Tcl script per layout stage |
+| `tools/` | synthesis script and tool commands |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configurations, locked limits, open items |
+| `runs/` | run table, run records, layout picture |
+
+## Own checks
+
+The checks below are the project's own and cover what the sign-off command
+does not measure. The block is one flat level, so there is no hierarchy to
+time flat.
+
+| Script | Checks |
+|---|---|
+| `scripts/check_floorplan.py` | frozen outline, utilization, aspect ratio, macro bands and orientation, keep-outs, pin edges, scan chains and the scan enable tree, routing layers |
+| `scripts/utilization.py` | utilization and the SLVT share (at most 28% of instances) |
+| `scripts/compare_pins.py` | revision B pins against revision A |
+| `tests/scan/scan_shift.py` | loads and unloads every scan chain of the final netlist in the simulator |
+| `tests/reset/reset_x.py` | both resets at their minimum length on the final netlist from an unknown start, no control output unknown after |
+| `flow/pdn.tcl` (grid stage) | static drop with the planned macro powers and the logic power budget |
+
+The SDC sets no slew limit on clock paths, so there is no own clock slew
+measurement beyond the sign-off command's clock checks.
