@@ -23,10 +23,15 @@ S3    8c55488  A5      stopped      stopped at the start, once the ECO below
                                     was known
 S4    e1ca1f6  A6      stopped      clocks (stopped after 2,745 s, once the
                                     fix was known)
-S5    c3d8422  A7      @S3V@
+S5    c3d8422  A7      OPEN         none; the report latency goal is open as
+                                    listed
 ====  =======  ======  ===========  =============================================
 
-Every other check of S1 passed: lock, size, structure, design, placement,
+S5 passed all 27 checks that apply and ended SIGNOFF OPEN, with only the
+listed report latency goal open (``runs/signoff_s5.txt`` holds its check
+lines and figures).
+
+In S1 every other check passed: lock, size, structure, design, placement,
 equiv, grid, bench, coverage, lvs, parasitics, slack, corners, routing,
 gatesim, drc and mutants. The goal ``bench_report_cycles`` stood open as
 listed. S2 passed crossings, equiv, rtl, grid, coverage, bench, lvs, power,

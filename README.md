@@ -10,8 +10,10 @@ stream in the report clock domain. It is one flat ASAP7 block with 36
 
 ![Routed layout, revision A](runs/tortona_csi_a_routed.png)
 
-**Status: not signed off.** The open items, each with its figure, are in
-`signoff/pending`, and the runs that measured them are in `runs/`.
+**Status: not signed off.** The last whole sign-off run (S5, commit
+c3d8422) passed all 27 checks that apply and ended SIGNOFF OPEN: the only
+open item is the report latency goal, listed with its figure in
+`signoff/pending`. The runs that measured it all are in `runs/`.
 
 ## Targets and results
 
