@@ -31,7 +31,7 @@ export SDC_FILE      := $(FUNC_SDC)
 include tools/tools.mk
 export NUM_THREADS
 
-.PHONY: all synth floorplan place early signoff eqcheck eqcheck-final check-floorplan picture ci clean FORCE
+.PHONY: all synth floorplan place early signoff equivalence equivalence-final check-floorplan picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -85,9 +85,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
 	$(SYNTHESIZE) $(SYNTH_DIR) $(BEAMS) $(FUNC_SDC) $(RTL_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 scripts/netlist_stats.py $@ > $(SYNTH_DIR)/reports/units.txt
 
-eqcheck: $(SYNTH_DIR)/eqcheck/pass
+equivalence: $(EQ_DIR)/pass
 
-eqcheck-final: $(RUN_DIR)/final/eqcheck/pass
+equivalence-final: $(EQ_FINAL_DIR)/pass
 
 # --------------------------------------------------------------------------
 # Floorplan: die, macros, pins, taps and grid
@@ -195,7 +195,7 @@ $(CHECKS_DIR)/placed.v: $(PNR_DIR)/7_placed.def tests/scan/write_netlist.tcl
 # sign-off command fails there on a check that signoff/pending does not
 # list.
 CI_DIR     := build/ci
-CI_STEPS   := function bench-beams flow early eqcheck floorplan gate layout
+CI_STEPS   := function bench-beams flow early equivalence floorplan gate layout
 CI_SIGNOFF := signoff run signoff/tortona_csi.toml -j 4
 
 ci:
@@ -203,7 +203,7 @@ ci:
 	$(MAKE) bench-beams
 	$(MAKE) final
 	$(CI_SIGNOFF) --early $(PNR_DIR)/7_placed.def --out $(CI_DIR)/early
-	$(MAKE) eqcheck-final
+	$(MAKE) equivalence-final
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift reset-x
 	$(CI_SIGNOFF) --only placement,macros,grid,routing,slack,sdc,constrained --out $(CI_DIR)/layout

@@ -77,8 +77,8 @@ Only a SIGNOFF PASS from it signs the block off.
 | `make REV=b ...` | the same for revision B |
 | `make compare-pins` | pin comparison of both revisions |
 | `make bench-beams` | bench at `BEAMS` = 2 and 3 |
-| `make eqcheck` | synthesized netlist against the RTL |
-| `make eqcheck-final` | final netlist against the RTL |
+| `make equivalence` | synthesized netlist against the RTL |
+| `make equivalence-final` | final netlist against the RTL |
 | `make check-floorplan` | floorplan, pin, macro, scan and SLVT checks |
 | `make scan-shift` | scan shift simulation of every chain in the final netlist |
 | `make reset-x` | four-state simulation of both minimum resets on the final netlist |
