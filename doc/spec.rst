@@ -378,7 +378,9 @@ and by lane slot.
 ===========
 
 The outline is 1.6 times as wide as it is high and is sized at RTL freeze
-for 57% utilization (cells, taps and macros over the core). The first
+for 57% utilization (cells, taps and macros over the core). At RTL freeze
+the die is 282.312 x 177.120 um and the core 280.152 x 174.960 um, and both
+are fixed from then on. The first
 estimate, from about 15,000 um2 of cells and 12,991 um2 of macros, is a core
 of about 280 x 175 um.
 
