@@ -36,7 +36,7 @@ A7, `runs/signoff_a7.rst`), flow figures from the same layout.
 | Report latency, full four-point report | 65,000 cycles at BEAMS = 2 | 125,443 at BEAMS = 1 (63,725 at BEAMS = 2 in the bench only) | `workload` run, `make bench-beams` |
 | Line and branch coverage | 90% | 97.7% of lines, 94.4% of branches | CI run at c3d8422, `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (five survivors explained in the run record) | CI run at c3d8422, `mutants` |
-| Revision B at 64% | signed off | placed only (run B1) | `runs/revb_placement.rst` |
+| Revision B at 64% | signed off | routed trial only: all 232 pins kept, slow setup -24.4 ps at 77.3% (run B2) | `runs/runs.rst` |
 
 Open items:
 
@@ -44,7 +44,8 @@ Open items:
   80,000 placed instances, and misses the report latency goal, which is
   stated for `BEAMS` = 2. `BEAMS` = 2 synthesizes to 133,895 cells, over the
   110,000 that sign-off fits in one level.
-* Revision B is placed but not yet routed, and has no sign-off
+* Revision B has been routed once as a trial (B2) and is not closed: slow
+  setup misses by 24.4 ps at 77.3% utilization, and it has no sign-off
   configuration yet.
 
 ## RTL freeze
