@@ -83,3 +83,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_report_cycles"
 max    = 65000
+
+# Die of the outline fixed at RTL freeze for 57% utilization, 282.312 x 177.120 um
+[[goal]]
+figure = "die_area_um2"
+max    = 50004
