@@ -34,6 +34,7 @@ set core_margin    1.08
 set pair_channel   9.0
 set macro_halo     1.08
 set target_util    0.57
+set die_ceiling    {282.312 177.120}
 set aspect_ratio   1.6
 set rev_b_share    [expr {57.0 / 64.0}]
 set tap_cell       TAPCELL_ASAP7_75t_L

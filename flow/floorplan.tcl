@@ -54,6 +54,17 @@ set core_area  [expr {($cell_area + $macro_area + $tap_count * $tap_area) / $tar
 set base_rows  [expr {int(round(sqrt($core_area / $aspect_ratio) / $row_height))}]
 set core_sites [expr {int(round(sqrt($core_area * $aspect_ratio) / $site_width))}]
 
+# The die of the first RTL freeze is a ceiling. A netlist that fills it to
+# more than the target keeps it, and a smaller one gets the outline that
+# the target gives.
+lassign $die_ceiling ceiling_width ceiling_height
+set ceiling_rows  [expr {int(round(($ceiling_height - 2 * $core_margin) / $row_height))}]
+set ceiling_sites [expr {int(round(($ceiling_width - 2 * $core_margin) / $site_width))}]
+if {$base_rows > $ceiling_rows || $core_sites > $ceiling_sites} {
+  set base_rows  $ceiling_rows
+  set core_sites $ceiling_sites
+}
+
 # Revision B keeps the base width and takes the top strip off.
 set rev_b_rows [expr {int(round($base_rows * $rev_b_share))}]
 set core_rows  [expr {$::env(REV) eq "b" ? $rev_b_rows : $base_rows}]
