@@ -31,7 +31,7 @@ export SDC_FILE      := $(FUNC_SDC)
 include tools/tools.mk
 export NUM_THREADS
 
-.PHONY: all synth floorplan place early signoff equivalence equivalence-final check-floorplan picture ci clean FORCE
+.PHONY: all synth floorplan place early signoff equivalence equivalence-final check-floorplan picture unit-picture pin-table ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -144,6 +144,18 @@ $(REPORTS_DIR)/placed.png: $(PNR_DIR)/7_placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
 	  openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
+# The unit picture and the pin table read the final DEF where there is
+# one, else the placed DEF. They draw the layout as it stands and never
+# start a flow stage, so they run on every call.
+LAYOUT_DEF     = $(firstword $(wildcard $(RUN_DIR)/final/tortona_csi.def) $(PNR_DIR)/7_placed.def)
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+unit-picture:
+	$(PICTURE_PYTHON) scripts/unit_picture.py --def $(LAYOUT_DEF) --out $(REPORTS_DIR)/units.png
+
+pin-table:
+	python3 scripts/pin_table.py --def $(LAYOUT_DEF) --out $(REPORTS_DIR)/pin_table.rst
+
 # --------------------------------------------------------------------------
 # Gate-level scan and reset checks
 # --------------------------------------------------------------------------
@@ -190,24 +202,31 @@ $(CHECKS_DIR)/placed.v: $(PNR_DIR)/7_placed.def tests/scan/write_netlist.tcl
 # Continuous integration
 # --------------------------------------------------------------------------
 
-# Each step stops the run on a failure, so reaching the last line means
-# every step passed. The layout checks read the final DEF, and the
-# sign-off command fails there on a check that signoff/pending does not
-# list.
+# Each step that passes leaves a file in CI_PASSED, and a failure stops
+# the run. The closing count is taken from those files, so a step named
+# in CI_STEPS whose line is missing shows as not run and fails the run.
+# The layout checks read the final DEF, and the sign-off command fails
+# there on a check that signoff/pending does not list.
 CI_DIR     := build/ci
+CI_PASSED  := $(CI_DIR)/passed
 CI_STEPS   := function bench-beams flow early equivalence floorplan gate layout
 CI_SIGNOFF := signoff run signoff/tortona_csi.toml -j 4
+CI_REPORT  := python3 scripts/ci_report.py --passed $(CI_PASSED)
+
+# $(call ci_passed,STEP) ends the line of a step
+ci_passed = && touch $(CI_PASSED)/$(1) || { $(CI_REPORT) --failed $(1) $(CI_STEPS); exit 1; }
 
 ci:
-	$(CI_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
-	$(MAKE) bench-beams
-	$(MAKE) final
-	$(CI_SIGNOFF) --early $(PNR_DIR)/7_placed.def --out $(CI_DIR)/early
-	$(MAKE) equivalence-final
-	$(MAKE) check-floorplan
-	$(MAKE) scan-shift reset-x
-	$(CI_SIGNOFF) --only placement,macros,grid,routing,slack,sdc,constrained --out $(CI_DIR)/layout
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+	@rm -rf $(CI_PASSED) && mkdir -p $(CI_PASSED)
+	$(CI_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function $(call ci_passed,function)
+	$(MAKE) bench-beams $(call ci_passed,bench-beams)
+	$(MAKE) final $(call ci_passed,flow)
+	$(CI_SIGNOFF) --early $(PNR_DIR)/7_placed.def --out $(CI_DIR)/early $(call ci_passed,early)
+	$(MAKE) equivalence-final $(call ci_passed,equivalence)
+	$(MAKE) check-floorplan $(call ci_passed,floorplan)
+	$(MAKE) scan-shift reset-x $(call ci_passed,gate)
+	$(CI_SIGNOFF) --only placement,macros,grid,routing,slack,sdc,constrained --out $(CI_DIR)/layout $(call ci_passed,layout)
+	@$(CI_REPORT) $(CI_STEPS)
 
 clean:
 	rm -rf $(RUN_DIR)

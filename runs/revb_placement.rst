@@ -20,31 +20,37 @@ their exact coordinates, north in their order and x positions.
 ==================
 
 The plan's review found revision B's centre band 72% full while the pair
-channels were 13% full. The cell area over the free area of each region,
-with macros taken out, is given below for both revisions. "Bands" is the
-width of the macro bands and "east" the part beyond them.
+channels were 13% full. ``scripts/region_density.py`` gives the cell area
+(cells and taps, without fillers and decaps) over the free area of each
+region, with the macros taken out. The north and south bands reach from
+the core edge to the inner edge of their macros, and the centre band lies
+between them. "Bands" is the width of the macro bands, which end at
+x = 232.56 um, and "east" the part beyond them. The script is run as
+``python3 scripts/region_density.py --def build/a/pnr/7_placed.def``.
 
-==============  ==========  ==========
-Region          Rev A       Rev B
-==============  ==========  ==========
-North, bands    29.1%       40.8%
-North, east     29.3%       60.2%
-Centre, bands   56.7%       60.0%
-Centre, east    58.3%       64.1%
-South, bands    23.6%       41.9%
-South, east     30.6%       65.3%
-==============  ==========  ==========
+The densities of layout A7's placed DEF are given below. The figures first
+quoted here, for an earlier revision A placement and for B1, came from a
+script that was not kept, and the one above does not reproduce them (it
+agrees within 0.8 points on the north and centre bands but differs by 7 to
+16 points elsewhere), so they have been taken out. B1's placed DEF no
+longer exists.
 
-The centre band of revision B holds 60.0%, and the pair channels take 41%
-where revision A's take 24 to 29%, so the distribution and read stages do
-sit in the channels and the centre band keeps room for legalization. The
-figures come from the placed DEF files with a one-off script, which is
-not part of the repository.
+==============  ============
+Region          A7
+==============  ============
+North, bands    29.9%
+North, east     18.2%
+Centre, bands   56.1%
+Centre, east    51.0%
+South, bands    33.5%
+South, east     46.0%
+==============  ============
 
 3 Not done
 ==========
 
 Revision B has no sign-off configuration of its own yet. A first routed
 trial (run B2, see the table of runs) kept every pin but missed slow-corner
-setup by 24.4 ps at 77.3% utilization, so the region densities above were
-not measured again on the final revision A netlist.
+setup by 24.4 ps at 77.3% utilization. The region densities of revision B
+were not measured again with the script on the final revision A netlist,
+because no revision B placement of that netlist has been kept.

@@ -10,6 +10,8 @@ stream in the report clock domain. It is one flat ASAP7 block with 36
 
 ![Routed layout, revision A](runs/tortona_csi_a_routed.png)
 
+![Units, macros and pin groups of the routed revision A](runs/tortona_csi_a_units.png)
+
 **Status: not signed off.** The last whole sign-off run (S5, commit
 c3d8422) passed all 27 checks that apply and ended SIGNOFF OPEN: the only
 open item is the report latency goal, listed with its figure in
@@ -64,7 +66,9 @@ through detailed routing and the ECO, the early sign-off run on the placed
 design, the equivalence check of the last netlist against the RTL, the
 floorplan and scan check, the scan shift and four-state reset simulations,
 and the sign-off layout checks (placement, macros, grid, routing, slack,
-constraints). `make signoff` runs the whole sign-off on the routed layout.
+constraints). Each step that passes leaves a file in `build/ci/passed`, and
+the closing line counts those files and names any step that did not run.
+`make signoff` runs the whole sign-off on the routed layout.
 Only a SIGNOFF PASS from it signs the block off.
 
 | Target | Result |
@@ -83,6 +87,8 @@ Only a SIGNOFF PASS from it signs the block off.
 | `make check-floorplan` | floorplan, pin, macro, scan and SLVT checks |
 | `make scan-shift` | scan shift simulation of every chain in the final netlist |
 | `make reset-x` | four-state simulation of both minimum resets on the final netlist |
+| `make unit-picture` | picture of macros, units and pin groups in `build/a/reports/units.png` |
+| `make pin-table` | pin table by bus, edge and layer in `build/a/reports/pin_table.rst` |
 | `make signoff` | the whole sign-off run |
 
 `build/` is a link to a folder under `/var/cache`, made by hand, so that a
@@ -109,7 +115,7 @@ Verilator, and Python 3. The ASAP7 platform is read from `$FLOW_HOME`.
 | `tools/` | synthesis script and tool commands |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `runs/` | run table, run records, layout picture |
+| `runs/` | run table, run records, layout pictures |
 
 ## Own checks
 
@@ -122,6 +128,7 @@ time flat.
 | `scripts/check_floorplan.py` | frozen outline, utilization, aspect ratio, macro bands and orientation, keep-outs, pin edges, scan chains and the scan enable tree, routing layers |
 | `scripts/utilization.py` | utilization and the SLVT share (at most 28% of instances) |
 | `scripts/compare_pins.py` | revision B pins against revision A |
+| `scripts/region_density.py` | cell density of the north, centre and south bands and of their east parts |
 | `tests/scan/scan_shift.py` | loads and unloads every scan chain of the final netlist in the simulator |
 | `tests/reset/reset_x.py` | both resets at their minimum length on the final netlist from an unknown start, no control output unknown after |
 | `flow/pdn.tcl` (grid stage) | static drop with the planned macro powers and the logic power budget |
