@@ -5,11 +5,12 @@
 `timescale 1ns/1ps
 
 // Runs (+test=NAME, optional +seed=N)
-//   workload    three full reports back to back, FIGURE report_cycles
-//   stalls      valid gaps and rpt_ready backpressure, three small cases
+//   workload    full reports alone, then paced at the minimum interval,
+//               FIGURE report_interval and report_cycles (+interval=N)
+//   stalls      valid gaps and rpt_ready backpressure, six small cases
 //   config      r5_config with SCRATCH traffic against reports
 //   malformed   malformed case, ERRORS to its limit, sb_status[7], sb_slot drops
-//   shapes      r6_single_basis and regs
+//   shapes      r6_single_basis, four_points and regs
 //   reset_core  rst_n during a report, abort word, beat at release
 //   reset_rpt   rst_rpt_n during a report, reads around its release
 //   reset_min   minimum resets, resets across a word crossing
@@ -29,6 +30,8 @@ module tortona_csi_tb;
   localparam int RD_DEPTH     = 1024;
   localparam int REPORT_MAX   = 512;
   localparam int ERROR_PRINTS = 60;
+
+  localparam longint LATENCY_LIMIT = 65000;
 
   localparam logic [3:0] PKT_CHANNEL = 4'd1;
   localparam logic [3:0] PKT_WRITE   = 4'd2;
@@ -477,6 +480,7 @@ module tortona_csi_tb;
   int          replies_seen;
   longint      last_header_cycle;
   longint      worst_latency;
+  longint      report_latency [REPORT_MAX];
   bit          show_latency;
 
   int          rpt_ready_percent;
@@ -520,8 +524,8 @@ module tortona_csi_tb;
   int           feed_stop;
   bit           feed_push;
   int           gap_percent;
-  bit           hold_for_idle;
-  longint       hold_since;
+  bit           pace_last_beats;
+  longint       interval;
 
   bit           offered;
   bit           offer_fires;
@@ -545,6 +549,13 @@ module tortona_csi_tb;
   bit           slot_with_completion;
   int           slot_after_beat;
 
+  // Array work, one run a report, as sb_status[3] shows it
+  bit           array_busy_seen;
+  int           array_runs;
+  longint       array_rise [REPORT_MAX];
+  longint       array_fall [REPORT_MAX];
+  longint       array_work [REPORT_MAX];
+
   task automatic driver_flush();
     offered          = 0;
     offer_fires      = 0;
@@ -565,20 +576,19 @@ module tortona_csi_tb;
     feed_push = push;
   endtask
 
-  // The workload holds each report's completing beat until the array is
-  // idle, which is the arrival that the latency bound assumes.
+  // Paced last beats: the beat that completes report k is taken when
+  // report k - 1 has exactly `interval` cycles of array work left. The end
+  // is predicted from the start seen on sb_status[3] and the length that
+  // report k - 1 took alone, and the workload checks it afterwards. A beat
+  // offered after a falling edge is taken at the next rising one.
   task automatic completing_beat_may_go(output bit may_go);
+    int report;
     may_go = 1;
-    if (hold_for_idle) begin
-      if (hold_since < 0)
-        hold_since = core_cycle;
-      may_go = sb_status[3] === 1'b0 && (completions == 0 || core_cycle - last_completion_cycle > 100);
-      if (!may_go && core_cycle - hold_since > 200000) begin
-        fail("sb_status[3] never showed the array idle, completing beat released");
-        hold_for_idle = 0;
-        may_go        = 1;
-      end
-    end
+    report = beat_report[feed_next];
+    if (!pace_last_beats || report == 0)
+      return;
+    may_go = array_runs >= report &&
+             core_cycle + 1 >= array_rise[report - 1] + array_work[report - 1] - interval;
   endtask
 
   // Choose the beat for the next rising edge. Register beats pushed by a
@@ -610,7 +620,6 @@ module tortona_csi_tb;
       chn_data         = beat[127:0];
       chn_last         = beat[128];
       offer_mid_packet = !beat[128];
-      hold_since       = -1;
       feed_next++;
     end
   endtask
@@ -669,7 +678,19 @@ module tortona_csi_tb;
     accept_in_packet = !last;
   endtask
 
+  task automatic track_array();
+    if (sb_status[3] === 1'b1 && !array_busy_seen && array_runs < REPORT_MAX) begin
+      array_rise[array_runs] = core_cycle;
+      array_fall[array_runs] = -1;
+      array_runs++;
+    end
+    if (sb_status[3] !== 1'b1 && array_busy_seen && array_runs > 0)
+      array_fall[array_runs - 1] = core_cycle;
+    array_busy_seen = sb_status[3] === 1'b1;
+  endtask
+
   always @(negedge clk) begin
+    track_array();
     sb_slot = 1'b0;
     if (offer_fires) begin
       take_beat();
@@ -920,6 +941,7 @@ module tortona_csi_tb;
       if (packet_report >= 0 && packet_report < REPORT_MAX) begin
         reports_complete++;
         latency = core_cycle - complete_cycle[packet_report];
+        report_latency[packet_report] = latency;
         if (latency > worst_latency)
           worst_latency = latency;
         if (show_latency)
@@ -1178,22 +1200,90 @@ module tortona_csi_tb;
   // Runs
   // ==========================================================================
 
+  task automatic start_array_runs();
+    array_runs      = 0;
+    array_busy_seen = 0;
+  endtask
+
+  // The block is reset before each part, so that every report fills the
+  // same half in both and its array work can be compared cycle for cycle.
   task automatic test_workload();
-    watchdog_cycles = 900000;
+    longint alone;
+    longint left;
+    longint work_alone [REPORT_MAX];
+
+    watchdog_cycles = 2500000;
+    show_latency    = 1;
+
+    // each report alone
     reset_both(20);
-    start_case("workload");
-    hold_for_idle = 1;
-    show_latency  = 1;
-    wait_quiet(880000, "workload");
-    hold_for_idle = 0;
+    use_case("workload");
+    start_array_runs();
+    alone = 0;
+    for (int k = 0; k < report_count; k++) begin
+      feed_segment(k, 1);
+      wait_quiet(400000, $sformatf("workload report %0d alone", k));
+      if (array_runs != k + 1 || array_fall[k] < 0) begin
+        fail($sformatf("report %0d alone: %0d array runs seen on sb_status[3], expected %0d",
+                       k, array_runs, k + 1));
+        return;
+      end
+      array_work[k] = array_fall[k] - array_rise[k];
+      work_alone[k] = array_fall[k] - complete_cycle[k];
+      if (report_latency[k] > alone)
+        alone = report_latency[k];
+      $display("ALONE workload report %0d: last beat at cycle %0d, array from %0d to %0d, array work %0d after the last beat, latency %0d",
+               k, complete_cycle[k], array_rise[k], array_fall[k], work_alone[k], report_latency[k]);
+    end
+
+    // minimum interval
+    if (!$value$plusargs("interval=%d", interval)) begin
+      interval = (LATENCY_LIMIT - alone) / 100 * 100;
+      if (interval < 0) begin
+        note($sformatf("a report alone takes %0d cycles, over the limit of %0d, so the interval is 0",
+                       alone, LATENCY_LIMIT));
+        interval = 0;
+      end
+    end
+    $display("FIGURE report_interval %0d", interval);
+
+    // back to back, each last beat paced by the interval
+    reset_both(20);
+    use_case("workload");
+    start_array_runs();
+    worst_latency   = 0;
+    pace_last_beats = 1;
+    feed(0, in_count, 1);
+    wait_quiet(2000000, "workload back to back");
+    pace_last_beats = 0;
+
+    for (int k = 1; k < report_count; k++) begin
+      if (array_runs < k || array_fall[k - 1] < 0) begin
+        fail($sformatf("report %0d: the array work of report %0d was not seen", k, k - 1));
+        continue;
+      end
+      left = array_fall[k - 1] - complete_cycle[k];
+      $display("RELEASE workload report %0d: last beat at cycle %0d with %0d cycles of report %0d's array work left",
+               k, complete_cycle[k], left, k - 1);
+      if (array_fall[k - 1] - array_rise[k - 1] != array_work[k - 1])
+        fail($sformatf("report %0d: array work took %0d cycles back to back and %0d alone",
+                       k - 1, array_fall[k - 1] - array_rise[k - 1], array_work[k - 1]));
+      if (left != interval)
+        fail($sformatf("report %0d: last beat taken with %0d cycles of array work left, not the interval %0d",
+                       k, left, interval));
+    end
+
     $display("FIGURE report_cycles %0d", worst_latency);
+    if (worst_latency > LATENCY_LIMIT)
+      fail($sformatf("report latency %0d cycles at an interval of %0d, over the limit of %0d",
+                     worst_latency, interval, LATENCY_LIMIT));
     check_counters(report_count, 0);
     check_idle("workload");
   endtask
 
   task automatic test_stalls();
-    string names [3];
-    names = '{"smallest", "r3_two_points", "r4_bases"};
+    string names [6];
+    names = '{"smallest", "r3_two_points", "r4_bases", "n3_one", "beam_edges", "beam_ties"};
     watchdog_cycles   = 400000;
     gap_percent       = 30;
     rpt_ready_percent = 40;
@@ -1351,6 +1441,12 @@ module tortona_csi_tb;
     wait_quiet(900000, "r6_single_basis");
     check_counters(report_count, 0);
     check_idle("r6_single_basis");
+
+    reset_both(20);
+    start_case("four_points");
+    wait_quiet(900000, "four_points");
+    check_counters(report_count, 0);
+    check_idle("four_points");
 
     gap_percent       = 20;
     rpt_ready_percent = 70;
@@ -1846,8 +1942,10 @@ module tortona_csi_tb;
     feed_stop             = 0;
     feed_push             = 0;
     gap_percent           = 0;
-    hold_for_idle         = 0;
-    hold_since            = -1;
+    pace_last_beats       = 0;
+    interval              = 0;
+    array_busy_seen       = 0;
+    array_runs            = 0;
     offered               = 0;
     offer_fires           = 0;
     offer_index           = -1;
@@ -1895,8 +1993,10 @@ module tortona_csi_tb;
     core_resets           = 0;
     rst_change_ns         = 0.0;
     rst_rpt_change_ns     = 0.0;
-    for (int k = 0; k < REPORT_MAX; k++)
+    for (int k = 0; k < REPORT_MAX; k++) begin
       complete_cycle[k] = 0;
+      report_latency[k] = 0;
+    end
     foreach (monitor_prints[k])
       monitor_prints[k] = 0;
 

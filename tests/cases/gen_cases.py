@@ -465,6 +465,99 @@ def case_regs():
     return s
 
 
+# --------------------------------------------------------------------------
+# Beam selection and four-point cases
+# --------------------------------------------------------------------------
+
+def plane_wave(rng, beam, gain=1.0):
+    antennas = [gain * x for x in unit_phases(rng, 4)]
+    return [Path(beam, unit_phases(rng, 2), antennas, [(rng.uniform(0.0, 2.0), 1.0)])]
+
+
+def silence(h, ports):
+    for p in ports:
+        for a in range(4):
+            h[p][a] = [(0, 0)] * len(h[p][a])
+
+
+def selected(channel, cfg):
+    words, trace = model.compute_report(cfg, 0, channel)
+    return [(pt["metric"], pt["beams"]) for pt in trace["points"]]
+
+
+def case_beam_edges():
+    # Each point is one plane wave on its target beam. The nearest
+    # oversampled neighbour reaches about 0.86 of its metric, so the target
+    # must lead every other beam by at least 10%.
+    rng = random.Random(1009)
+    s = Stream()
+    targets = [[3, 125, 57, 0], [1, 127, 120, 7]]
+    shapes = [(2, 2, 1, 1), (2, 4, 2, 2)]
+    for index, (beams, (n3, L, rank, mv)) in enumerate(zip(targets, shapes)):
+        cfg = model.Config(model.config_value(4, n3, L, rank, mv))
+        channel = synthesize(rng, [plane_wave(rng, b, g) for b, g in zip(beams, [1.0, 0.9, 0.8, 0.7])],
+                             n3, 0.02)
+        for n, (metric, chosen) in enumerate(selected(channel, cfg)):
+            others = max(e for b, e in enumerate(metric) if b != beams[n])
+            if chosen[0] != beams[n] or 10 * others >= 9 * metric[beams[n]]:
+                raise SystemExit("beam_edges: point %d selects %d, next beam at %.2f of it, expected %d"
+                                 % (n, chosen[0], others / metric[chosen[0]], beams[n]))
+        s.config(4, n3, L, rank, mv)
+        s.report(0x80 + index, channel, n3, [3, 1, 0, 2] if index else None)
+    s.notes = ["Two reports of four points, each point one plane wave on its own grid beam plus noise.",
+               "Strongest beams 3, 125, 57, 0 (NP 4, N3 2, L 2, rank 1, Mv 1) and 1, 127, 120, 7",
+               "(NP 4, N3 2, L 4, rank 2, Mv 2): odd b2, b1 = 0 and b1 = 15 with both b2 parities."]
+    return s
+
+
+def case_beam_ties():
+    # Ports that a beam pair does not tell apart are silenced, so the pair
+    # projects to the same samples and its metrics are exactly equal. Odd i1
+    # ports silenced tie b1 with b1 + 8, and i2 = 1 ports tie all eight b2.
+    rng = random.Random(1010)
+    n3 = 2
+    cfg = model.Config(model.config_value(2, n3, 4, 1, 1))
+    channel = synthesize(rng, [plane_wave(rng, 29), plane_wave(rng, 45, 0.8)], n3, 0.02)
+    silence(channel[0], [p for p in range(16) if p % 4 in (1, 3)])
+    silence(channel[1], [p for p in range(16) if (p // 4) % 2 == 1])
+    expected = [[29, 93], [40, 41, 42, 43]]
+    for n, (metric, chosen) in enumerate(selected(channel, cfg)):
+        tied = expected[n]
+        if chosen[:len(tied)] != tied or len({metric[b] for b in tied}) != 1:
+            raise SystemExit("beam_ties: point %d selects %s, expected the tie %s" % (n, chosen, tied))
+    s = Stream()
+    s.config(2, n3, 4, 1, 1)
+    s.report(0x90, channel, n3)
+    s.notes = ["One report: NP 2, N3 2, L 4, rank 1, Mv 1, with exact ties of the beam metric E.",
+               "Point 0 is a plane wave on beam 29 with ports of odd i1 silenced, so 29 ties with 93",
+               "(selected 29, 93, then the next pair). Point 1 is a plane wave on beam 45 with ports of",
+               "i2 = 1 silenced, so beams 40 to 47 tie and 40, 41, 42, 43 are selected in that order."]
+    return s
+
+
+def case_n3_one():
+    rng = random.Random(1011)
+    s = Stream()
+    s.config(4, 1, 4, 2, 1)
+    for index in range(2):
+        s.report(0xA0 + index, random_report(rng, 4, 1), 1, [2, 3, 0, 1] if index else None)
+    s.notes = ["Two reports: NP 4, N3 1, L 4, rank 2, Mv 1 (37 words each).",
+               "The second report sends points 2, 3, 0, 1."]
+    return s
+
+
+def case_four_points():
+    rng = random.Random(1012)
+    s = Stream()
+    shapes = [(L, rank, mv) for L, rank in [(4, 2), (2, 1)] for mv in range(1, 5)]
+    for index, (L, rank, mv) in enumerate(shapes):
+        s.config(4, 4, L, rank, mv)
+        s.report(0xB0 + index, random_report(rng, 4, 4), 4, [3, 2, 1, 0] if index % 2 else None)
+    s.notes = ["Eight reports of four points at N3 4: Mv 1 to 4 at L 4, rank 2, then at L 2, rank 1.",
+               "CONFIG is written before each report, and every second report sends its points in reverse."]
+    return s
+
+
 CASES = [
     ("workload", case_workload),
     ("smallest", case_smallest),
@@ -474,6 +567,10 @@ CASES = [
     ("r5_config", case_r5_config),
     ("malformed", case_malformed),
     ("regs", case_regs),
+    ("beam_edges", case_beam_edges),
+    ("beam_ties", case_beam_ties),
+    ("n3_one", case_n3_one),
+    ("four_points", case_four_points),
 ]
 
 
