@@ -419,10 +419,14 @@ write_clock_report $reports/cts_tree.txt
 # --------------------------------------------------------------------------
 
 # Every corner is loaded, so setup is repaired at slow and hold at fast.
-# The 10 ps of hold margin covers the move from estimates to extraction.
+# Hold gets 5 ps of margin here and again at global route. On A7 the worst
+# fast hold rose from +4.0 ps on global-route estimates to +14.8 ps once
+# routed and extracted, so the 10 ps used before padded twice for a loss
+# that did not come. The shift stage uses the same margin, because the
+# scan hops are the same checks in both modes.
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 estimate_parasitics -placement

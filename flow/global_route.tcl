@@ -37,11 +37,11 @@ write_slack_report $reports/grt_slack_before.txt
 # --------------------------------------------------------------------------
 
 # Estimates from global routes run some picoseconds behind extraction on
-# this kit, so setup gets no margin here and hold keeps the tree's 10 ps.
+# this kit, so setup gets no margin here and hold keeps the tree's 5 ps.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_final.rpt
 

@@ -47,10 +47,7 @@ estimate_parasitics -placement
 # --------------------------------------------------------------------------
 
 # With test_mode high, rst_n reaches the logic behind the reset bypass
-# under its 667 ps bound, which function mode never times. The chain heads
-# take scan_in straight from the pins, so they need hold buffers. Their
-# margin covers the routing, which took 16 ps off one head at the fast
-# corner, since no later stage times shift mode.
+# under its 667 ps bound, which function mode never times.
 #
 # Every function path has nanoseconds to spare in shift, so an open repair
 # here strips hold buffers, shrinks cells and rebuilds logic that function
@@ -59,7 +56,23 @@ estimate_parasitics -placement
 write_slack_report $reports/shift_slack_before.txt
 repair_timing -setup -setup_margin 5 \
   -skip_buffer_removal -skip_size_down -skip_vt_swap -skip_pin_swap -skip_gate_cloning -skip_last_gasp
-repair_timing -hold -hold_margin 25 -skip_size_down
+
+# The scan hops are short QN to SI wires, the same checks that function
+# mode repairs at the tree and again at global route, so they take the
+# same margin. A margin of 25 ps on every hop put 20,300 buffers into A7,
+# one on nearly every hop. The chain heads take scan_in straight from the
+# pins, and routing took 16 ps off one head at the fast corner, while no
+# later stage times shift. Their capture clocks keep the former 33 ps of
+# hold uncertainty and margin (a pin's value replaces the clock's 8 ps).
+set hold_margin           5
+set head_hold_uncertainty 28
+
+set chain_heads [get_cells -of_objects [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only -flat]]
+set head_clocks [get_pins -of_objects $chain_heads -filter "is_clock"]
+set_clock_uncertainty -hold $head_hold_uncertainty $head_clocks
+puts "chain heads: [llength $head_clocks]"
+
+repair_timing -hold -hold_margin $hold_margin -skip_size_down
 detailed_placement
 check_placement
 estimate_parasitics -placement
