@@ -12,7 +12,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 BACKEND_COMMON := flow/corners.tcl flow/clock_figures.tcl
 VIEW_CORNERS   := slow typical fast
 
-.PHONY: cts shift grt route eco final routed-picture views compare-pins
+.PHONY: cts shift grt route eco final routed-picture views compare-pins worst-paths cell-breakdown
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -121,3 +121,25 @@ $(VIEWS_DIR)/tortona_csi.lef $(VIEWS_DIR)/tortona_csi.v $(VIEWS_DIR)/tortona_csi
 
 compare-pins:
 	python3 scripts/compare_pins.py --a build/a/final/tortona_csi.def --b build/b/final/tortona_csi.def
+
+# --------------------------------------------------------------------------
+# Path and cell reports
+# --------------------------------------------------------------------------
+
+worst-paths: $(REPORTS_DIR)/worst_paths.txt
+
+$(REPORTS_DIR)/worst_paths.txt: $(FINAL_DIR)/tortona_csi.odb $(PNR_DIR)/11_eco.spef $(SDC_FILES) scripts/worst_paths.tcl
+	PATHS_DB=$< PATHS_SPEF=$(PNR_DIR)/11_eco.spef PATHS_FILE=$@ \
+	  $(call RUN_STAGE,scripts/worst_paths.tcl,$(LOGS)/worst_paths.log)
+
+CELL_STAGES := 1_floorplan 4_pdn 5_scan 6_global 7_placed 8_cts 8_shift 9_grt 10_route 11_eco
+CELLS_DIR   := $(RUN_DIR)/cells
+
+cell-breakdown: $(REPORTS_DIR)/cell_breakdown.txt
+
+$(CELLS_DIR)/%.txt: $(PNR_DIR)/%.odb scripts/list_cells.tcl
+	@mkdir -p $(@D)
+	CELLS_DB=$< CELLS_FILE=$@ $(call RUN_STAGE,scripts/list_cells.tcl,$(CELLS_DIR)/$*.log)
+
+$(REPORTS_DIR)/cell_breakdown.txt: $(foreach stage,$(CELL_STAGES),$(CELLS_DIR)/$(stage).txt) scripts/cell_breakdown.py
+	python3 scripts/cell_breakdown.py --cells $(CELLS_DIR) > $@

@@ -38,3 +38,7 @@ utilization reached 77.3% against the 75% bar of the project's own check.
 Records:
 ``first_synthesis.rst`` (A1), ``revb_placement.rst`` (B1) and
 ``signoff_a6.rst`` (sign-off runs S1 to S4 on A3 to A6).
+The worst setup paths of A7 by cone are in the run record "Layout A7:
+Worst Setup Endpoints", and the cells that the flow adds to the netlist,
+by kind and stage, with the margin changes that cut them, in "Layout A7:
+Added Cells and the Flow's Margins".
