@@ -283,12 +283,12 @@ Total                                                                         63
 
 The grid phase reads, for one point, the four antenna banks at one address
 every cycle, and broadcasts each antenna's sample to that antenna's lane in
-every beam slot. Beam powers are written to the point's beam-domain bank.
-Once the point's beams are selected, the eigenvector coefficients of every
-frequency unit and layer (208 words at most) are written over them. The
-effective channels and the Gram terms are written into the processed half's
-channel banks over words that have already been read, so no memory holds
-the selected-beam coefficients of a whole point.
+every beam slot. Once the point's beams are selected, the eigenvector
+coefficients of every frequency unit and layer (208 words at most) are
+written into the point's beam-domain bank. The Gram terms are written into
+the processed half's channel banks over words that have already been read.
+The effective channels stay in the array, so no memory holds the
+selected-beam coefficients of a whole point.
 
 The report's latency is counted in core cycles from its last input beat to
 its last report beat. It is at most 65,000 cycles at ``BEAMS = 2`` for a

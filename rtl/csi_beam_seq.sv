@@ -18,7 +18,6 @@ module csi_beam_seq #(
 
   input  logic       pipe_idle,
   input  logic       gram_busy,
-  input  logic [3:0] ge_pending,
   input  logic [1:0] bd_busy,
   input  logic [3:0] bases_ready,
 
@@ -111,8 +110,7 @@ module csi_beam_seq #(
   logic [4:0] fd2_combos;
   logic [3:0] fd1_rounds;
   logic [2:0] fd2_rounds;
-  logic [6:0] grid_passes;
-  logic [7:0] grid_len;
+  logic [4:0] grid_passes;
 
   assign points      = 3'(cfg_np) + 3'd1;
   assign beams_l     = cfg_l4 ? 3'd4 : 3'd2;
@@ -123,8 +121,7 @@ module csi_beam_seq #(
   assign row_rounds  = (5'(rows) > 5'(LANES)) ? 2'd2 : 2'd1;
   assign ge_rounds   = (cfg_rank2 && BEAMS == 1) ? 2'd2 : 2'd1;
   assign k_half      = (BEAMS == 1 && cfg_l4) ? 3'd2 : 3'd1;
-  assign grid_len    = {cfg_n3, 4'd0};
-  assign grid_passes = 7'((8'd128 + 8'(BEAMS) - 8'd1) / 8'(BEAMS));
+  assign grid_passes = 5'((16 + BEAMS - 1) / BEAMS);
 
   always_comb begin
     case (cfg_np)
@@ -227,34 +224,51 @@ module csi_beam_seq #(
   // Grid passes
   // ------------------------------------------------------------------------
 
+  // Each pass serves one b1 per slot. Per frequency unit and polarization
+  // the lanes form three sums of four ports: the i2 = 0 ports, then the
+  // i2 = 1 ports twice, the second time with the phase advanced by 2.
   logic [1:0] grid_point;
-  logic [6:0] grid_pass;
-  logic [7:0] grid_elem;
-  logic       grid_elem_end;
+  logic [4:0] grid_pass;
+  logic [3:0] grid_f;
+  logic       grid_pol;
+  logic [1:0] grid_sum;
+  logic [1:0] grid_port;
+  logic       grid_sum_end;
+  logic       grid_f_end;
   logic       grid_pass_end;
 
-  assign grid_elem_end = (grid_elem == grid_len - 8'd1);
-  assign grid_pass_end = grid_elem_end && (grid_pass == grid_passes - 7'd1);
-  assign grid_end      = grid_pass_end && (grid_point == cfg_np);
+  assign grid_sum_end  = (grid_port == 2'd3);
+  assign grid_f_end    = grid_sum_end && (grid_sum == 2'd2) && grid_pol;
+  assign grid_pass_end = grid_f_end && (grid_f == cfg_n3 - 4'd1);
+  assign grid_end      = grid_pass_end && (grid_pass == grid_passes - 5'd1) && (grid_point == cfg_np);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || phase != PH_GRID) begin
       grid_point <= '0;
       grid_pass  <= '0;
-      grid_elem  <= '0;
-    end else if (phase != PH_GRID) begin
-      grid_point <= '0;
-      grid_pass  <= '0;
-      grid_elem  <= '0;
-    end else if (grid_pass_end) begin
-      grid_point <= grid_point + 2'd1;
-      grid_pass  <= '0;
-      grid_elem  <= '0;
-    end else if (grid_elem_end) begin
-      grid_pass <= grid_pass + 7'd1;
-      grid_elem <= '0;
+      grid_f     <= '0;
+      grid_pol   <= 1'b0;
+      grid_sum   <= '0;
+      grid_port  <= '0;
     end else begin
-      grid_elem <= grid_elem + 8'd1;
+      grid_port <= grid_port + 2'd1;
+      if (grid_sum_end) begin
+        grid_sum <= (grid_sum == 2'd2) ? 2'd0 : grid_sum + 2'd1;
+      end
+      if (grid_sum_end && grid_sum == 2'd2) begin
+        grid_pol <= !grid_pol;
+      end
+      if (grid_f_end) begin
+        grid_f <= grid_pass_end ? 4'd0 : grid_f + 4'd1;
+      end
+      if (grid_pass_end) begin
+        if (grid_pass == grid_passes - 5'd1) begin
+          grid_pass  <= '0;
+          grid_point <= grid_point + 2'd1;
+        end else begin
+          grid_pass <= grid_pass + 5'd1;
+        end
+      end
     end
   end
 
@@ -304,8 +318,8 @@ module csi_beam_seq #(
   logic [1:0] cur_point;
   logic [3:0] cur_fu;
   logic       cur_layer;
-  logic [5:0] cur_k;
-  logic [2:0] cur_rounds;
+  logic [5:0] cur_k_last;
+  logic [2:0] cur_round_last;
   logic [5:0] cur_cnt;
   logic [2:0] cur_round;
   logic [1:0] cur_vdst;
@@ -313,13 +327,20 @@ module csi_beam_seq #(
   logic       cur_init;
   logic       cur_end;
 
-  assign cur_end = !cur_valid || ((cur_cnt == cur_k - 6'd1) && (cur_round == cur_rounds - 3'd1));
+  assign cur_end = !cur_valid || ((cur_cnt == cur_k_last) && (cur_round == cur_round_last));
+
+  // Issue thresholds from the report context
+  logic [6:0] norm_gap;
+  logic [6:0] half_gap;
+  logic [2:0] ge_all;
 
   // Readiness of each working set's next step, for issue in the next cycle
   logic [1:0] ws_ready;
   logic [3:0] ws_kind  [2];
   logic [5:0] ws_k     [2];
   logic [2:0] ws_rounds[2];
+  logic [5:0] ws_k_last    [2];
+  logic [2:0] ws_round_last[2];
 
   function automatic logic due(input logic [6:0] count);
     due = (count <= 7'd1);
@@ -347,23 +368,23 @@ module csi_beam_seq #(
           ws_kind[w]   = K_U;
           ws_k[w]      = 6'(rows);
           ws_rounds[w] = 3'(row_rounds);
-          ws_ready[w]  = due(cnt_r[w]) && due(cnt_va[w]) && (cnt_norm <= 7'(rows) + 7'd1) && !bd_busy[w];
+          ws_ready[w]  = due(cnt_r[w]) && due(cnt_va[w]) && (cnt_norm <= norm_gap) && !bd_busy[w];
         end
         PC_N1: begin
           ws_kind[w]  = K_N1;
           ws_k[w]     = 6'(k_half);
-          ws_ready[w] = (cnt_va_all[w] <= 7'(k_half));
+          ws_ready[w] = (cnt_va_all[w] <= half_gap);
         end
         PC_U1: begin
           ws_kind[w]   = K_U;
           ws_k[w]      = 6'(rows);
           ws_rounds[w] = 3'(row_rounds);
-          ws_ready[w]  = due(cnt_r[w]) && due(cnt_vb[w]) && (cnt_norm <= 7'(rows) + 7'd1);
+          ws_ready[w]  = due(cnt_r[w]) && due(cnt_vb[w]) && (cnt_norm <= norm_gap);
         end
         PC_D: begin
           ws_kind[w]  = K_D;
           ws_k[w]     = 6'(k_half);
-          ws_ready[w] = (cnt_vb_all[w] <= 7'(k_half)) && due(cnt_va_all[w]);
+          ws_ready[w] = (cnt_vb_all[w] <= half_gap) && due(cnt_va_all[w]);
         end
         PC_CB: begin
           ws_kind[w]   = K_CB;
@@ -376,18 +397,20 @@ module csi_beam_seq #(
           ws_k[w]      = 6'(rows);
           ws_rounds[w] = 3'(ge_rounds);
           ws_ready[w]  = due(cnt_z[w]) && due(cnt_va[w]) && due(cnt_vb[w])
-                         && (gram_fu >= ws_fu[w]) && !ge_pending[ws_point[w]];
+                         && (gram_fu >= ws_fu[w]);
         end
         default: begin
           ws_ready[w] = 1'b0;
         end
       endcase
-      ws_ready[w] = ws_ready[w] && ws_active[w];
+      ws_ready[w]      = ws_ready[w] && ws_active[w];
+      ws_k_last[w]     = ws_k[w] - 6'd1;
+      ws_round_last[w] = ws_rounds[w] - 3'd1;
     end
   end
 
   // Gram terms of one frequency unit and layer
-  assign gram_ready = (phase == PH_EIGEN) && (gram_fu != cfg_n3) && (ge_count == points)
+  assign gram_ready = (phase == PH_EIGEN) && (gram_fu != cfg_n3) && (ge_count == ge_all)
                       && due(cnt_gbuf) && due(cnt_coll) && !gram_busy;
 
   // Issue choice: Gram terms, then a short layer-1 step of the younger
@@ -437,7 +460,7 @@ module csi_beam_seq #(
       cur_round <= '0;
     end else if (cur_end) begin
       cur_valid <= 1'b0;
-    end else if (cur_cnt == cur_k - 6'd1) begin
+    end else if (cur_cnt == cur_k_last) begin
       cur_cnt   <= '0;
       cur_round <= cur_round + 3'd1;
     end else begin
@@ -453,8 +476,8 @@ module csi_beam_seq #(
         cur_point  <= '0;
         cur_fu     <= gram_fu;
         cur_layer  <= gram_layer;
-        cur_k      <= 6'(gram_len);
-        cur_rounds <= 3'd1;
+        cur_k_last     <= 6'(gram_len) - 6'd1;
+        cur_round_last <= 3'd0;
         cur_vdst   <= DST_VA;
         cur_final  <= 1'b0;
         cur_init   <= 1'b0;
@@ -464,8 +487,8 @@ module csi_beam_seq #(
         cur_point  <= ws_point[pick_ws];
         cur_fu     <= ws_fu[pick_ws];
         cur_layer  <= 1'b0;
-        cur_k      <= ws_k[pick_ws];
-        cur_rounds <= ws_rounds[pick_ws];
+        cur_k_last     <= ws_k_last[pick_ws];
+        cur_round_last <= ws_round_last[pick_ws];
         cur_final  <= (ws_iter[pick_ws] == 2'd3) && (ws_pc[pick_ws] == PC_U0 || ws_pc[pick_ws] == PC_CB);
         cur_init   <= (ws_iter[pick_ws] == 2'd0) && (ws_pc[pick_ws] == PC_U0 || ws_pc[pick_ws] == PC_U1);
         if (ws_pc[pick_ws] == PC_U1 || ws_pc[pick_ws] == PC_CB) begin
@@ -569,11 +592,40 @@ module csi_beam_seq #(
     tick = (count == 7'd0) ? 7'd0 : count - 7'd1;
   endfunction
 
-  logic [6:0] load_len;
-  logic [6:0] norm_len;
+  // Counts loaded by each step, from the report context. They are
+  // registered so that the issue choice selects only which count loads.
+  logic [6:0] wait_z;
+  logic [6:0] wait_r;
+  logic [6:0] wait_half;
+  logic [6:0] wait_ge;
+  logic [6:0] wait_u;
+  logic [6:0] wait_u_all;
+  logic [6:0] wait_u_norm;
+  logic [6:0] wait_cb;
+  logic [6:0] wait_cb_all;
+  logic [6:0] wait_cb_norm;
+  logic [6:0] wait_coll;
 
-  assign load_len = 7'(ws_k[pick_ws]) * 7'(ws_rounds[pick_ws]);
-  assign norm_len = load_len + 7'(beams_l);
+  always_ff @(posedge clk) begin
+    norm_gap     <= 7'(rows) + 7'd1;
+    half_gap     <= 7'(k_half);
+    ge_all       <= points;
+    wait_z       <= 7'd16 * 7'(zp_passes) + 7'd3;
+    wait_r       <= 7'(rc_len) + 7'd4;
+    wait_half    <= 7'(k_half) + 7'd4;
+    wait_ge      <= 7'(rows) * 7'(ge_rounds) + 7'd3;
+    wait_u       <= 7'(rows) * 7'(row_rounds) + 7'd5;
+    wait_u_all   <= 7'(rows) * 7'(row_rounds) + 7'(beams_l) + 7'd4;
+    wait_u_norm  <= 7'(rows) * 7'(row_rounds) + 7'(beams_l) + 7'd1;
+    wait_cb      <= 7'd2 * 7'(row_rounds) + 7'd5;
+    wait_cb_all  <= 7'd2 * 7'(row_rounds) + 7'(beams_l) + 7'd4;
+    wait_cb_norm <= 7'd2 * 7'(row_rounds) + 7'(beams_l) + 7'd1;
+    wait_coll    <= 7'(gram_len) + 7'(DELAY) + 7'd5;
+  end
+
+  logic gbuf_longer;
+
+  assign gbuf_longer = (cnt_gbuf <= wait_ge);
 
   always_ff @(posedge clk) begin
     if (rst || phase != PH_EIGEN) begin
@@ -605,40 +657,40 @@ module csi_beam_seq #(
       cnt_gbuf <= tick(cnt_gbuf);
       cnt_coll <= tick(cnt_coll);
       if (load && pick_gram) begin
-        cnt_coll <= 7'(gram_len) + 7'(DELAY) + 7'd5;
+        cnt_coll <= wait_coll;
       end
       if (load && !pick_gram) begin
         case (ws_pc[pick_ws])
           PC_ZP: begin
-            cnt_z[pick_ws] <= load_len + 7'd3;
+            cnt_z[pick_ws] <= wait_z;
           end
           PC_RC: begin
-            cnt_r[pick_ws] <= load_len + 7'd4;
+            cnt_r[pick_ws] <= wait_r;
           end
           PC_U0: begin
-            cnt_va[pick_ws]     <= load_len + 7'd5;
-            cnt_va_all[pick_ws] <= norm_len + 7'd4;
-            cnt_norm            <= norm_len + 7'd1;
+            cnt_va[pick_ws]     <= wait_u;
+            cnt_va_all[pick_ws] <= wait_u_all;
+            cnt_norm            <= wait_u_norm;
           end
           PC_N1: begin
-            cnt_n1[pick_ws] <= load_len + 7'd4;
+            cnt_n1[pick_ws] <= wait_half;
           end
           PC_U1: begin
-            cnt_vb[pick_ws]     <= load_len + 7'd5;
-            cnt_vb_all[pick_ws] <= norm_len + 7'd4;
-            cnt_norm            <= norm_len + 7'd1;
+            cnt_vb[pick_ws]     <= wait_u;
+            cnt_vb_all[pick_ws] <= wait_u_all;
+            cnt_norm            <= wait_u_norm;
           end
           PC_D: begin
-            cnt_d[pick_ws] <= load_len + 7'd4;
+            cnt_d[pick_ws] <= wait_half;
           end
           PC_CB: begin
-            cnt_vb[pick_ws]     <= load_len + 7'd5;
-            cnt_vb_all[pick_ws] <= norm_len + 7'd4;
-            cnt_norm            <= norm_len + 7'd1;
+            cnt_vb[pick_ws]     <= wait_cb;
+            cnt_vb_all[pick_ws] <= wait_cb_all;
+            cnt_norm            <= wait_cb_norm;
           end
           PC_GE: begin
-            if (cnt_gbuf <= load_len + 7'd3) begin
-              cnt_gbuf <= load_len + 7'd3;
+            if (gbuf_longer) begin
+              cnt_gbuf <= wait_ge;
             end
           end
           default: begin
@@ -772,13 +824,13 @@ module csi_beam_seq #(
       iss_valid   = 1'b1;
       iss_kind    = K_GRID;
       iss_point   = grid_point;
-      iss_f       = grid_elem[7:4];
-      iss_cnt     = {2'b00, grid_elem[3:0]};
-      iss_round   = grid_pass;
-      iss_first   = (grid_elem == 8'd0);
-      iss_last    = grid_elem_end;
+      iss_f       = grid_f;
+      iss_cnt     = {1'b0, grid_pol, grid_sum, grid_port};
+      iss_round   = 7'(grid_pass);
+      iss_first   = (grid_port == 2'd0);
+      iss_last    = grid_sum_end;
       iss_rd      = 1'b1;
-      iss_rd_addr = grid_elem;
+      iss_rd_addr = {grid_f, grid_pol, grid_sum != 2'd0, grid_port};
     end else if (phase == PH_EIGEN && cur_valid) begin
       iss_valid = 1'b1;
       iss_kind  = cur_kind;
@@ -789,7 +841,7 @@ module csi_beam_seq #(
       iss_round = 7'(cur_round);
       iss_layer = cur_layer;
       iss_first = (cur_cnt == 6'd0);
-      iss_last  = (cur_cnt == cur_k - 6'd1);
+      iss_last  = (cur_cnt == cur_k_last);
       iss_vdst  = cur_vdst;
       iss_final = cur_final;
       iss_init  = cur_init;

@@ -296,7 +296,6 @@ module csi_mac_array #(
 
   logic       pipe_idle;
   logic       gram_busy;
-  logic [3:0] ge_pending;
   logic [1:0] bd_busy;
   logic [3:0] bases_ready;
 
@@ -334,7 +333,6 @@ module csi_mac_array #(
     .cfg_mv      (ctx_mv),
     .pipe_idle   (pipe_idle),
     .gram_busy   (gram_busy),
-    .ge_pending  (ge_pending),
     .bd_busy     (bd_busy),
     .bases_ready (bases_ready),
     .iss_valid   (iss_valid),
@@ -530,7 +528,6 @@ module csi_mac_array #(
 
   // Effective channels of the current frequency unit and Gram results
   logic [31:0] gbuf     [4][2][4];
-  logic [3:0]  gbuf_fu  [4];
   logic [31:0] coll     [10];
   logic [3:0]  coll_fu;
   logic        coll_layer;
@@ -599,17 +596,20 @@ module csi_mac_array #(
     assign slot_pair  = 6'(lt_cnt) * 6'(BEAMS) + 6'(SLOT);
     assign half_row   = (BEAMS > 1) ? 6'(4 * SLOT + ANT) : 6'(lt_cnt) * 6'd4 + 6'(ANT);
 
-    // Stage 3: point and basis slot of the lane's frequency-domain combination
-    logic [3:0]  kind3;
+    // Stages 2 and 3: point and basis slot of the lane's frequency-domain
+    // combination, the combination registered before it is divided
+    logic        fd2_3;
     logic [6:0]  combo3;
     logic [5:0]  split4;
     logic        combo_ok4;
 
-    assign kind3  = st_valid[3] ? st_kind[3] : 4'd0;
-    assign combo3 = 7'(st_round[3]) * 7'(LANES) + 7'(j);
+    always_ff @(posedge gclk) begin
+      fd2_3  <= (st_kind[2] == K_FD2);
+      combo3 <= 7'(st_round[2]) * 7'(LANES) + 7'(j);
+    end
 
     always_ff @(posedge gclk) begin
-      if (kind3 == K_FD2) begin
+      if (fd2_3) begin
         split4    <= split(combo3, 4'(mv));
         combo_ok4 <= (combo3 < 7'(fd2_combos));
       end else begin
@@ -625,6 +625,8 @@ module csi_mac_array #(
     logic        beam_ok;
     logic [1:0]  combo_point;
     logic [3:0]  basis;
+    logic [4:0]  basis_gap;
+    logic [6:0]  basis_wrap;
     logic        combo_ok;
 
     assign kind4 = st_valid[4] ? st_kind[4] : 4'd0;
@@ -634,6 +636,9 @@ module csi_mac_array #(
       if (kind4 == K_ZP) begin
         beam    <= sel_beam[st_point[4]][slot4[1:0]];
         beam_ok <= (slot4 < 9'(beams_l));
+      end else if (kind4 == K_GRID) begin
+        beam    <= slot4[6:0];
+        beam_ok <= (slot4 < 9'd16);
       end else begin
         beam    <= slot4[6:0];
         beam_ok <= (slot4 < 9'd128);
@@ -641,9 +646,13 @@ module csi_mac_array #(
       combo_point <= split4[5:4];
       combo_ok    <= combo_ok4;
       if (kind4 == K_FD2) begin
-        basis <= sel_basis[split4[5:4]][split4[1:0]];
+        basis      <= sel_basis[split4[5:4]][split4[1:0]];
+        basis_gap  <= 5'(ctx_n3) - 5'(sel_basis[split4[5:4]][split4[1:0]]);
+        basis_wrap <= 7'(sel_basis[split4[5:4]][split4[1:0]]) - 7'(ctx_n3);
       end else begin
-        basis <= split4[3:0];
+        basis      <= split4[3:0];
+        basis_gap  <= 5'(ctx_n3) - 5'(split4[3:0]);
+        basis_wrap <= 7'(split4[3:0]) - 7'(ctx_n3);
       end
     end
 
@@ -654,6 +663,7 @@ module csi_mac_array #(
     logic [3:0]  fd_phase;
     logic [6:0]  fd_addr;
     logic [4:0]  fd_sum;
+    logic        fd_wrap;
     logic [3:0]  fd_next;
     logic [2:0]  row5;
     logic [2:0]  col5;
@@ -669,9 +679,17 @@ module csi_mac_array #(
 
     assign kind5    = st_valid[5] ? st_kind[5] : 4'd0;
     assign port5    = st_cnt[5][2:0];
-    assign phase_k  = 4'(beam[6:3] * {2'b00, port5[1:0]}) + (port5[2] ? {beam[2:0], 1'b0} : 4'd0);
+    // A grid pass holds b1 in the beam and counts {pol, sum, i1}, and its
+    // third sum takes the phase advanced by 2.
+    logic [3:0] grid_k;
+    logic [3:0] zp_k;
+
+    assign grid_k  = 4'(beam[3:0] * {2'b00, st_cnt[5][1:0]}) + ((st_cnt[5][3:2] == 2'd2) ? 4'd2 : 4'd0);
+    assign zp_k    = 4'(beam[6:3] * {2'b00, port5[1:0]}) + (port5[2] ? {beam[2:0], 1'b0} : 4'd0);
+    assign phase_k = (kind5 == K_GRID) ? grid_k : zp_k;
+    assign fd_wrap  = (5'(fd_phase) >= basis_gap);
     assign fd_sum   = 5'(fd_phase) + 5'(basis);
-    assign fd_next  = (fd_sum >= 5'(ctx_n3)) ? 4'(fd_sum - 5'(ctx_n3)) : 4'(fd_sum);
+    assign fd_next  = fd_wrap ? 4'(fd_sum - 5'(ctx_n3)) : 4'(fd_sum);
     assign row5     = (LANES >= 8) ? 3'(j) : 3'(j) + {st_round[5][0], 2'b00};
     assign col5     = st_cnt[5][2:0];
 
@@ -707,14 +725,16 @@ module csi_mac_array #(
     end
 
     // Basis phase of the element at stage 5, stepped by the basis modulo N3
-    // and kept with its table address so that the lookup starts from a register
+    // and kept with its table address so that the lookup starts from a
+    // register. The address steps by the basis, less N3 on a wrap, so
+    // that no adder follows the wrap decision.
     always_ff @(posedge gclk) begin
       if (st_first[4]) begin
         fd_phase <= '0;
         fd_addr  <= fd_base;
       end else begin
         fd_phase <= fd_next;
-        fd_addr  <= fd_base + 7'(fd_next);
+        fd_addr  <= fd_addr + (fd_wrap ? basis_wrap : 7'(basis));
       end
     end
 
@@ -730,7 +750,17 @@ module csi_mac_array #(
       ln_b_i[j]    = '0;
       ln_b_q[j]    = '0;
       case (lt_kind)
-        K_GRID, K_ZP: begin
+        K_GRID: begin
+          ln_valid[j]  = beam_ok6;
+          ln_first[j]  = (port[1:0] == 2'd0);
+          ln_last[j]   = (port[1:0] == 2'd3);
+          ln_conj_b[j] = 1'b1;
+          ln_a_i[j]    = rd_data[32 * ANT + 16 +: 16];
+          ln_a_q[j]    = rd_data[32 * ANT +: 16];
+          ln_b_i[j]    = 18'(signed'(phasor[23:12]));
+          ln_b_q[j]    = 18'(signed'(phasor[11:0]));
+        end
+        K_ZP: begin
           ln_valid[j]  = beam_ok6;
           ln_first[j]  = (port == 3'd0);
           ln_last[j]   = (port == 3'd7);
@@ -1068,11 +1098,7 @@ module csi_mac_array #(
   // Effective channels and Gram terms
   // ------------------------------------------------------------------------
 
-  logic [1:0] ge_pend [4];
   logic [3:0] gram_pend;
-  logic       xw_take_ge;
-  logic [1:0] xw_ge_point;
-  logic       xw_ge_layer;
   logic       xw_take_gram;
   logic [1:0] xw_gram_point;
 
@@ -1083,7 +1109,6 @@ module csi_mac_array #(
           gbuf[st_point[9]][1'(st_round[9] * 7'(BEAMS) + 7'(j / 4))][j % 4] <= {res_i[j][33:18], res_q[j][33:18]};
         end
       end
-      gbuf_fu[st_point[9]] <= st_f[9];
     end
   end
 
@@ -1125,33 +1150,14 @@ module csi_mac_array #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int n = 0; n < 4; n++) begin
-        ge_pend[n] <= '0;
-      end
       gram_pend <= '0;
     end else begin
-      if (rt_kind == K_GE) begin
-        for (int j = 0; j < LANES; j++) begin
-          if (res_valid[j]) begin
-            ge_pend[st_point[9]][1'(st_round[9] * 7'(BEAMS) + 7'(j / 4))] <= 1'b1;
-          end
-        end
-      end
       if (rt_kind == K_GRAM && st_last[9]) begin
         gram_pend <= gram_points;
-      end
-      if (xw_take_ge) begin
-        ge_pend[xw_ge_point][xw_ge_layer] <= 1'b0;
       end
       if (xw_take_gram) begin
         gram_pend[xw_gram_point] <= 1'b0;
       end
-    end
-  end
-
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      ge_pending[n] = |ge_pend[n];
     end
   end
 
@@ -1170,24 +1176,10 @@ module csi_mac_array #(
   always_comb begin
     xw_take_gram  = 1'b0;
     xw_gram_point = '0;
-    xw_take_ge    = 1'b0;
-    xw_ge_point   = '0;
-    xw_ge_layer   = 1'b0;
     for (int q = 3; q >= 0; q--) begin
       if (gram_pend[q] && !xw_block[q]) begin
         xw_take_gram  = 1'b1;
         xw_gram_point = 2'(q);
-      end
-    end
-    if (!xw_take_gram) begin
-      for (int n = 3; n >= 0; n--) begin
-        for (int l = 1; l >= 0; l--) begin
-          if (ge_pend[n][l] && !xw_block[n]) begin
-            xw_take_ge  = 1'b1;
-            xw_ge_point = 2'(n);
-            xw_ge_layer = 1'(l);
-          end
-        end
       end
     end
   end
@@ -1196,7 +1188,7 @@ module csi_mac_array #(
     if (rst) begin
       xw_valid <= 1'b0;
     end else begin
-      xw_valid <= xw_take_gram | xw_take_ge;
+      xw_valid <= xw_take_gram;
     end
   end
 
@@ -1209,178 +1201,258 @@ module csi_mac_array #(
                    (xw_gram_point < 2'd2) ? coll[4'(xw_gram_point) + 4'd8] : 32'd0,
                    coll[4'(xw_gram_point) + 4'd4],
                    coll[4'(xw_gram_point)]};
-    end else if (xw_take_ge) begin
-      xw_point <= xw_ge_point;
-      xw_ant   <= 4'hF;
-      xw_addr  <= {gbuf_fu[xw_ge_point], 3'd0, xw_ge_layer};
-      xw_data  <= {gbuf[xw_ge_point][xw_ge_layer][3],
-                   gbuf[xw_ge_point][xw_ge_layer][2],
-                   gbuf[xw_ge_point][xw_ge_layer][1],
-                   gbuf[xw_ge_point][xw_ge_layer][0]};
     end
   end
 
   assign xw_half = ctx_half;
 
   // ------------------------------------------------------------------------
-  // Slot squarers
+  // Beam powers and basis energies
   // ------------------------------------------------------------------------
 
-  // Each slot squares its four lanes in the four cycles that a lane result
-  // holds, lane 0 in the result cycle itself. Grid and frequency-domain
-  // groups last at least four cycles.
-  logic         grid_res;
-  logic         fd1_res;
-  logic         fd1_first_group;
-  logic         fd1_last_group;
-  logic         grid_pass_end;
+  // A grid pass gives each slot three sums per polarization and antenna:
+  // s0 over the i2 = 0 ports, then se and so over the i2 = 1 ports. Beam b2
+  // takes y = (s0 + t) >>> 14, with t = se for even b2 and so for odd b2,
+  // turned b2 / 2 quarter turns, which is exact. The even beams are formed
+  // in the four cycles that se stays in the lane result, the odd beams in
+  // the four cycles of so, so s0 alone is held.
+  //
+  // Each step squares the four antennas of one beam and polarization and
+  // sums them into that beam's power. The sixteen powers of a slot move
+  // through a shift register, one place a step, in the same order every
+  // frequency unit, so the oldest entry is always the one being added to.
+  localparam int SER_LEN = 8 * BEAMS;
+
+  logic       grid_res;
+  logic       fd1_res;
+  logic       fd1_last_group;
+  logic       res_pass_end;
 
   assign grid_res        = (rt_kind == K_GRID);
   assign fd1_res         = (rt_kind == K_FD1) && st_last[9];
-  assign fd1_first_group = !st_layer[9] && (st_row[9] == 3'd0);
   assign fd1_last_group  = (st_layer[9] == ctx_rank2) && (4'(st_row[9]) == rows - 4'd1);
-  assign grid_pass_end   = (st_f[9] == ctx_n3 - 4'd1) && st_cnt[9][3];
+  assign res_pass_end    = st_cnt[9][4] && (st_cnt[9][3:2] == 2'd2) && (st_f[9] == ctx_n3 - 4'd1);
 
-  logic         sq_go     [BEAMS];
-  logic         sq_run    [BEAMS];
-  logic [1:0]   sq_step   [BEAMS];
-  logic         sq_grid   [BEAMS];
-  logic         sq_reset  [BEAMS];
-  logic         sq_end    [BEAMS];
-  logic         sq_pol    [BEAMS];
-
-  logic         sqx_valid [BEAMS];
-  logic         sqa_valid [BEAMS];
-  logic         sqa_grid  [BEAMS];
-  logic [1:0]   sqa_lane  [BEAMS];
-  logic         sqa_reset [BEAMS];
-  logic         sqa_end   [BEAMS];
-  logic         sqa_pol   [BEAMS];
-  logic [31:0]  sqa_ii    [BEAMS];
-  logic [31:0]  sqa_qq    [BEAMS];
-
-  logic [37:0]  pacc      [BEAMS][2];
-  logic [31:0]  eacc      [BEAMS][4];
-  logic         sqb_end   [BEAMS];
-  logic [6:0]   end_beam  [BEAMS];
+  logic         step_run   [BEAMS];
+  logic         yo_valid   [BEAMS];
+  logic         ya_valid   [BEAMS];
+  logic         sb_valid   [BEAMS];
+  logic         sc_valid   [BEAMS];
+  logic         sd_valid   [BEAMS];
+  logic         se_valid   [BEAMS];
+  logic         sd_fd      [BEAMS];
+  logic         sd_end     [BEAMS];
+  logic         se_end     [BEAMS];
+  logic [35:0]  power      [BEAMS][16];
+  logic [31:0]  eacc       [BEAMS][4];
   logic [1:0]   end_point;
   logic [6:0]   end_round;
 
-  for (genvar s = 0; s < BEAMS; s++) begin : g_square
+  for (genvar s = 0; s < BEAMS; s++) begin : g_power
 
-    logic [1:0]         lane;
-    logic               cur_grid;
-    logic               cur_reset;
-    logic               cur_end;
-    logic               cur_pol;
-    logic signed [15:0] x_i;
-    logic signed [15:0] x_q;
-    logic               sqx_grid;
-    logic [1:0]         sqx_lane;
-    logic               sqx_reset;
-    logic               sqx_end;
-    logic               sqx_pol;
-    logic signed [15:0] sqx_i;
-    logic signed [15:0] sqx_q;
-    logic signed [31:0] x_ii;
-    logic signed [31:0] x_qq;
+    // Step control, set up from the descriptor a cycle ahead of the lane
+    // result, so that no result flag reaches the sum selects
+    logic       step_next;
+    logic       step_fd_next;
+    logic       step_fd;
+    logic [1:0] step_turn;
+    logic       step_odd;
+    logic       step_first;
+    logic       step_end;
+    logic       step_fd_first;
+    logic       step_fd_end;
 
-    assign sq_go[s]  = (grid_res || fd1_res) && res_valid[4 * s];
-    assign lane      = sq_go[s] ? 2'd0 : sq_step[s];
-    assign cur_grid  = sq_go[s] ? grid_res : sq_grid[s];
-    assign cur_pol   = sq_go[s] ? st_cnt[9][3] : sq_pol[s];
-    assign cur_reset = sq_go[s] ? (grid_res ? (st_f[9] == 4'd0) : fd1_first_group) : sq_reset[s];
-    assign cur_end   = sq_go[s] ? (grid_res ? grid_pass_end : fd1_last_group) : sq_end[s];
+    assign step_next    = st_valid[8] && (st_kind[8] == K_GRID) && st_last[8] && (st_cnt[8][3:2] != 2'd0)
+                          && (9'(st_round[8]) * 9'(BEAMS) + 9'(s) < 9'd16);
+    assign step_fd_next = st_valid[8] && (st_kind[8] == K_FD1) && st_last[8];
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        sq_run[s]  <= 1'b0;
-        sq_step[s] <= '0;
-      end else if (sq_go[s]) begin
-        sq_run[s]  <= 1'b1;
-        sq_step[s] <= 2'd1;
-      end else if (sq_run[s]) begin
-        sq_step[s] <= sq_step[s] + 2'd1;
-        if (sq_step[s] == 2'd3) begin
-          sq_run[s] <= 1'b0;
+        step_run[s] <= 1'b0;
+        step_fd     <= 1'b0;
+        step_turn   <= '0;
+      end else begin
+        step_fd <= step_fd_next;
+        if (step_next) begin
+          step_run[s] <= 1'b1;
+          step_turn   <= 2'd0;
+        end else if (step_run[s]) begin
+          step_turn <= step_turn + 2'd1;
+          if (step_turn == 2'd3) begin
+            step_run[s] <= 1'b0;
+          end
         end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (sq_go[s]) begin
-        sq_grid[s]  <= cur_grid;
-        sq_pol[s]   <= cur_pol;
-        sq_reset[s] <= cur_reset;
-        sq_end[s]   <= cur_end;
+    always_ff @(posedge gclk) begin
+      if (step_next) begin
+        step_odd   <= st_cnt[8][3];
+        step_first <= (st_f[8] == 4'd0);
+        step_end   <= st_cnt[8][4] && (st_cnt[8][3:2] == 2'd2) && (st_f[8] == ctx_n3 - 4'd1);
       end
-      if (sq_go[s] && grid_res && grid_pass_end) begin
-        end_beam[s] <= 7'(st_round[9] * 7'(BEAMS) + 7'(s));
-      end
+      step_fd_first <= !st_layer[8] && (st_row[8] == 3'd0);
+      step_fd_end   <= (st_layer[8] == ctx_rank2) && (4'(st_row[8]) == rows - 4'd1);
     end
 
-    // Square the lane in turn
-    always_comb begin
-      if (cur_grid) begin
-        x_i = res_i[4 * s + 32'(lane)][29:14];
-        x_q = res_q[4 * s + 32'(lane)][29:14];
-      end else begin
-        x_i = 16'(signed'(res_i[4 * s + 32'(lane)][29:16]));
-        x_q = 16'(signed'(res_q[4 * s + 32'(lane)][29:16]));
-      end
-    end
+    // s0 of each antenna
+    logic [29:0] s0_i [4];
+    logic [29:0] s0_q [4];
 
     always_ff @(posedge gclk) begin
-      sqx_grid  <= cur_grid;
-      sqx_lane  <= lane;
-      sqx_pol   <= cur_pol;
-      sqx_reset <= cur_reset && (!cur_grid || lane == 2'd0);
-      sqx_end   <= cur_end && (lane == 2'd3);
-      sqx_i     <= x_i;
-      sqx_q     <= x_q;
+      if (grid_res && res_valid[4 * s] && st_cnt[9][3:2] == 2'd0) begin
+        for (int a = 0; a < 4; a++) begin
+          s0_i[a] <= res_i[4 * s + a][29:0];
+          s0_q[a] <= res_q[4 * s + a][29:0];
+        end
+      end
     end
 
-    assign x_ii = sqx_i * sqx_i;
-    assign x_qq = sqx_q * sqx_q;
-
-    always_ff @(posedge gclk) begin
-      sqa_grid[s]  <= sqx_grid;
-      sqa_lane[s]  <= sqx_lane;
-      sqa_pol[s]   <= sqx_pol;
-      sqa_reset[s] <= sqx_reset;
-      sqa_end[s]   <= sqx_end;
-      sqa_ii[s]    <= x_ii;
-      sqa_qq[s]    <= x_qq;
-    end
+    // Beam outputs. The turned sum is selected in one cycle and added to s0
+    // in the next. Each antenna has its own copy of the select, to keep the
+    // fanout of the step counter off the sum path.
+    logic        yo_fd_any;
+    logic        yo_first;
+    logic        yo_end;
+    logic        yo_fd    [4];
+    logic        yo_sub_i [4];
+    logic        yo_sub_q [4];
+    logic [29:0] yo_i     [4];
+    logic [29:0] yo_q     [4];
+    logic        swap     [4];
+    logic        ya_fd;
+    logic        ya_first;
+    logic        ya_end;
+    logic signed [15:0] ya_i [4];
+    logic signed [15:0] ya_q [4];
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        sqx_valid[s] <= 1'b0;
-        sqa_valid[s] <= 1'b0;
-        sqb_end[s]   <= 1'b0;
+        yo_valid[s] <= 1'b0;
+        ya_valid[s] <= 1'b0;
       end else begin
-        sqx_valid[s] <= sq_go[s] | sq_run[s];
-        sqa_valid[s] <= sqx_valid[s];
-        sqb_end[s]   <= sqa_valid[s] && sqa_end[s];
+        yo_valid[s] <= step_run[s] || step_fd;
+        ya_valid[s] <= yo_valid[s];
       end
     end
 
-    // Accumulate
     always_ff @(posedge gclk) begin
-      if (sqa_valid[s]) begin
-        if (sqa_grid[s]) begin
-          pacc[s][sqa_pol[s]] <= (sqa_reset[s] ? 38'd0 : pacc[s][sqa_pol[s]]) + 38'(sqa_ii[s]) + 38'(sqa_qq[s]);
+      for (int a = 0; a < 4; a++) begin
+        swap[a] <= step_next ? 1'b0 : !step_turn[0];
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      yo_fd_any <= step_fd;
+      yo_first  <= step_fd ? step_fd_first : step_first;
+      yo_end    <= step_fd ? step_fd_end : (step_end && step_odd && step_turn == 2'd3);
+      for (int a = 0; a < 4; a++) begin
+        yo_fd[a]    <= step_fd;
+        yo_sub_i[a] <= step_turn[1];
+        yo_sub_q[a] <= step_turn[1] ^ step_turn[0];
+        if (step_fd) begin
+          yo_i[a] <= {{2{res_i[4 * s + a][29]}}, res_i[4 * s + a][29:16], 14'd0};
+          yo_q[a] <= {{2{res_q[4 * s + a][29]}}, res_q[4 * s + a][29:16], 14'd0};
         end else begin
-          eacc[s][sqa_lane[s]] <= (sqa_reset[s] ? 32'd0 : eacc[s][sqa_lane[s]]) + sqa_ii[s] + sqa_qq[s];
+          yo_i[a] <= swap[a] ? res_q[4 * s + a][29:0] : res_i[4 * s + a][29:0];
+          yo_q[a] <= swap[a] ? res_i[4 * s + a][29:0] : res_q[4 * s + a][29:0];
         end
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      ya_fd    <= yo_fd_any;
+      ya_first <= yo_first;
+      ya_end   <= yo_end;
+      for (int a = 0; a < 4; a++) begin
+        logic [29:0] y_i;
+        logic [29:0] y_q;
+        y_i = yo_sub_i[a] ? s0_i[a] - yo_i[a] : s0_i[a] + yo_i[a];
+        y_q = yo_sub_q[a] ? s0_q[a] - yo_q[a] : s0_q[a] + yo_q[a];
+        ya_i[a] <= yo_fd[a] ? yo_i[a][29:14] : y_i[29:14];
+        ya_q[a] <= yo_fd[a] ? yo_q[a][29:14] : y_q[29:14];
+      end
+    end
+
+    // Squares
+    logic        sb_fd;
+    logic        sb_first;
+    logic        sb_end;
+    logic [31:0] sb_ii [4];
+    logic [31:0] sb_qq [4];
+
+    always_ff @(posedge gclk) begin
+      sb_fd    <= ya_fd;
+      sb_first <= ya_first;
+      sb_end   <= ya_end;
+      for (int a = 0; a < 4; a++) begin
+        sb_ii[a] <= 32'(ya_i[a] * ya_i[a]);
+        sb_qq[a] <= 32'(ya_q[a] * ya_q[a]);
+      end
+    end
+
+    // Antenna powers
+    logic        sc_fd;
+    logic        sc_first;
+    logic        sc_end;
+    logic [32:0] sc_e [4];
+
+    always_ff @(posedge gclk) begin
+      sc_fd    <= sb_fd;
+      sc_first <= sb_first;
+      sc_end   <= sb_end;
+      for (int a = 0; a < 4; a++) begin
+        sc_e[a] <= 33'(sb_ii[a]) + 33'(sb_qq[a]);
+      end
+    end
+
+    // Antenna sum, or the basis energies of the four lanes
+    logic        sd_first;
+    logic [34:0] sd_sum;
+
+    always_ff @(posedge gclk) begin
+      sd_fd[s]  <= sc_fd;
+      sd_first  <= sc_first;
+      sd_end[s] <= sc_end;
+      sd_sum    <= 35'(sc_e[0]) + 35'(sc_e[1]) + 35'(sc_e[2]) + 35'(sc_e[3]);
+      if (sc_valid[s] && sc_fd) begin
+        for (int a = 0; a < 4; a++) begin
+          eacc[s][a] <= (sc_first ? 32'd0 : eacc[s][a]) + sc_e[a][31:0];
+        end
+      end
+    end
+
+    // Power accumulation
+    always_ff @(posedge gclk) begin
+      if (sd_valid[s] && !sd_fd[s]) begin
+        power[s][0] <= (sd_first ? 36'd0 : power[s][15]) + 36'(sd_sum);
+        for (int k = 1; k < 16; k++) begin
+          power[s][k] <= power[s][k - 1];
+        end
+      end
+      se_end[s] <= sd_valid[s] && !sd_fd[s] && sd_end[s];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        sb_valid[s] <= 1'b0;
+        sc_valid[s] <= 1'b0;
+        sd_valid[s] <= 1'b0;
+        se_valid[s] <= 1'b0;
+      end else begin
+        sb_valid[s] <= ya_valid[s];
+        sc_valid[s] <= sb_valid[s];
+        sd_valid[s] <= sc_valid[s];
+        se_valid[s] <= sd_valid[s] && !sd_fd[s];
       end
     end
 
   end
 
   always_ff @(posedge clk) begin
-    if (grid_res && grid_pass_end && res_valid[0]) begin
+    if (grid_res && res_valid[0] && res_pass_end) begin
       end_point <= st_point[9];
+      end_round <= st_round[9];
     end
     if (fd1_res && fd1_last_group && res_valid[0]) begin
       end_round <= st_round[9];
@@ -1391,105 +1463,115 @@ module csi_mac_array #(
   // Beam and basis sorting
   // ------------------------------------------------------------------------
 
+  // The metrics of a grid pass are loaded together and shifted out one a
+  // cycle in ascending beam order, so a pass of 24 cycles (N3 = 1) leaves
+  // time for 24 entries at BEAMS = 3. The basis energies of a round are
+  // loaded the same way, lane by lane, and the point and basis of each
+  // combination are counted rather than divided out.
+  logic         ser_load_grid;
+  logic         ser_load_fd;
   logic         ser_run;
   logic         ser_grid;
-  logic [4:0]   ser_step;
-  logic [4:0]   ser_len;
-  logic         ser_valid  [BEAMS];
-  logic [31:0]  ser_p0     [BEAMS];
-  logic [31:0]  ser_p1     [BEAMS];
-  logic [32:0]  ser_metric [BEAMS];
-  logic [6:0]   ser_beam   [BEAMS];
+  logic [4:0]   ser_left;
+  logic [32:0]  ser_key [SER_LEN];
+  logic         ser_ok  [SER_LEN];
+  logic [6:0]   ser_beam;
   logic [1:0]   ser_point;
-  logic [6:0]   ser_round;
-  logic [31:0]  ser_energy [LANES];
+  logic [2:0]   fd_point;
+  logic [3:0]   fd_basis;
+
+  assign ser_load_grid = se_valid[0] && se_end[0];
+  assign ser_load_fd   = sd_valid[0] && sd_fd[0] && sd_end[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ser_run  <= 1'b0;
-      ser_step <= '0;
-    end else if (sqb_end[0]) begin
+      ser_left <= '0;
+    end else if (ser_load_grid || ser_load_fd) begin
       ser_run  <= 1'b1;
-      ser_step <= '0;
+      ser_left <= ser_load_grid ? 5'(SER_LEN - 1) : 5'(LANES - 1);
     end else if (ser_run) begin
-      ser_step <= ser_step + 5'd1;
-      if (ser_step == ser_len - 5'd1) begin
+      ser_left <= ser_left - 5'd1;
+      if (ser_left == 5'd0) begin
         ser_run <= 1'b0;
       end
     end
   end
 
+  // Beam b2 of a slot: polarization 1 at 3 - b2 / 2 (odd) or 7 - b2 / 2
+  // (even) places from the head, polarization 0 eight places further.
   always_ff @(posedge gclk) begin
-    if (sqb_end[0]) begin
-      ser_grid  <= sqa_grid[0];
-      ser_len   <= sqa_grid[0] ? 5'(2 * BEAMS) : 5'(LANES);
-      ser_point <= end_point;
-      ser_round <= end_round;
+    if (ser_load_grid) begin
       for (int s = 0; s < BEAMS; s++) begin
-        ser_valid[s]  <= sqb_end[s];
-        ser_p0[s]     <= pacc[s][0][35:4];
-        ser_p1[s]     <= pacc[s][1][35:4];
-        ser_metric[s] <= 33'(pacc[s][0][35:4]) + 33'(pacc[s][1][35:4]);
-        ser_beam[s]   <= end_beam[s];
-        for (int a = 0; a < 4; a++) begin
-          ser_energy[4 * s + a] <= eacc[s][a];
+        for (int b2 = 0; b2 < 8; b2++) begin
+          ser_key[8 * s + b2] <= 33'(power[s][(b2 % 2 ? 3 : 7) - b2 / 2][35:4])
+                                 + 33'(power[s][(b2 % 2 ? 11 : 15) - b2 / 2][35:4]);
+          ser_ok[8 * s + b2]  <= se_end[s];
         end
+      end
+    end else if (ser_load_fd) begin
+      for (int k = 0; k < SER_LEN; k++) begin
+        ser_key[k] <= (k < LANES) ? 33'(eacc[k / 4][k % 4]) : 33'd0;
+        ser_ok[k]  <= 1'b1;
+      end
+    end else if (ser_run) begin
+      for (int k = 0; k < SER_LEN - 1; k++) begin
+        ser_key[k] <= ser_key[k + 1];
+        ser_ok[k]  <= ser_ok[k + 1];
+      end
+      ser_ok[SER_LEN - 1] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (ser_load_grid) begin
+      ser_grid  <= 1'b1;
+      ser_point <= end_point;
+      ser_beam  <= 7'(end_round * 7'(SER_LEN));
+    end else if (ser_load_fd) begin
+      ser_grid <= 1'b0;
+    end else if (ser_run) begin
+      ser_beam <= ser_beam + 7'd1;
+    end
+  end
+
+  // Combination counter of the frequency-domain pass, from round 0 on
+  always_ff @(posedge gclk) begin
+    if (ser_load_fd && end_round == 7'd0) begin
+      fd_point <= '0;
+      fd_basis <= '0;
+    end else if (ser_run && !ser_grid) begin
+      if (fd_basis == ctx_n3 - 4'd1) begin
+        fd_basis <= '0;
+        fd_point <= fd_point + 3'd1;
+      end else begin
+        fd_basis <= fd_basis + 4'd1;
       end
     end
   end
 
-  // Serial order: grid slot by slot (power 0 then power 1), or lane by lane
   logic        ins_valid;
   logic        ins_clear;
   logic [32:0] ins_key;
   logic [6:0]  ins_index;
   logic        ins_final;
   logic [1:0]  ins_point;
-  logic        gw_valid;
-  logic [1:0]  gw_bank;
-  logic [7:0]  gw_addr;
-  logic [31:0] gw_data;
   logic [27:0] top_index;
 
   always_comb begin
-    logic [SLOT_W-1:0] slot;
-    logic [6:0]        combo;
-    logic [5:0]        combo_split;
-    slot        = SLOT_W'(ser_step >> 1);
-    combo       = 7'(ser_round) * 7'(LANES) + 7'(ser_step);
-    combo_split = split(combo, ctx_n3);
-    ins_valid   = 1'b0;
-    ins_clear   = 1'b0;
-    ins_key     = '0;
-    ins_index   = '0;
-    ins_final   = 1'b0;
-    ins_point   = ser_point;
-    gw_valid    = 1'b0;
-    gw_bank     = ser_point;
-    gw_addr     = '0;
-    gw_data     = '0;
-    if (ser_run && ser_grid) begin
-      if (32'(slot) < BEAMS && ser_valid[slot]) begin
-        gw_valid = 1'b1;
-        gw_addr  = {ser_beam[slot], ser_step[0]};
-        gw_data  = ser_step[0] ? ser_p1[slot] : ser_p0[slot];
-        if (!ser_step[0]) begin
-          ins_valid = 1'b1;
-          ins_clear = (ser_beam[slot] == 7'd0);
-          ins_key   = ser_metric[slot];
-          ins_index = ser_beam[slot];
-          ins_final = (ser_beam[slot] == 7'd127);
-        end
-      end
-    end else if (ser_run) begin
-      if (combo < 7'(fd1_combos)) begin
-        ins_valid = 1'b1;
-        ins_clear = (combo_split[3:0] == 4'd0);
-        ins_key   = 33'(ser_energy[LANE_W'(ser_step)]);
-        ins_index = 7'(combo_split[3:0]);
-        ins_final = (combo_split[3:0] == ctx_n3 - 4'd1);
-        ins_point = combo_split[5:4];
-      end
+    ins_key = ser_key[0];
+    if (ser_grid) begin
+      ins_valid = ser_run && ser_ok[0];
+      ins_clear = (ser_beam == 7'd0);
+      ins_index = ser_beam;
+      ins_final = (ser_beam == 7'd127);
+      ins_point = ser_point;
+    end else begin
+      ins_valid = ser_run && (fd_point <= 3'(ctx_np));
+      ins_clear = (fd_basis == 4'd0);
+      ins_index = 7'(fd_basis);
+      ins_final = (fd_basis == ctx_n3 - 4'd1);
+      ins_point = fd_point[1:0];
     end
   end
 
@@ -1741,6 +1823,29 @@ module csi_mac_array #(
     end
   end
 
+  // Bank write register, so that the vector multiplexer does not reach
+  // the macro pins
+  logic        ew_wr_valid;
+  logic [1:0]  ew_wr_point;
+  logic [7:0]  ew_wr_addr;
+  logic [31:0] ew_wr_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ew_wr_valid <= 1'b0;
+    end else begin
+      ew_wr_valid <= ew_active;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (ew_active) begin
+      ew_wr_point <= ew_point;
+      ew_wr_addr  <= {ew_fu, ew_layer, ew_row};
+      ew_wr_data  <= ew_layer ? vb[ew_ws][ew_row] : va[ew_ws][ew_row];
+    end
+  end
+
   // ------------------------------------------------------------------------
   // Beam-domain banks
   // ------------------------------------------------------------------------
@@ -1757,16 +1862,11 @@ module csi_mac_array #(
       we    = 1'b0;
       addr  = bdq_addr[5];
       wdata = '0;
-      if (gw_valid && gw_bank == 2'(n)) begin
+      if (ew_wr_valid && ew_wr_point == 2'(n)) begin
         ce    = 1'b1;
         we    = 1'b1;
-        addr  = gw_addr;
-        wdata = gw_data;
-      end else if (ew_active && ew_point == 2'(n)) begin
-        ce    = 1'b1;
-        we    = 1'b1;
-        addr  = {ew_fu, ew_layer, ew_row};
-        wdata = ew_layer ? vb[ew_ws][ew_row] : va[ew_ws][ew_row];
+        addr  = ew_wr_addr;
+        wdata = ew_wr_data;
       end else if (bdq_valid[5]) begin
         ce = 1'b1;
       end
@@ -1792,13 +1892,13 @@ module csi_mac_array #(
   always_comb begin
     squaring = 1'b0;
     for (int s = 0; s < BEAMS; s++) begin
-      squaring = squaring | sq_run[s] | sqx_valid[s] | sqa_valid[s] | sqb_end[s];
+      squaring = squaring | step_run[s] | yo_valid[s] | ya_valid[s] | sb_valid[s] | sc_valid[s] | sd_valid[s] | se_valid[s];
     end
   end
 
   assign pipe_idle = !iss_valid && (st_valid == '0) && !norm_busy && !squaring && !ser_run
-                     && !pair_take && !srt_valid && !cap_valid && !fdw_run && !fd_wr_valid && !ew_active
+                     && !pair_take && !srt_valid && !cap_valid && !fdw_run && !fd_wr_valid && !ew_active && !ew_wr_valid
                      && (bd_req[0] == 2'b00) && (bd_req[1] == 2'b00)
-                     && (ge_pending == 4'd0) && !gram_busy && !xw_valid;
+                     && !gram_busy && !xw_valid;
 
 endmodule

@@ -42,7 +42,7 @@ module csi_quantizer (
   localparam logic [1:0] ST_CODE  = 2'd2;
   localparam logic [1:0] ST_DRAIN = 2'd3;
 
-  localparam int WRITE_DELAY = 5;
+  localparam int WRITE_DELAY = 7;
 
   logic [1:0] state;
   logic [3:0] present;
@@ -159,19 +159,19 @@ module csi_quantizer (
   end
 
   // Stage k holds the tag of the read made k cycles earlier
-  logic [3:0] tag_valid [1:4];
-  logic [5:0] tag_addr  [1:4];
-  logic       tag_scan  [1:4];
-  logic       tag_first [1:4];
+  logic [3:0] tag_valid [1:6];
+  logic [5:0] tag_addr  [1:6];
+  logic       tag_scan  [1:6];
+  logic       tag_first [1:6];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int k = 1; k <= 4; k++) begin
+      for (int k = 1; k <= 6; k++) begin
         tag_valid[k] <= '0;
       end
     end else begin
       tag_valid[1] <= rq_valid;
-      for (int k = 2; k <= 4; k++) begin
+      for (int k = 2; k <= 6; k++) begin
         tag_valid[k] <= tag_valid[k - 1];
       end
     end
@@ -181,7 +181,7 @@ module csi_quantizer (
     tag_addr[1]  <= rq_addr;
     tag_scan[1]  <= rq_scan;
     tag_first[1] <= rq_first;
-    for (int k = 2; k <= 4; k++) begin
+    for (int k = 2; k <= 6; k++) begin
       tag_addr[k]  <= tag_addr[k - 1];
       tag_scan[k]  <= tag_scan[k - 1];
       tag_first[k] <= tag_first[k - 1];
@@ -353,7 +353,27 @@ module csi_quantizer (
     end
 
     // Stage B: the two boundaries inside the octant, between codes 0 and 1
-    // and between codes 1 and 2
+    // and between codes 1 and 2. The constant products are registered
+    // before they are subtracted, which takes two cycles. Two keep each
+    // write-back on the bank parity that is not being read.
+    logic [21:0]        prod_u78;
+    logic [22:0]        prod_v392;
+    logic [21:0]        prod_u222;
+    logic [22:0]        prod_v332;
+    logic               p_neg_i;
+    logic               p_neg_q;
+    logic               p_swapped;
+
+    always_ff @(posedge code_gclk) begin
+      prod_u78  <= 22'd78 * 22'(fold_u);
+      prod_v392 <= 23'd392 * 23'(fold_v);
+      prod_u222 <= 22'd222 * 22'(fold_u);
+      prod_v332 <= 23'd332 * 23'(fold_v);
+      p_neg_i   <= neg_i;
+      p_neg_q   <= neg_q;
+      p_swapped <= swapped;
+    end
+
     logic signed [23:0] edge01;
     logic signed [23:0] edge12;
     logic               b_neg_i;
@@ -361,21 +381,27 @@ module csi_quantizer (
     logic               b_swapped;
 
     always_ff @(posedge code_gclk) begin
-      edge01    <= 24'sd78 * $signed({10'd0, fold_u}) - 24'sd392 * $signed({10'd0, fold_v});
-      edge12    <= 24'sd222 * $signed({10'd0, fold_u}) - 24'sd332 * $signed({10'd0, fold_v});
-      b_neg_i   <= neg_i;
-      b_neg_q   <= neg_q;
-      b_swapped <= swapped;
+      edge01    <= 24'(prod_u78) - 24'(prod_v392);
+      edge12    <= 24'(prod_u222) - 24'(prod_v332);
+      b_neg_i   <= p_neg_i;
+      b_neg_q   <= p_neg_q;
+      b_swapped <= p_swapped;
     end
 
-    // Stage C: phase code from the octant, amplitude code from the power
+    // Stage C: octant code and amplitude code, then the phase code
     logic [1:0]  octant_code;
     logic        tie;
-    logic [3:0]  phase;
-    logic [3:0]  phase_next;
     logic [2:0]  amp;
     logic [27:0] power_c;
     logic [27:0] pmax_c;
+    logic [1:0]  c_code;
+    logic        c_tie;
+    logic [2:0]  c_amp;
+    logic        c_neg_i;
+    logic        c_neg_q;
+    logic        c_swapped;
+    logic [3:0]  phase;
+    logic [3:0]  phase_next;
 
     function automatic logic [3:0] unfold(input logic [1:0] code, input logic swp,
                                           input logic ni, input logic nq);
@@ -406,14 +432,9 @@ module csi_quantizer (
         octant_code = 2'd2;
         tie         = 1'b0;
       end
-      phase      = unfold(octant_code, b_swapped, b_neg_i, b_neg_q);
-      phase_next = unfold(octant_code + 2'd1, b_swapped, b_neg_i, b_neg_q);
-      if (tie && phase_next < phase) begin
-        phase = phase_next;
-      end
     end
 
-    assign lane_c  = 2'(2*u) + {1'b0, tag_valid[4][2*u + 1]};
+    assign lane_c  = 2'(2*u) + {1'b0, tag_valid[5][2*u + 1]};
     assign power_c = power[lane_c];
     assign pmax_c  = pmax[lane_c];
 
@@ -428,7 +449,24 @@ module csi_quantizer (
     end
 
     always_ff @(posedge code_gclk) begin
-      wb_code[u] <= {amp, phase};
+      c_code    <= octant_code;
+      c_tie     <= tie;
+      c_amp     <= amp;
+      c_neg_i   <= b_neg_i;
+      c_neg_q   <= b_neg_q;
+      c_swapped <= b_swapped;
+    end
+
+    always_comb begin
+      phase      = unfold(c_code, c_swapped, c_neg_i, c_neg_q);
+      phase_next = unfold(c_code + 2'd1, c_swapped, c_neg_i, c_neg_q);
+      if (c_tie && phase_next < phase) begin
+        phase = phase_next;
+      end
+    end
+
+    always_ff @(posedge code_gclk) begin
+      wb_code[u] <= {c_amp, phase};
     end
 
   end
@@ -441,13 +479,13 @@ module csi_quantizer (
     if (rst) begin
       wb_valid <= 1'b0;
     end else begin
-      wb_valid <= tag_valid[4] != 4'b0000 && !tag_scan[4];
+      wb_valid <= tag_valid[6] != 4'b0000 && !tag_scan[6];
     end
   end
 
   always_ff @(posedge clk) begin
-    wb_group <= tag_valid[4][1] || tag_valid[4][3];
-    wb_addr  <= tag_addr[4];
+    wb_group <= tag_valid[6][1] || tag_valid[6][3];
+    wb_addr  <= tag_addr[6];
   end
 
   // ------------------------------------------------------------------------

@@ -504,9 +504,9 @@ module csi_search (
     if (rst || (srch_start && state == ST_IDLE)) begin
       amp_off <= '0;
     end else if (code_issue) begin
-      if (code_k == 3'd0) begin
-        amp_work <= 3'd0;
-      end else if (amp_fits) begin
+      // Shift 0 always fits, since no point is stronger than the
+      // reference, so it also starts each point's code at 0.
+      if (amp_fits) begin
         amp_work <= code_k;
       end
       for (int n = 0; n < 4; n++) begin
