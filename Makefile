@@ -233,6 +233,7 @@ clean:
 
 # Clock trees, routing and the final layout follow placement.
 -include flow/backend.mk
+include eco/eco.mk
 
 # --------------------------------------------------------------------------
 # Bench at other BEAMS settings

@@ -89,8 +89,9 @@ block's supply current follows the memory traffic.
 6 Revision B
 ============
 
-Revision B removes the top 11% of the core (core height times 57/64) so that
-utilization becomes 64%. West, east and south pins keep their exact
-coordinates, and the north pins keep their order and x positions on the new
-edge. ``make compare-pins`` compares the two revisions' DEF files and fails
-on any move on the three kept edges.
+Revision B removes a full-width strip from the north edge, sized from
+revision A's utilization so that it becomes 64%. At the current netlist
+that is 72 rows (19.44 um), for a die of 282.312 x 157.680 um. West, east
+and south pins keep their exact coordinates, and the north pins keep their
+order and x positions on the new edge. ``make revb-compare-pins`` compares
+the two revisions' DEF files and fails on any move on the three kept edges.

@@ -433,8 +433,63 @@ M9     1.800        5.6           vertical straps, power only
 5.1 Revision B
 --------------
 
-Revision B takes a full-width strip off the north edge, so that utilization
-becomes 64% (core height times 57/64). It reuses the frozen revision A
-netlist with buffering and resizing only, proven equivalent, keeps the west,
-east and south pins at their exact coordinates, and keeps the north pins'
+Revision B takes a full-width strip off the north edge, so that the frozen
+netlist, its taps and its macros fill 64% of the core. The strip is whole
+rows and follows revision A's utilization as the project's utilization
+script measures it on revision A's grid stage (56.92%), which gives 576 of
+648 rows. The core is then 280.152 x 155.520 um and the die 282.312 x
+157.680 um (44,515 um2). Revision B keeps revision A's netlist, scan chains
+and port registers and changes only buffers and cell sizes. The west, east
+and south pins keep their exact coordinates, and the north pins keep their
 order and x positions on the new edge.
+
+Both macro bands keep their width and stay flush with the north and south
+core edges, because the west pins, the north scan pins over the pair
+channels and the sideband pins east of the north band are fixed. The strip
+therefore comes out of the centre band alone, which falls from 91.0 um to
+71.5 um (21%) while the core loses 11%. When revision B was first placed with
+revision A's floorplan compressed, the centre band held 60.0% cell density
+and the regions east of the bands 60 to 65%, against 56.7% and 29 to 58% in
+revision A, while the pair channels were 41% full. The first routed trial missed setup by 24 ps and
+overflowed 1,774 global-route edges.
+
+The frequency-domain banks are therefore taken out of the centre band.
+In revision A they stand as a 42 um column at the east end of the band, which
+in revision B would leave 15 um passages above and below it between the
+array and the quantizer, search and packer. Each point's bank now lies
+against the band that holds its beam-domain bank. Points 0 and 1 abut the
+north band from below. Points 2 and 3 stand one halo (1.08 um) above the
+south band, because the small banks' lowest pins lie at their bottom edge
+and the router met the band banks there when they abutted. Each is centred under
+the seam between two bank pairs (pairs 6 and 7, and pairs 7 and 8), where
+no pair channel opens into the centre band. The centre band is then free
+over its whole height from the MAC array to the east region, and the banks
+lie between the sorter and the quantizer that writes them.
+
+The macro positions are given below, as lower left corners.
+
+========================  ======  ==================  =======  ======
+Macros                    Points  x (um)              y (um)   Orient
+========================  ======  ==================  =======  ======
+North band, half 0        0 to 3  1.080 by pairs      114.576  MY, R0
+South band, half 1        0 to 3  1.080 by pairs      1.104    MY, R0
+Beam-domain, north        0, 1    206.840             114.576  MY, R0
+Beam-domain, south        2, 3    206.840             1.104    MY, R0
+Frequency-domain, north   0, 1    173.826, 199.530    108.576  R0
+Frequency-domain, south   2, 3    173.826, 199.530    44.208   R0
+========================  ======  ==================  =======  ======
+
+The band pairs step by 25.72 um from the west core edge, as in revision A.
+
+Revision A's clock tree, scan_en tree, hold and repair buffers are removed
+at the new outline, and all cells are placed again with a target density of
+0.62, against 0.65 in revision A, so that the logic spreads into the pair
+channels and the east corners before the centre band fills. The clock tree,
+the scan_en tree and the repairs are then built again as in revision A.
+Revision A padded every scan shift path to 25 ps of hold, which put a hold
+buffer on nearly every scan hop. Revision B pads shift paths to the 10 ps of
+function mode and keeps 25 ps at the chain heads alone, which take
+``scan_in`` from the pins.
+
+The grid is that of revision A. Its bump rows stay centred on the two macro
+bands, so the north row moves down with the north band to 135.6 um.

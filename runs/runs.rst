@@ -25,6 +25,9 @@ A4-b1   c4defce  routed, ECO   +5.0      0        +8.2     618       0     67% (
 A5-b1   7dca8be  routed, ECO   -5.5      -39      +14.8    706       0     67% (flow estimate)
 A6-b1   e1ca1f6  routed, ECO   +2.4      0        +9.2     706       0     148,325 cells, 68.7%
 B2-b1   607f549  routed, ECO   -24.4     -        +10.9    1,774     0     150,817 cells, 77.3%
+B3-b1   -        routed, ECO   +5.7      0        +7.5     2,284     4     135,135 cells, 74.48%
+B4-b1   -        routed, ECO   -39.4     -3,735   +0.2     2,198     0     133,908 cells, 74.17%
+B5-b1   -        routed, ECO   -6.4      -9       +0.4     1,721     0     135,905 cells, 74.72%
 ======  =======  ============  ========  =======  =======  ========  ====  ==========================
 
 A3 was built again from commit 89d05dc with the same figures. A4 gated
@@ -35,8 +38,13 @@ same netlist through routing on revision B's outline as a first trial. It
 kept all 232 pins but is not closed: slow setup misses by 24.4 ps, global
 route overflowed on 1,774 edges before detailed routing cleared them, and
 utilization reached 77.3% against the 75% bar of the project's own check.
+B3 to B5 built revision B as an ECO on the routed A7 database, from
+uncommitted changes on 2eae359, with only buffers and sizes changed and
+revision A's shift hold buffers taken out. They differ in the gap between
+the frequency-domain banks and the band banks.
 Records:
-``first_synthesis.rst`` (A1), ``revb_placement.rst`` (B1) and
+``first_synthesis.rst`` (A1), ``revb_placement.rst`` (B1), ``revb_eco.rst``
+(B3 to B5) and
 ``signoff_a6.rst`` (sign-off runs S1 to S4 on A3 to A6).
 The worst setup paths of A7 by cone are in the run record "Layout A7:
 Worst Setup Endpoints", and the cells that the flow adds to the netlist,

@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--lef", action="append")
     parser.add_argument("--max-slvt", type=float, default=28.0, help="percent of logic instances")
     parser.add_argument("--max-util", type=float, default=75.0, help="percent of the core")
+    parser.add_argument("--unplaced", action="store_true",
+                        help="count unplaced cells too, for a floorplan before placement")
     args = parser.parse_args()
 
     try:
@@ -26,7 +28,7 @@ def main():
     counts = collections.Counter()
     for component in layout.components.values():
         master = layout.master(component)
-        if component.status == "UNPLACED":
+        if component.status == "UNPLACED" and not args.unplaced:
             fail(f"{component.name} is not placed")
         if master.is_macro:
             kind = "macro"

@@ -1,0 +1,164 @@
+# ==========================================================================
+# eco.mk  Revision B as an ECO on revision A's routed database
+# ==========================================================================
+
+# Revision A's database is taken as it stands, by a path that none of its
+# own rules name, so that a revision B run never rebuilds it. `make final`
+# rebuilds it.
+REVA_DIR     := $(CURDIR)/build/a
+REVB_DIR     := build/b
+REVB_PNR     := $(REVB_DIR)/pnr
+REVB_REPORTS := $(REVB_DIR)/reports
+REVB_FINAL   := $(REVB_DIR)/final
+REVB_STAMPS  := $(REVB_DIR)/stamps
+REVB_LOGS    := $(REVB_DIR)/logs
+REVB_ENV     := REVA_DIR=$(REVA_DIR) RESULTS_DIR=$(REVB_PNR) REPORTS_DIR=$(REVB_REPORTS) FINAL_DIR=$(REVB_FINAL)
+
+ECO_COMMON := flow/common.tcl eco/keep_logic.tcl eco/threads.tcl
+
+.PHONY: revb-outline revb-place revb-cts revb-grt revb-route revb revb-compare-pins revb-check-pins revb-early revb-utilization
+
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+
+$(REVB_STAMPS)/base.sum: $(REVA_DIR)/pnr/4_pdn.odb FORCE
+	$(call stamp,$< eco/base_def.tcl scripts/utilization.py scripts/layout_db.py)
+
+$(REVB_STAMPS)/outline.sum: $(REVA_DIR)/final/tortona_csi.odb $(REVB_REPORTS)/base_utilization.txt FORCE
+	$(call stamp,$(filter-out FORCE,$^) eco/outline.tcl $(ECO_COMMON))
+
+$(REVB_STAMPS)/macros.sum: $(REVB_PNR)/1_floorplan.odb FORCE
+	$(call stamp,$< eco/macros.tcl $(ECO_COMMON))
+
+$(REVB_STAMPS)/pins.sum: $(REVB_PNR)/2_macros.odb FORCE
+	$(call stamp,$< eco/pins.tcl $(ECO_COMMON))
+
+$(REVB_STAMPS)/pdn.sum: $(REVB_PNR)/3_pins.odb FORCE
+	$(call stamp,$< eco/pdn.tcl flow/pdn.tcl $(ECO_COMMON))
+
+$(REVB_STAMPS)/global.sum: $(REVB_PNR)/4_pdn.odb FORCE
+	$(call stamp,$< $(SDC_FILES) eco/global_place.tcl flow/timing.tcl $(ECO_COMMON))
+
+$(REVB_STAMPS)/detail.sum: $(REVB_PNR)/6_global.odb FORCE
+	$(call stamp,$< $(SDC_FILES) eco/detail_place.tcl flow/detail_place.tcl flow/timing.tcl $(ECO_COMMON))
+
+$(REVB_STAMPS)/cts.sum: $(REVB_PNR)/7_placed.odb FORCE
+	$(call stamp,$< $(SDC_FILES) eco/cts.tcl flow/cts.tcl $(BACKEND_COMMON) $(ECO_COMMON))
+
+$(REVB_STAMPS)/shift.sum: $(REVB_PNR)/8_cts.odb FORCE
+	$(call stamp,$< $(SDC_FILES) eco/shift_hold.tcl $(BACKEND_COMMON) $(ECO_COMMON))
+
+$(REVB_STAMPS)/grt.sum: $(REVB_PNR)/8_shift.odb FORCE
+	$(call stamp,$< $(SDC_FILES) eco/global_route.tcl flow/global_route.tcl $(BACKEND_COMMON) $(ECO_COMMON))
+
+$(REVB_STAMPS)/route.sum: $(REVB_PNR)/9_grt.odb FORCE
+	$(call stamp,$< $(SDC_FILES) eco/route.tcl $(BACKEND_COMMON) $(ECO_COMMON))
+
+$(REVB_STAMPS)/eco.sum: $(REVB_PNR)/10_route.odb $(REVB_PNR)/10_route.spef FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SDC_FILES) eco/eco.tcl flow/eco.tcl $(BACKEND_COMMON) $(ECO_COMMON))
+
+$(REVB_STAMPS)/finish.sum: $(REVB_PNR)/11_eco.odb FORCE
+	$(call stamp,$< eco/finish.tcl flow/finish.tcl $(BACKEND_COMMON))
+
+# --------------------------------------------------------------------------
+# Outline, macros, pins and grid
+# --------------------------------------------------------------------------
+
+revb-utilization: $(REVB_REPORTS)/base_utilization.txt
+
+$(REVB_REPORTS)/base_utilization.txt: $(REVB_STAMPS)/base.sum
+	@mkdir -p $(REVB_DIR)/base $(REVB_LOGS) $(@D)
+	BASE_DB=$(REVA_DIR)/pnr/4_pdn.odb BASE_DEF=$(REVB_DIR)/base/4_pdn.def \
+	  $(call RUN_STAGE,eco/base_def.tcl,$(REVB_LOGS)/0_base.log)
+	python3 scripts/utilization.py --def $(REVB_DIR)/base/4_pdn.def --unplaced --max-util 100 > $@.new
+	mv $@.new $@
+
+revb-outline: $(REVB_PNR)/4_pdn.odb
+
+$(REVB_PNR)/1_floorplan.odb: $(REVB_STAMPS)/outline.sum
+	@mkdir -p $(REVB_LOGS)
+	$(REVB_ENV) $(call RUN_STAGE,eco/outline.tcl,$(REVB_LOGS)/1_floorplan.log)
+
+$(REVB_PNR)/2_macros.odb: $(REVB_STAMPS)/macros.sum
+	$(REVB_ENV) $(call RUN_STAGE,eco/macros.tcl,$(REVB_LOGS)/2_macros.log)
+
+$(REVB_PNR)/3_pins.odb: $(REVB_STAMPS)/pins.sum
+	$(REVB_ENV) $(call RUN_STAGE,eco/pins.tcl,$(REVB_LOGS)/3_pins.log)
+
+$(REVB_PNR)/4_pdn.odb: $(REVB_STAMPS)/pdn.sum
+	$(REVB_ENV) $(call RUN_STAGE,eco/pdn.tcl,$(REVB_LOGS)/4_pdn.log)
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+revb-place: $(REVB_PNR)/7_placed.def
+
+$(REVB_PNR)/6_global.odb: $(REVB_STAMPS)/global.sum
+	$(REVB_ENV) $(call RUN_STAGE,eco/global_place.tcl,$(REVB_LOGS)/6_global.log)
+
+$(REVB_PNR)/7_placed.odb $(REVB_PNR)/7_placed.def &: $(REVB_STAMPS)/detail.sum
+	$(REVB_ENV) $(call RUN_STAGE,eco/detail_place.tcl,$(REVB_LOGS)/7_placed.log)
+
+# --------------------------------------------------------------------------
+# Clock trees, shift hold, global and detailed route, ECO
+# --------------------------------------------------------------------------
+
+revb-cts: $(REVB_PNR)/8_shift.odb
+
+revb-grt: $(REVB_PNR)/9_grt.def
+
+revb-route: $(REVB_PNR)/11_eco.odb
+
+$(REVB_PNR)/8_cts.odb: $(REVB_STAMPS)/cts.sum
+	$(REVB_ENV) $(call RUN_STAGE,eco/cts.tcl,$(REVB_LOGS)/8_cts.log)
+
+$(REVB_PNR)/8_shift.odb: $(REVB_STAMPS)/shift.sum
+	$(REVB_ENV) $(call RUN_STAGE,eco/shift_hold.tcl,$(REVB_LOGS)/8_shift.log)
+
+$(REVB_PNR)/9_grt.odb $(REVB_PNR)/9_grt.def &: $(REVB_STAMPS)/grt.sum
+	$(REVB_ENV) $(call RUN_STAGE,eco/global_route.tcl,$(REVB_LOGS)/9_grt.log)
+
+$(REVB_PNR)/10_route.odb $(REVB_PNR)/10_route.spef &: $(REVB_STAMPS)/route.sum
+	$(REVB_ENV) $(call RUN_STAGE,eco/route.tcl,$(REVB_LOGS)/10_route.log)
+
+$(REVB_PNR)/11_eco.odb $(REVB_PNR)/11_eco.spef &: $(REVB_STAMPS)/eco.sum
+	$(REVB_ENV) $(call RUN_STAGE,eco/eco.tcl,$(REVB_LOGS)/11_eco.log)
+
+# --------------------------------------------------------------------------
+# Final layout
+# --------------------------------------------------------------------------
+
+revb: $(REVB_FINAL)/tortona_csi.gds
+
+$(REVB_FINAL)/tortona_csi.odb $(REVB_FINAL)/tortona_csi.def $(REVB_FINAL)/tortona_csi.v &: $(REVB_STAMPS)/finish.sum
+	$(REVB_ENV) $(call RUN_STAGE,eco/finish.tcl,$(REVB_LOGS)/12_finish.log)
+
+$(REVB_FINAL)/tortona_csi.gds: $(REVB_FINAL)/tortona_csi.def flow/stream_gds.py
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --out $@ \
+	  > $(REVB_LOGS)/13_gds.log 2>&1 || { tail -30 $(REVB_LOGS)/13_gds.log; exit 1; }
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+
+REVB_LAYOUT ?= $(REVB_FINAL)/tortona_csi.def
+
+revb-early: $(REVB_PNR)/7_placed.def
+	signoff run signoff/tortona_csi_revb.toml --early $< --out build/signoff/tortona_csi_revb.early
+
+# REVB_LAYOUT=build/b/pnr/7_placed.def compares the placed layout.
+revb-compare-pins: $(REVB_LAYOUT) revb-check-pins
+	python3 scripts/compare_pins.py --a $(REVA_DIR)/final/tortona_csi.def --b $(REVB_LAYOUT)
+
+# The comparison must fail on a copy of the layout with one west pin moved
+# by one M4 track.
+revb-check-pins: $(REVB_LAYOUT) tests/pins/move_pin.py
+	@mkdir -p $(REVB_DIR)/checks
+	python3 tests/pins/move_pin.py --def $< --pin 'chn_data[0]' --dy 48 --out $(REVB_DIR)/checks/moved_pin.def
+	! python3 scripts/compare_pins.py --a $(REVA_DIR)/final/tortona_csi.def --b $(REVB_DIR)/checks/moved_pin.def \
+	  > $(REVB_DIR)/checks/moved_pin.txt 2>&1
+	grep -q 'chn_data\[0\]: west pin moves' $(REVB_DIR)/checks/moved_pin.txt
+	@echo "compare_pins fails on the moved pin, as it must"

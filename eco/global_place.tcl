@@ -1,0 +1,127 @@
+# ==========================================================================
+# global_place.tcl  Global placement of revision A's netlist, scan_en tree
+# ==========================================================================
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] keep_logic.tcl]
+
+read_db $results/4_pdn.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
+set_opt_config -keep_sizing_vt 1 -keep_logic 1 -copy_registers off
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The logic fills 54% of the room that the banks leave, against 47% in
+# revision A. A target a little under that of revision A spreads it into
+# the pair channels and the east corners before the centre band fills.
+set place_density 0.62
+
+# --------------------------------------------------------------------------
+# First placement, for the scan_en tree
+# --------------------------------------------------------------------------
+
+global_placement -density $place_density -skip_routability
+
+# --------------------------------------------------------------------------
+# scan_en tree
+# --------------------------------------------------------------------------
+
+# The chains keep revision A's order and stitching. Only the scan_en tree
+# is built again on the new places, as in revision A: leaves for the
+# enables of one tile, larger tiles above them, one branch in each quarter
+# of the die, a root and a buffer at the pin. It is dont_touch once wired.
+proc centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc buffer_level {loads tile_x tile_y most master prefix} {
+  global block db dbu
+  set groups [dict create]
+  foreach iterm $loads {
+    lassign [centre [$iterm getInst]] x y
+    dict lappend groups [expr {int($x / $tile_x)}],[expr {int($y / $tile_y)}] [list $x $y $iterm]
+  }
+  set inputs {}
+  dict for {key members} $groups {
+    set members [lsort -real -index 0 $members]
+    for {set start 0} {$start < [llength $members]} {incr start $most} {
+      set part [lrange $members $start [expr {$start + $most - 1}]]
+      set name ${prefix}_[llength $inputs]
+      set net [odb::dbNet_create $block ${name}_net]
+      set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+      [$buffer findITerm Y] connect $net
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $part {
+        lassign $member x y iterm
+        $iterm disconnect
+        $iterm connect $net
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      $buffer setLocation [expr {int($sum_x / [llength $part] * $dbu)}] [expr {int($sum_y / [llength $part] * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      lappend inputs [$buffer findITerm A]
+    }
+  }
+  return $inputs
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set enables [lmap iterm [$scan_enable getITerms] { set iterm }]
+set die [$block getDieArea]
+set half_x [expr {[$die dx] / 2.0 / $dbu + 0.01}]
+set half_y [expr {[$die dy] / 2.0 / $dbu + 0.01}]
+
+set leaves   [buffer_level $enables  16.0 16.0 24 BUFx6f_ASAP7_75t_L  scan_en_leaf]
+set middles  [buffer_level $leaves   48.0 48.0 12 BUFx12f_ASAP7_75t_L scan_en_mid]
+set uppers   [buffer_level $middles  96.0 96.0 16 BUFx16f_ASAP7_75t_L scan_en_upper]
+set branches [buffer_level $uppers   $half_x $half_y 16 BUFx16f_ASAP7_75t_L scan_en_branch]
+set roots    [buffer_level $branches 1e6 1e6 16 BUFx16f_ASAP7_75t_L scan_en_root]
+
+set pin_box [lindex [[lindex [[$block findBTerm scan_en] getBPins] 0] getBoxes] 0]
+set pin_buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] scan_en_pin]
+set pin_net [odb::dbNet_create $block scan_en_pin_net]
+[$pin_buffer findITerm Y] connect $pin_net
+foreach iterm $roots {
+  $iterm disconnect
+  $iterm connect $pin_net
+}
+[$pin_buffer findITerm A] connect $scan_enable
+$pin_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] + 2 * $dbu}]
+$pin_buffer setPlacementStatus PLACED
+
+foreach iterm [concat $leaves $middles $uppers $branches $roots [list [$pin_buffer findITerm A]]] {
+  [$iterm getInst] setDoNotTouch 1
+  [[[$iterm getInst] findITerm Y] getNet] setDoNotTouch 1
+}
+puts "scan_en tree: [llength $enables] enables, [llength $leaves] leaves, [llength $middles] middle, [llength $uppers] upper and [llength $branches] branch buffers"
+
+global_connect
+
+# --------------------------------------------------------------------------
+# Placement for timing and routes
+# --------------------------------------------------------------------------
+
+global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_vt_swap
+
+set_opt_config -keep_sizing_vt 0
+repair_timing -setup -sequence vt_swap
+
+set stage 6_global
+source [file join [file dirname [info script]] .. flow timing.tcl]
+
+write_db $results/6_global.odb

@@ -1,0 +1,6 @@
+# ==========================================================================
+# route.tcl  Detailed route and extraction of revision B
+# ==========================================================================
+
+source [file join [file dirname [info script]] threads.tcl]
+source [file join [file dirname [info script]] .. flow route.tcl]

@@ -1,0 +1,102 @@
+.. ==========================================================================
+.. revb_eco.rst  Revision B as an ECO on layout A7
+.. ==========================================================================
+
+=====================================
+Runs B3 to B5: Revision B ECO
+=====================================
+
+1 Result
+========
+
+Revision B was built from the routed revision A database of layout A7
+(``build/a/final/tortona_csi.odb``) by the stage scripts in ``eco/``, with
+``make NUM_THREADS=4 revb``. The utilization script gave revision A's grid
+stage 56.92%, so the outline keeps 576 of 648 rows and the die is
+282.312 x 157.680 um. Every run kept all 232 pins: west, east and south at
+their exact coordinates, north in their order and x positions. The check
+that a copy of the layout with ``chn_data[0]`` moved by one M4 track fails
+the comparison passed in each run.
+
+The runs differ only in where the frequency-domain banks stand against the
+band banks. B3 abutted all four, B4 set all four one halo off, and B5
+abuts the north pair and sets the south pair off. The figures are the
+flow's own, slow-corner setup and fast-corner hold in function mode, and
+they are given below for each stage.
+
+========  =========  ===============  ===============  ===============
+Stage     Figure     B3               B4               B5
+========  =========  ===============  ===============  ===============
+placed    cells      116,620          116,097          116,471
+placed    util.      70.52%           70.43%           70.48%
+placed    SLVT       21.5%            33.0%            28.5%
+placed    setup      +7.5 ps          +13.5 ps         +11.7 ps
+cts       setup      -8.3 ps          -31.5 ps         -15.5 ps
+cts       hold       +10.0 ps         +0.8 ps          +6.2 ps
+grt       setup      -24.3 ps         -55.3 ps         -30.1 ps
+grt       hold       +8.6 ps          +3.6 ps          +10.0 ps
+grt       overflow   2,284 / 2,177    2,198 / 2,053    1,721 / 1,559
+route     setup      -8.1 ps          -50.1 ps         -16.8 ps
+route     DRC        4                0                0
+eco       setup      +5.7 ps          -39.4 ps         -6.4 ps
+eco       hold       +7.5 ps          +0.2 ps          +0.4 ps
+eco       DRC        4                0                0
+final     cells      135,135          133,908          135,905
+final     util.      74.48%           74.17%           74.72%
+final     SLVT       6.58%            8.45%            8.32%
+========  =========  ===============  ===============  ===============
+
+Overflow is the count of global-route edges over capacity, first and
+final. The early sign-off run on B3's placed DEF ended SIGNOFF PARTIAL
+with placement (taps), exceptions, constrained and sdc passed.
+
+``make revb-equivalence`` proved B5's final netlist equal to revision A's
+final netlist, register by register with scan free and the 40 macros
+compared at their pins, and equal to the RTL in function mode, as revision
+A's final check does. The netlist comparison was also run on a copy of
+B4's netlist with one ``AND2x2`` changed to ``OR2x2``, and found them
+different.
+
+2 Cause and fix
+===============
+
+Trial B2 missed the project's 75% bar with 77.3%, because the outline is
+11% smaller and revision A had put a hold buffer on nearly every scan hop.
+Revision A's shift stage pads every shift path to 25 ps of hold. The final
+A7 netlist holds 30,173 hold buffers (2,527 um2), of which 18,709 chains end
+at a scan input. The ECO removes them with the clock tree, the scan_en tree
+and revision A's repair buffers, and pads shift paths to 10 ps with the
+chain heads at 25 ps. B3 then ended with 14,906 hold buffers and 74.48%.
+
+B3 left four router markers, all on M4 at the bottom pins of the two
+south frequency-domain banks, which abutted the top of the south band::
+
+  violation type: Short
+    srcs: net:u_quantizer._00906_ inst:u_quantizer.g_fd\[3\].u_bank.u_macro
+    bbox = (199.5300, 43.1520) - (199.5710, 43.1760) on Layer M4
+
+B4 moved every such bank one halo off its band, which cleared the markers,
+but the new placement ran 31 ps later after the clock tree (the placed SLVT
+share rose from 22 to 33%), and the ECO ended 39.4 ps short. Nothing else
+changed between the two, so the difference is the placement's response to
+a small change, not the gap itself. B5 keeps the gap where the markers
+were and abuts the north pair as in B3. It routed clean, with 1,721 first
+overflow edges against 2,284 in B3, and the ECO ended 6.4 ps short (TNS
+-8.9 ps) at 74.72%. Its placed SLVT share of 28.5% is over the 28% cap,
+but the repairs after placement use LVT alone, and the final share is
+8.32%. B5 is the state of the scripts.
+
+3 Not done
+==========
+
+* B5 misses slow-corner setup by 6.4 ps after the ECO, and fast-corner hold
+  is left at +0.4 ps. B3 met setup with +5.7 ps on the same scripts but for
+  the gap, so the next step is to close B5's last paths, or to compare
+  placement seeds, rather than to change the floorplan again.
+* Utilization stands at 74.72% against the 75% bar, with about 120 um2 to
+  spare.
+* No whole sign-off run was made on revision B, so slack, clocks, IR drop,
+  DRC, LVS and the frozen and equivalence checks are unmeasured there.
+* ``scripts/check_floorplan.py --rev b`` still takes revision B's core as
+  57/64 of revision A's and was not run.
+* Region densities of the new floorplan were not measured.

@@ -38,7 +38,7 @@ A7, `runs/signoff_a7.rst`), flow figures from the same layout.
 | Report latency, full four-point report | 65,000 cycles at BEAMS = 2 | 125,443 at BEAMS = 1 (63,725 at BEAMS = 2 in the bench only) | `workload` run, `make bench-beams` |
 | Line and branch coverage | 90% | 97.7% of lines, 94.4% of branches | CI run at c3d8422, `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (five survivors explained in the run record) | CI run at c3d8422, `mutants` |
-| Revision B at 64% | signed off | routed trial only: all 232 pins kept, slow setup -24.4 ps at 77.3% (run B2) | `runs/runs.rst` |
+| Revision B at 64% | signed off | ECO on A7, routed: all 232 pins kept, slow setup -6.4 ps, 0 DRC at 74.72% (run B5) | `runs/revb_eco.rst` |
 
 Open items:
 
@@ -46,9 +46,9 @@ Open items:
   80,000 placed instances, and misses the report latency goal, which is
   stated for `BEAMS` = 2. `BEAMS` = 2 synthesizes to 133,895 cells, over the
   110,000 that sign-off fits in one level.
-* Revision B has been routed once as a trial (B2) and is not closed: slow
-  setup misses by 24.4 ps at 77.3% utilization, and it has no sign-off
-  configuration yet.
+* Revision B is built as an ECO on layout A7 (`eco/`) and is not closed:
+  run B5 routes clean at 74.72% but misses slow setup by 6.4 ps, and no
+  whole sign-off run of `signoff/tortona_csi_revb.toml` has been made.
 
 ## RTL freeze
 
@@ -79,8 +79,10 @@ Only a SIGNOFF PASS from it signs the block off.
 | `make eco` | timing ECO on the routed database |
 | `make final` | final DEF, netlist, GDS and the layout picture |
 | `make views` | LEF, Liberty and SPEF per corner, SDC |
-| `make REV=b ...` | the same for revision B |
-| `make compare-pins` | pin comparison of both revisions |
+| `make revb-place` | revision B from revision A's routed database, through placement, in `build/b/pnr` |
+| `make revb` | revision B through routing, ECO and final GDS in `build/b/final` |
+| `make revb-compare-pins` | revision B pins against revision A, after a check that a moved pin fails |
+| `make revb-equivalence` | revision B's final netlist against revision A's and against the RTL |
 | `make bench-beams` | bench at `BEAMS` = 2 and 3 |
 | `make equivalence` | synthesized netlist against the RTL |
 | `make equivalence-final` | final netlist against the RTL |
@@ -112,6 +114,7 @@ Verilator, and Python 3. The ASAP7 platform is read from `$FLOW_HOME`.
 | `tests/scan/`, `tests/reset/` | gate-level scan shift and four-state reset checks |
 | `sdc/` | constraints by mode |
 | `flow/` | one Tcl script per layout stage |
+| `eco/` | revision B, one script per stage on revision A's routed database |
 | `tools/` | synthesis script and tool commands |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, open items |
@@ -129,6 +132,7 @@ time flat.
 | `scripts/utilization.py` | utilization and the SLVT share (at most 28% of instances) |
 | `scripts/compare_pins.py` | revision B pins against revision A |
 | `scripts/region_density.py` | cell density of the north, centre and south bands and of their east parts |
+| `tests/pins/move_pin.py` | a layout with one pin moved, on which the pin comparison must fail |
 | `tests/scan/scan_shift.py` | loads and unloads every scan chain of the final netlist in the simulator |
 | `tests/reset/reset_x.py` | both resets at their minimum length on the final netlist from an unknown start, no control output unknown after |
 | `flow/pdn.tcl` (grid stage) | static drop with the planned macro powers and the logic power budget |
