@@ -50,15 +50,13 @@ Sample format                           16-bit I and 16-bit Q
 1.2 Sizing parameter
 --------------------
 
-``BEAMS`` is the number of grid beams evaluated in parallel, with four lanes
-per beam slot (one per receive antenna). It is a parameter of the top level,
-1 to 3, and results do not depend on it; only cycle counts do. It was
-planned at 2. The first full synthesis gave 133,895 cells at ``BEAMS`` = 2
-and 102,198 at ``BEAMS`` = 1, against about 80,000 placed instances planned
-and about 110,000 synthesized cells that sign-off fits in one level, so the
-block is built at ``BEAMS`` = 1. A full four-point report then takes about
-125,400 cycles, and the 65,000-cycle goal, which is stated for
-``BEAMS`` = 2, is not met.
+``BEAMS`` is the number of beam slots, each with four lanes (one per
+receive antenna), and each slot serves one b1 of the grid in a pass. It is a
+parameter of the top level, 1 to 3, and results do not depend on it; only
+cycle counts do. The block is built at ``BEAMS`` = 1, the setting nearest
+the planned 80,000 placed instances: the second synthesis gave 112,569
+cells (23,141 flops). A full four-point report then takes 38,930 cycles
+alone, against the 65,000-cycle goal.
 
 2 Arithmetic
 ============
@@ -264,22 +262,39 @@ then can the ingest fill it again.
 3.2 Phases of a report
 ----------------------
 
-The phases run in this order, each on the report context. The cycle budget
-is for P = 2, N3 = 13, L = 4, rank 2 and four points; every row but the
-grid is a ceiling that includes pipeline and dependency waits.
+The phases run in this order, each on the report context. The cycle
+figures below are for the built setting (``BEAMS`` = 1) and a full report
+of four points with N3 = 13, L = 4, rank 2 and Mv = 4.
 
 =========================  =================================================  ===========
 Phase                      Work                                               Cycles
 =========================  =================================================  ===========
-Grid and beam power        64 passes of 208 words per point                   53,248
-Beam selection             128 metrics per point, beside the next point       hidden
-Eigen problems             52 problems, two working sets interleaved          8,000
-Gram terms                 10 pairs x 4 antennas x 13 FU x 2 layers           130
-Offsets                    strengths and offset codes                         20
-Frequency-domain passes    13 then Mv bases, search in parallel               1,872
-Tail                       last quantization, packing, report crossing        400
-Total                                                                         63,650
+Grid and beam power        16 passes of 312 lane cycles per point              19,968
+All later phases           beam selection of the last point, eigen problems,   18,962
+                           Gram terms, offsets, frequency-domain passes,
+                           quantization, packing, crossing and drain
+Total                      measured, ``workload`` run, one report alone        38,930
 =========================  =================================================  ===========
+
+The grid row follows from the pass structure. The later phases are given as
+the measured total less the grid, because the split between them was not
+measured for the new array. At ``BEAMS`` = 2 and 3 a report alone measures
+20,484 and 17,405 cycles (``make bench-beams``).
+
+In each pass and for each frequency unit and polarization, the lanes form
+three four-port sums: ``s0`` over the i2 = 0 ports with ``W16[b1 i1]``,
+``se`` over the i2 = 1 ports with the same phases, and ``so`` over the
+i2 = 1 words read a second time with the phase index advanced by 2. Since
+``W16[k + 4]`` is ``W16[k]`` turned a quarter, ``y(b2) = (s0 + t) >>> 14``
+with ``t`` equal to ``se`` (even b2) or ``so`` (odd b2) turned ``b2 / 2``
+times, exactly as in section 2.4. That is 24 lane cycles per frequency unit.
+Each of ``se`` and ``so`` is held for four cycles while four beams are
+formed, squared on all four antennas, summed over the antennas and added
+into a 16-entry power shift register. At the end of a pass the 8 metrics of
+each slot load a serializer of 8 x ``BEAMS`` entries, which feeds
+``csi_sorter`` one metric a cycle in ascending beam order. At N3 = 1 a pass
+lasts 24 cycles, which covers the 16 power steps of a slot and, at
+``BEAMS`` = 3, exactly the 24 serializer entries.
 
 The grid phase reads, for one point, the four antenna banks at one address
 every cycle, and broadcasts each antenna's sample to that antenna's lane in
@@ -291,11 +306,12 @@ The effective channels stay in the array, so no memory holds the
 selected-beam coefficients of a whole point.
 
 The report's latency is counted in core cycles from its last input beat to
-its last report beat. It is at most 65,000 cycles at ``BEAMS = 2`` for a
-report whose last beat arrives when at most 1,350 cycles of the previous
-report's array work remain. This is the minimum report interval. Reports
-that arrive back to back at that interval run at the full sustained rate,
-since the ingest of one report overlaps the search of the previous one.
+its last report beat. It is at most 65,000 cycles for a report whose last
+beat arrives when at most 26,000 cycles of the previous report's array work
+remain. This is the minimum report interval, taken as 65,000 less the
+worst latency of a report alone, rounded down to 100 cycles. The
+``workload`` run releases each last beat with exactly that much of the
+previous report's work left, and measures the latency with the wait.
 
 3.3 Result banks and report release
 -----------------------------------

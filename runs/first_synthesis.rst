@@ -13,10 +13,16 @@ The first full synthesis at the slow corner (commit 07dab49, run A1-b2)
 gave 133,895 cells at ``BEAMS`` = 2, and the placed design held 146,316 cells
 and 9,914 taps at 62.3% utilization. The plan counted about 80,000 placed
 instances, and sign-off fits about 110,000 synthesized cells in one level on
-ASAP7. The same RTL at ``BEAMS`` = 1 (run A1-b1) gave 102,198 cells, so the
-block is built at ``BEAMS`` = 1 from commit d703491 on.
+ASAP7. The same RTL at ``BEAMS`` = 1 (run A1-b1) gave 102,122 cells, so the
+block is built at ``BEAMS`` = 1 from commit d703491 on. An earlier version
+of this record gave 102,198 in this sentence, which the table does not
+support.
 
-The cells and flops by unit are given below.
+The cells and flops by unit are given below. The unit rows add up to
+133,884 and 102,113, 11 and 9 cells short of the totals. The rows leave out
+the two reset synchronizers (``u_rst_core`` and ``u_rst_rpt``), which is
+the likely difference. Those netlists were not kept, so this cannot be
+checked again.
 
 ==============  ==========  ========  ==========  ========
 Unit            Cells B=2   Flops     Cells B=1   Flops
@@ -53,5 +59,40 @@ selected-beam coefficients of a whole point.
 
 At ``BEAMS`` = 1 the workload measures 125,443 cycles per full report (bench
 run ``workload``), against the 65,000-cycle goal stated for ``BEAMS`` = 2.
-The goal stays open in the pending list. A leaner array that brings
-``BEAMS`` = 2 under the sign-off size is the way to close it.
+The goal stood open in the pending list until the array was rebuilt
+(section 4).
+
+4 Second synthesis
+==================
+
+The grid phase was rebuilt at commit dc1a652 to form all eight b2 beams of
+a b1 from three four-port sums (Tortona-CSI Specification, section 3.2),
+and the writes that nothing read were removed. The synthesis of that RTL at
+``BEAMS`` = 1 is given below by unit (``scripts/netlist_stats.py`` on the
+netlist of ``make synth``).
+
+==============  ==========  ========
+Unit            Cells B=1   Flops
+==============  ==========  ========
+u_mac_array     76,869      13,647
+u_search        13,327      3,599
+u_chan_store    8,555       3,086
+u_quantizer     7,585       1,095
+u_rpt_fifo      2,468       642
+u_packer        1,192       453
+top             1,011       0
+u_ingest        998         467
+u_regs          375         90
+u_ctrl          169         56
+u_rst_rpt       10          3
+u_rst_core      10          3
+Total           112,569     23,141
+==============  ==========  ========
+
+The array grew by about 8,900 cells over the first synthesis: eight
+squarers per slot, the power shift register and the metric adders came in,
+the registers that cut the deepest cones added stages, and the beam-power
+and effective-channel write paths went out. ``BEAMS`` = 1 stays the
+setting nearest the planned 80,000 placed instances. ``BEAMS`` = 2 and 3
+were not synthesized again. A full report now takes 38,930 cycles alone at
+``BEAMS`` = 1 (bench run ``workload``).
