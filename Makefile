@@ -209,7 +209,7 @@ $(CHECKS_DIR)/placed.v: $(PNR_DIR)/7_placed.def tests/scan/write_netlist.tcl
 # there on a check that signoff/pending does not list.
 CI_DIR     := build/ci
 CI_PASSED  := $(CI_DIR)/passed
-CI_STEPS   := function bench-beams flow early equivalence floorplan gate layout
+CI_STEPS   := function bench-beams flow early equivalence floorplan gate layout revb-place revb-pins revb-early
 CI_SIGNOFF := signoff run signoff/tortona_csi.toml -j 4
 CI_REPORT  := python3 scripts/ci_report.py --passed $(CI_PASSED)
 
@@ -226,6 +226,9 @@ ci:
 	$(MAKE) check-floorplan $(call ci_passed,floorplan)
 	$(MAKE) scan-shift reset-x $(call ci_passed,gate)
 	$(CI_SIGNOFF) --only placement,macros,grid,routing,slack,sdc,constrained --out $(CI_DIR)/layout $(call ci_passed,layout)
+	$(MAKE) revb-place $(call ci_passed,revb-place)
+	$(MAKE) revb-compare-pins REVB_LAYOUT=build/b/pnr/7_placed.def $(call ci_passed,revb-pins)
+	signoff run signoff/tortona_csi_revb.toml -j 4 --early build/b/pnr/7_placed.def --out $(CI_DIR)/early_b $(call ci_passed,revb-early)
 	@$(CI_REPORT) $(CI_STEPS)
 
 clean:

@@ -452,9 +452,11 @@ M9     1.800        5.6           vertical straps, power only
 Revision B takes a full-width strip off the north edge, so that the frozen
 netlist, its taps and its macros fill 64% of the core. The strip is whole
 rows and follows revision A's utilization as the project's utilization
-script measures it on revision A's grid stage (56.92%), which gives 576 of
-648 rows. The core is then 280.152 x 155.520 um and the die 282.312 x
-157.680 um (44,515 um2). Revision B keeps revision A's netlist, scan chains
+script measures it on revision A's grid stage. The netlist of commit
+dc1a652 fills 59.56% of revision A's core, which gives 603 of 648 rows, a
+core of 280.152 x 162.810 um and a die of 282.312 x 164.970 um
+(46,573 um2). The trials B3 to B5 were made on layout A7, whose 56.92%
+gave 576 rows and a die of 282.312 x 157.680 um. Revision B keeps revision A's netlist, scan chains
 and port registers and changes only buffers and cell sizes. The west, east
 and south pins keep their exact coordinates, and the north pins keep their
 order and x positions on the new edge.
@@ -496,6 +498,8 @@ Frequency-domain, south   2, 3    173.826, 199.530    44.208   R0
 ========================  ======  ==================  =======  ======
 
 The band pairs step by 25.72 um from the west core edge, as in revision A.
+The y positions are those of the 576-row core of the trials. At 603 rows
+the north band and the north frequency-domain banks lie 7.29 um higher.
 
 Revision A's clock tree, scan_en tree, hold and repair buffers are removed
 at the new outline, and all cells are placed again with a target density of

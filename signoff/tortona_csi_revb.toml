@@ -27,13 +27,13 @@ keep  = ["ports", "logic"]
 
 # Revision A's die less the north strip that brings the frozen netlist, its
 # taps and macros to 64% of the core (scripts/utilization.py on revision
-# A's grid stage, 56.92%, so 576 of 648 rows), within one row: 282.312 x
-# 157.680 um. The strip follows revision A's figure, so these bounds are
-# set again whenever revision A's netlist or outline changes.
+# A's grid stage of commit dc1a652, 59.56%, so 603 of 648 rows), within one
+# row: 282.312 x 164.970 um. The strip follows revision A's figure, so these
+# bounds are set again whenever revision A's netlist or outline changes.
 [[goal]]
 figure = "die_area_um2"
-min    = 44438
-max    = 44592
+min    = 46496
+max    = 46650
 
 # ----------------------------------------------------------------------------
 # Modes
