@@ -167,6 +167,52 @@ amplitude-offset condition stuck at 1  reference, where the value written is
 ``bank_ce`` reset value stuck at 1     read made then is ever used.
 =====================================  =========================================
 
+The five were taken up again after S5, as listed below. Where a legal
+input can show a survivor at the ports, a run was added. Where none can,
+the argument is given in full. The mutant check has not been run again on
+the RTL of commit dc1a652, so the counts above are those of S5.
+
+* ``csi_quantizer``, ``fd_wr_point == n`` stuck at 1. The frequency-domain
+  writes run rounds outermost, then layer, row and lane, and each lane's
+  point and slot come from its combination index (round x lanes + lane),
+  split by Mv, so point 3 always holds the highest combinations. Those fall
+  in the last round for every Mv from 1 to 4 and every ``BEAMS`` setting,
+  so for every address point 3's write is the last of its report. Every
+  point writes the same addresses, and those are exactly what the
+  quantizer and packer read. The next report's frequency-domain phase
+  waits until the previous report has been packed or discarded, so no
+  write meets a read of bank 3. No legal input shows the mutant. The bench
+  case ``four_points`` (run ``shapes``) drives every write order that bank
+  3 can see (Mv 1 to 4, L 2 and 4, rank 1 and 2), and passes with the
+  mutant in place. A probe in a scratch copy found no read of bank 3 whose
+  data came from another point in ``stalls``, ``shapes``, ``config`` and
+  ``workload`` at ``BEAMS`` = 1, 2 and 3, while on bank 0 the same probe
+  found 280.
+* ``csi_chan_store``, bit 13 of the cross write data stuck at 1. The
+  effective channels that this bit carried were never read back, and the
+  writes were removed at commit dc1a652 because no output depends on them.
+  The cross write now carries only Gram terms, which the search reads, so
+  the mutant now reaches the report.
+* ``csi_regs``, bit 3 of the ``DROPS`` saturation value inverted. The value
+  differs only once 65,520 reports have been dropped. Each drop needs a
+  whole report to be taken in and processed, several hundred core cycles
+  at the least, so the mutant shows after more than 3 x 10^7 cycles. The
+  simulator runs the bench at about 94,000 cycles a second (``workload``,
+  755,000 cycles in 8 s), so such a run takes about six minutes, beyond
+  the bench's 40 s a run. No run shows it within the limit.
+* ``csi_search``, the amplitude-offset condition stuck at 1. The separate
+  reset of the amplitude code for a zero shift was removed at commit
+  dc1a652 because it wrote the value that the shift already gives. The
+  remaining condition (the point is not the reference) is needed: when
+  every strength is 0 the computed code would be 7 where the reference
+  must give 0.
+* ``csi_chan_store``, ``bank_ce`` reset value stuck at 1. During reset the
+  bank clock is forced on, so the mutant makes each bank read one word
+  while in reset, and the first edge after reset raises ``read_done`` once
+  from that value. The trace made for S5 found that no unit takes a read
+  that it did not request, so the word is never used. That trace was not
+  repeated on the RTL of commit dc1a652, and no run shows the mutant.
+
 8 Figures of S5
 ===============
 
