@@ -164,11 +164,60 @@ argument. No requirement was eased.
        later.
      - ``first_edge``, and the port paths in timing sign-off.
 
+   * - G1
+     - At ``BEAMS`` = 1 the grid took 106,496 of the 125,443 cycles of a
+       full report, because each beam was a full 8-port inner product.
+     - High
+     - Three four-port sums per b1 give all eight b2 beams by exact quarter
+       turns (Specification 3.2). A report alone takes 38,930 cycles.
+     - ``workload`` (sign-off bench at commit f362aa8), ``make bench-beams``.
+   * - G2
+     - Beam powers were written to the beam-domain bank, and nothing read
+       them.
+     - Low
+     - The write path is removed.
+     - Every bench run, with results unchanged.
+   * - G3
+     - Effective channels were written to the channel banks, and nothing
+       read them, since the Gram terms come from the array's own copy.
+     - Low
+     - The writes are removed. Only Gram terms go to the channel banks.
+     - Every bench run, with results unchanged.
+   * - G4
+     - The minimum report interval (1,350 cycles at ``BEAMS`` = 2) was
+       assumed, not measured. With the earlier array it gave 65,073 cycles,
+       and the phase budget added up to 63,670, not its stated 63,650.
+     - Medium
+     - The ``workload`` run measures the worst latency alone, takes the
+       interval as 65,000 less that figure (26,000 cycles) and releases each
+       last beat with exactly that much of the previous report's array work
+       left.
+     - ``workload``: 64,926 cycles with the wait.
+   * - G5
+     - The amplitude-offset code had a separate reset for a zero shift that
+       wrote the value the shift already gives.
+     - Low
+     - The branch is removed.
+     - ``config``, ``stalls``, ``shapes``, with results unchanged.
+   * - G6
+     - The strongest beam at an odd b2, at b1 = 0 and 15, equal metrics in
+       different slots and N3 = 1 at every ``BEAMS`` setting had no case.
+     - Medium
+     - Cases ``beam_edges``, ``beam_ties`` and ``n3_one``.
+     - ``stalls``, at ``BEAMS`` = 1, 2 and 3.
+
+The rebuilt grid (commit dc1a652) has not yet been reviewed by a reader who
+had no part in it. The cases that such a review must work through (each
+``BEAMS`` setting, N3 = 1 and 13, L = 2 and 4, rank 1 and 2, one to four
+points, reports back to back at the minimum interval, a configuration
+change between reports and a reset in the grid phase) are open as a
+review, though the bench runs above pass.
+
 2 Checked without a fault
 =========================
 
 The switch between function and scan-shift modes, the channel bank
 occupancy (208 of 256 words), the 64-word frequency-domain bank, the grid
-row of 53,248 cycles, the macro area, the report stream rate (37 words for
+row of 53,248 cycles (of the first array), the macro area, the report stream rate (37 words for
 the largest report), the west and north port timing and the SRAM read path
 into the bank register showed no fault.
