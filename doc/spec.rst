@@ -50,13 +50,13 @@ Sample format                           16-bit I and 16-bit Q
 1.2 Sizing parameter
 --------------------
 
-``BEAMS`` is the number of beam slots, each with four lanes (one per
-receive antenna), and each slot serves one b1 of the grid in a pass. It is a
-parameter of the top level, 1 to 3, and results do not depend on it; only
-cycle counts do. The block is built at ``BEAMS`` = 1, the setting nearest
-the planned 80,000 placed instances: the second synthesis gave 112,569
-cells (23,141 flops). A full four-point report then takes 38,930 cycles
-alone, against the 65,000-cycle goal.
+``BEAMS`` is the number of beam slots. Each slot has four lanes, one per
+receive antenna, and serves one b1 of the grid in a pass. It is a parameter
+of the top level, 1 to 3. Results do not depend on it, only cycle counts
+do. The block is built at ``BEAMS`` = 1, where the array synthesizes to
+76,869 cells (13,647 flops) and the whole block to 112,569 cells
+(23,141 flops), macros not counted. A full four-point report takes
+38,930 cycles, under the 65,000-cycle goal (section 3.2).
 
 2 Arithmetic
 ============
@@ -262,56 +262,86 @@ then can the ingest fill it again.
 3.2 Phases of a report
 ----------------------
 
-The phases run in this order, each on the report context. The cycle
-figures below are for the built setting (``BEAMS`` = 1) and a full report
-of four points with N3 = 13, L = 4, rank 2 and Mv = 4.
-
-=========================  =================================================  ===========
-Phase                      Work                                               Cycles
-=========================  =================================================  ===========
-Grid and beam power        16 passes of 312 lane cycles per point              19,968
-All later phases           beam selection of the last point, eigen problems,   18,962
-                           Gram terms, offsets, frequency-domain passes,
-                           quantization, packing, crossing and drain
-Total                      measured, ``workload`` run, one report alone        38,930
-=========================  =================================================  ===========
-
-The grid row follows from the pass structure. The later phases are given as
-the measured total less the grid, because the split between them was not
-measured for the new array. At ``BEAMS`` = 2 and 3 a report alone measures
-20,484 and 17,405 cycles (``make bench-beams``).
-
-In each pass and for each frequency unit and polarization, the lanes form
-three four-port sums: ``s0`` over the i2 = 0 ports with ``W16[b1 i1]``,
-``se`` over the i2 = 1 ports with the same phases, and ``so`` over the
-i2 = 1 words read a second time with the phase index advanced by 2. Since
-``W16[k + 4]`` is ``W16[k]`` turned a quarter, ``y(b2) = (s0 + t) >>> 14``
-with ``t`` equal to ``se`` (even b2) or ``so`` (odd b2) turned ``b2 / 2``
-times, exactly as in section 2.4. That is 24 lane cycles per frequency unit.
-Each of ``se`` and ``so`` is held for four cycles while four beams are
-formed, squared on all four antennas, summed over the antennas and added
-into a 16-entry power shift register. At the end of a pass the 8 metrics of
-each slot load a serializer of 8 x ``BEAMS`` entries, which feeds
-``csi_sorter`` one metric a cycle in ascending beam order. At N3 = 1 a pass
-lasts 24 cycles, which covers the 16 power steps of a slot and, at
-``BEAMS`` = 3, exactly the 24 serializer entries.
-
-The grid phase reads, for one point, the four antenna banks at one address
-every cycle, and broadcasts each antenna's sample to that antenna's lane in
-every beam slot. Once the point's beams are selected, the eigenvector
+Every phase of a report works on the report context. The grid phase
+reads, for one point, the four antenna banks at one address every cycle,
+and broadcasts each antenna's sample to that antenna's lane in every beam
+slot. Once the point's beams are selected, the eigenvector
 coefficients of every frequency unit and layer (208 words at most) are
 written into the point's beam-domain bank. The Gram terms are written into
 the processed half's channel banks over words that have already been read.
 The effective channels stay in the array, so no memory holds the
 selected-beam coefficients of a whole point.
 
-The report's latency is counted in core cycles from its last input beat to
-its last report beat. It is at most 65,000 cycles for a report whose last
-beat arrives when at most 26,000 cycles of the previous report's array work
-remain. This is the minimum report interval, taken as 65,000 less the
-worst latency of a report alone, rounded down to 100 cycles. The
-``workload`` run releases each last beat with exactly that much of the
-previous report's work left, and measures the latency with the wait.
+A grid pass serves one b1 in each slot, slot s taking b1 = pass x
+``BEAMS`` + s, so a point takes ceil(16 / ``BEAMS``) passes. For each
+frequency unit and polarization the lanes form three four-port sums: ``s0``
+over the i2 = 0 ports with ``W16[b1 i1]``, ``se`` over the i2 = 1 ports
+with the same phases, and ``so`` over the same i2 = 1 words read again with
+the phase index advanced by 2. That is 24 lane cycles per frequency unit and
+312 at N3 = 13. Because ``W16[k + 4]`` is ``W16[k]`` turned a quarter, which
+is exact, ``y(b2) = (s0 + t) >>> 14``, where t is ``se`` (even b2) or
+``so`` (odd b2) turned ``b2 / 2`` times. This is the result of section 2.4
+bit for bit. Only ``s0`` is held. Each of ``se`` and ``so`` stays in the
+lane result for four cycles while its four beams are formed. Each of these
+steps squares all four antennas (eight squarers per slot), sums over the
+antennas and adds the result into a 16-entry power shift register, which
+moves one place per step. At the end of a pass the 8 metrics of each slot
+(E = P0 + P1) are loaded into a serializer of 8 x ``BEAMS`` entries, which
+feeds ``csi_sorter`` one metric a cycle in ascending b = 8 b1 + b2. Slots
+past b1 = 15 in the last pass are not inserted.
+
+The shortest pass is 24 cycles, at N3 = 1. Every slot has its own squarers
+and accumulator and makes one power step a cycle at most, so its 16 steps
+of a pass (8 beams in each polarization) fit at every ``BEAMS``. The
+serializer sends its 8 x ``BEAMS`` metrics in as many cycles, at most 24,
+so it is empty when the next pass loads it. At ``BEAMS`` = 3 its 24
+entries fill the pass exactly, and a load takes precedence over a shift in
+the same cycle.
+
+The phases of one report alone were measured at the built setting
+(``BEAMS`` = 1, four points, N3 = 13, L = 4, rank 2, Mv = 4) in the
+``workload`` bench run, as given below. Gram terms are issued between the
+eigen steps, so their row counts the array cycles spent on them, and the
+two pipeline drains are gathered in the last row.
+
+=========================  ==================================================  ======
+Phase                      Work                                                Cycles
+=========================  ==================================================  ======
+Grid and beam power        3 cycles from the last beat to the first pass,      19,971
+                           then 16 passes of 312 cycles for each point
+Beam selection             the last point's metrics sorted, array pipeline         30
+                           empty
+Eigen problems             52 problems on two working sets, 567 cycles with    14,608
+                           nothing issued
+Gram terms                 26 issues (13 frequency units, 2 layers) of           260
+                           10 point pairs each
+Offsets                    hand-over to the frequency-domain passes and the         2
+                           search
+Frequency-domain passes    first pass 2,704, second pass 832                    3,536
+Tail                       quantization 209, packing 270, crossing 13             492
+Pipeline drain             after the eigen problems 16, after the second           31
+                           frequency-domain pass 15
+Total                      last input beat to last report beat                 38,930
+=========================  ==================================================  ======
+
+The search reads the Gram terms back, forms the point strengths and offsets
+and scores the candidates. It starts with the first frequency-domain pass
+and ends 1,184 cycles later, before the passes do at every ``BEAMS``, so the
+offsets add only the hand-over to the latency. At ``BEAMS`` = 2 and 3 a
+point takes 8 and 6 passes, so the grid row falls to 9,987 and 7,491
+cycles, and the eigen problems, the Gram terms and the frequency-domain
+passes also shorten. A report alone then measures 20,481 to 20,484 and
+17,403 to 17,405 cycles. The spread, also 38,928 to 38,930 cycles at
+``BEAMS`` = 1, comes from the phase of the report clock at the crossing.
+
+The latency of a report is counted in core cycles from its last input beat
+to its last report beat. At the built setting it is at most 65,000 cycles
+for a report whose last beat arrives when at most 26,000 cycles of the
+previous report's array work remain. This minimum report interval is 65,000
+less the worst latency of a report alone, rounded down to a multiple of
+100 cycles. The ``workload`` bench run releases each last beat with exactly
+26,000 cycles of the previous report's array work left and measures a
+worst latency of 64,926 cycles.
 
 3.3 Result banks and report release
 -----------------------------------
