@@ -28,6 +28,8 @@ B2-b1   607f549  routed, ECO   -24.4     -        +10.9    1,774     0     150,8
 B3-b1   -        routed, ECO   +5.7      0        +7.5     2,284     4     135,135 cells, 74.48%
 B4-b1   -        routed, ECO   -39.4     -3,735   +0.2     2,198     0     133,908 cells, 74.17%
 B5-b1   -        routed, ECO   -6.4      -9       +0.4     1,721     0     135,905 cells, 74.72%
+A8-b1   dc1a652  routed, ECO   +5.7      0        +5.1     26        0     138,567 cells, 68.29%
+B6-b1   3482620  placed        +7.2      0        +11.0    -         -     124,128 cells, 70.24%
 ======  =======  ============  ========  =======  =======  ========  ====  ==========================
 
 A3 was built again from commit 89d05dc with the same figures. A4 gated
@@ -42,6 +44,10 @@ B3 to B5 built revision B as an ECO on the routed A7 database, from
 uncommitted changes on 2eae359, with only buffers and sizes changed and
 revision A's shift hold buffers taken out. They differ in the gap between
 the frequency-domain banks and the band banks.
+A8 took the netlist of the rebuilt grid (commit dc1a652) through the flow
+with hold margins of 5 ps, on the kept outline: 9,750 fewer cells than A7
+for a larger netlist. B6 built revision B by the ECO on A8's database, at
+603 of 648 rows.
 Records:
 ``first_synthesis.rst`` (A1), ``revb_placement.rst`` (B1), ``revb_eco.rst``
 (B3 to B5) and

@@ -12,50 +12,75 @@ stream in the report clock domain. It is one flat ASAP7 block with 36
 
 ![Units, macros and pin groups of the routed revision A](runs/tortona_csi_a_units.png)
 
-**Status: not signed off.** The last whole sign-off run (S5, commit
-c3d8422) passed all 27 checks that apply and ended SIGNOFF OPEN: the only
-open item is the report latency goal, listed with its figure in
-`signoff/pending`. The runs that measured it all are in `runs/`.
+**Status: not signed off.** The RTL was reopened after the first freeze
+to rebuild the grid phase (commit dc1a652), and a full report now takes
+38,930 cycles alone and 64,926 with the wait at the minimum interval,
+inside the 65,000-cycle goal (sign-off bench, commit f362aa8, 16 of 16
+runs passed). The new netlist has been taken through the flow once (run
+A8, below), and no whole sign-off run has been made on it. The last whole
+sign-off run (S5, commit c3d8422, layout A7) was on the earlier netlist
+and ended SIGNOFF OPEN on the latency goal alone. Revision B is built by
+an ECO on revision A's routed database and has not been signed off. The
+runs are in `runs/`.
 
 ## Targets and results
 
 The table below gives each target of the requirements against the last
-measured figure. Sign-off figures come from run S5 (commit c3d8422, layout
-A7, `runs/signoff_a7.rst`), flow figures from the same layout.
+measured figure, with its run. S5 figures are from the earlier netlist
+(layout A7, `runs/signoff_a7.rst`); A8 figures are the flow's own, on the
+netlist of commit dc1a652.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 667 ps, setup slack >= 0 | +5.3 ps (function mode, slow corner) | S5 `slack` |
-| Hold at FF, both modes | slack >= 0 | +11.0 ps (fast corner, function and shift) | S5 `slack` |
-| Report clock, scan shift | 2.034 ns, 5 ns | met in both modes | S5 `slack` |
-| West, north, east port budgets | 433, 300, 814 ps | met | S5 `slack` |
-| SLVT share | at most 28% of instances | 3.08% (4,570 of 148,318) | `scripts/utilization.py`, final DEF of A7 |
-| Static IR drop per rail | at most 3% | 1.56% on VDD, 1.51% on VSS at 139 mW | S5 `ir` |
-| Signal layers | M1 to M7 | met | S5 `routing` |
-| Router DRC | none | 0 | flow ECO stage, S5 `routing` |
-| Utilization at freeze | 57% planned | 57.03% planned, 68.7% final | floorplan report, `scripts/utilization.py` |
-| Outline | 1.6 to 1 | die 282.312 x 177.120 um | floorplan report |
-| Report latency, full four-point report | 65,000 cycles at BEAMS = 2 | 125,443 at BEAMS = 1 (63,725 at BEAMS = 2 in the bench only) | `workload` run, `make bench-beams` |
-| Line and branch coverage | 90% | 97.7% of lines, 94.4% of branches | CI run at c3d8422, `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (five survivors explained in the run record) | CI run at c3d8422, `mutants` |
-| Revision B at 64% | signed off | ECO on A7, routed: all 232 pins kept, slow setup -6.4 ps, 0 DRC at 74.72% (run B5) | `runs/revb_eco.rst` |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 667 ps, setup slack >= 0 | +5.3 ps (S5); +5.7 ps (A8) | S5 `slack`; A8 ECO stage |
+| Hold at FF, both modes | slack >= 0 | +11.0 ps (S5); +5.1 ps (A8, function mode) | S5 `slack`; A8 ECO stage |
+| Report clock, scan shift | 2.034 ns, 5 ns | met in both modes (S5) | S5 `slack` |
+| West, north, east port budgets | 433, 300, 814 ps | met (S5) | S5 `slack` |
+| SLVT share | at most 28% of instances | 3.08% (S5); 2.96% (A8, 4,102 of 138,567) | `scripts/utilization.py` on the final DEF |
+| Static IR drop per rail | at most 3% | 1.56% on VDD, 1.51% on VSS at 139 mW (S5) | S5 `ir` |
+| Signal layers | M1 to M7 | met (S5) | S5 `routing` |
+| Router DRC | none | 0 (S5); 0 (A8) | flow ECO stage |
+| Utilization | 57% planned at the frozen outline | 59.69% planned for the new netlist, so the outline is kept; 68.29% final | floorplan report, `scripts/utilization.py` |
+| Outline | 1.6 to 1, die at most 50,004 um2 | die 282.312 x 177.120 um (50,003 um2) | floorplan report |
+| Report latency, full four-point report | 65,000 cycles | 64,926 with the wait at a 26,000-cycle interval (38,930 alone) | sign-off bench at f362aa8, `workload` |
+| Line and branch coverage | 90% | 97.7% of lines, 94.4% of branches (earlier RTL) | CI run at c3d8422, `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (earlier RTL) | CI run at c3d8422, `mutants` |
+| Revision B at 64% | signed off | ECO on A7: routed, all 232 pins kept, slow setup -6.4 ps, 0 DRC at 74.72% (run B5); not built on the new netlist | `runs/revb_eco.rst` |
 
 Open items:
 
-* The block is built at `BEAMS` = 1, the setting nearest the planned
-  80,000 placed instances, and misses the report latency goal, which is
-  stated for `BEAMS` = 2. `BEAMS` = 2 synthesizes to 133,895 cells, over the
-  110,000 that sign-off fits in one level.
-* Revision B is built as an ECO on layout A7 (`eco/`) and is not closed:
-  run B5 routes clean at 74.72% but misses slow setup by 6.4 ps, and no
-  whole sign-off run of `signoff/tortona_csi_revb.toml` has been made.
+* No whole sign-off run on the new netlist. The coverage and mutant figures
+  are those of the earlier RTL.
+* The second RTL freeze is not declared (see below).
+* Revision B has been built only on the earlier layout A7 (runs B3 to B5):
+  B5 routes clean at 74.72% but misses slow setup by 6.4 ps, and no whole
+  sign-off run of `signoff/tortona_csi_revb.toml` has been made. Its power
+  source points in that configuration are those of the A7 trials.
+* The independent review of the rebuilt grid is not made
+  (`doc/design_review.rst`).
+* Hand-off sets (one make target per revision) and `signoff run --release`
+  are not done.
 
 ## RTL freeze
 
-The RTL is frozen at commit 7abdde8. The outline that 57% utilization
-gives is a die of 282.312 x 177.120 um (core 280.152 x 174.960 um), which
-`scripts/check_floorplan.py` holds as a limit from here on. A later RTL
-change needs a reason from a report, a review finding or a failing test.
+The RTL was first frozen at commit 7abdde8, and the outline that 57%
+utilization gave, a die of 282.312 x 177.120 um (core 280.152 x 174.960
+um), is now a ceiling in the floorplan stage and a limit in
+`scripts/check_floorplan.py`. The RTL was reopened once, at commit dc1a652,
+for these reasons:
+
+* The grid phase took 106,496 of 125,443 cycles at `BEAMS` = 1 (review
+  finding G1, `workload` run), so the report latency goal was missed.
+* Beam powers and effective channels were written to banks that nothing
+  read (findings G2 and G3).
+* The deepest cones of layout A7 passed only with late capture clocks
+  (run record "Layout A7: Worst Setup Endpoints"): the sequencer counts,
+  the serializer, the frequency-domain decode, the bank write data and the
+  quantizer fold now have registered decisions or precomputed compares.
+
+The new netlist fills 59.69% of the frozen core as planned from synthesis,
+so the outline is kept. The second freeze waits for revision B's placement
+and global route of this netlist, which has not been run.
 
 ## Building
 
