@@ -526,6 +526,7 @@ module tortona_csi_tb;
   int           gap_percent;
   bit           pace_last_beats;
   longint       interval;
+  bit           paced;
 
   bit           offered;
   bit           offer_fires;
@@ -1247,12 +1248,22 @@ module tortona_csi_tb;
     end
     $display("FIGURE report_interval %0d", interval);
 
+    // An interval longer than a report's whole array work holds for any
+    // release, so the last beats then go in as early as they are accepted.
+    paced = 1;
+    for (int k = 0; k < report_count; k++)
+      if (interval >= array_work[k])
+        paced = 0;
+    if (!paced)
+      note($sformatf("the interval of %0d cycles exceeds a report's array work, so the last beats are not held",
+                     interval));
+
     // back to back, each last beat paced by the interval
     reset_both(20);
     use_case("workload");
     start_array_runs();
     worst_latency   = 0;
-    pace_last_beats = 1;
+    pace_last_beats = paced;
     feed(0, in_count, 1);
     wait_quiet(2000000, "workload back to back");
     pace_last_beats = 0;
@@ -1268,7 +1279,7 @@ module tortona_csi_tb;
       if (array_fall[k - 1] - array_rise[k - 1] != array_work[k - 1])
         fail($sformatf("report %0d: array work took %0d cycles back to back and %0d alone",
                        k - 1, array_fall[k - 1] - array_rise[k - 1], array_work[k - 1]));
-      if (left != interval)
+      if (paced ? left != interval : left > interval)
         fail($sformatf("report %0d: last beat taken with %0d cycles of array work left, not the interval %0d",
                        k, left, interval));
     end
