@@ -280,7 +280,9 @@ with the same phases, and ``so`` over the same i2 = 1 words read again with
 the phase index advanced by 2. That is 24 lane cycles per frequency unit and
 312 at N3 = 13. Because ``W16[k + 4]`` is ``W16[k]`` turned a quarter, which
 is exact, ``y(b2) = (s0 + t) >>> 14``, where t is ``se`` (even b2) or
-``so`` (odd b2) turned ``b2 / 2`` times. This is the result of section 2.4
+``so`` (odd b2) turned ``b2 / 2`` times clockwise, (I, Q) to (Q, -I),
+since ``mulc`` takes the conjugate of the phasor. The shift follows the
+add. This is the result of section 2.4
 bit for bit. Only ``s0`` is held. Each of ``se`` and ``so`` stays in the
 lane result for four cycles while its four beams are formed. Each of these
 steps squares all four antennas (eight squarers per slot), sums over the
@@ -341,7 +343,10 @@ previous report's array work remain. This minimum report interval is 65,000
 less the worst latency of a report alone, rounded down to a multiple of
 100 cycles. The ``workload`` bench run releases each last beat with exactly
 26,000 cycles of the previous report's array work left and measures a
-worst latency of 64,926 cycles.
+worst latency of 64,926 cycles. At ``BEAMS`` = 2 and 3 the same rule gives
+an interval longer than a report's whole array work, so it binds only at
+``BEAMS`` = 1. There the run takes each last beat at its first chance and
+measures 40,395 and 33,829 cycles.
 
 3.3 Result banks and report release
 -----------------------------------
