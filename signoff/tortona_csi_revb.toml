@@ -65,7 +65,7 @@ model = ["models/fakeram7_64x28.sv"]
 
 # Bumps 50 um apart in one row centred on each macro band, each taken as the
 # M9 strap points under its 16 um pad. Copied from revision B's grid stage
-# report (build/b/reports/power_sources.toml): the north row follows the
+# report (build/b/reports/power_sources.toml, run B6): the north row follows the
 # north band down by the strip.
 [power]
 sources.VDD = [
@@ -123,60 +123,60 @@ sources.VDD = [
   ["M9", 273.680, 14.080],
   ["M9", 273.680, 22.080],
   ["M9", 273.680, 30.080],
-  ["M9", 10.480, 127.600],
-  ["M9", 10.480, 135.600],
-  ["M9", 10.480, 143.600],
-  ["M9", 16.080, 127.600],
-  ["M9", 16.080, 135.600],
-  ["M9", 16.080, 143.600],
-  ["M9", 21.680, 127.600],
-  ["M9", 21.680, 135.600],
-  ["M9", 21.680, 143.600],
-  ["M9", 60.880, 127.600],
-  ["M9", 60.880, 135.600],
-  ["M9", 60.880, 143.600],
-  ["M9", 66.480, 127.600],
-  ["M9", 66.480, 135.600],
-  ["M9", 66.480, 143.600],
-  ["M9", 72.080, 127.600],
-  ["M9", 72.080, 135.600],
-  ["M9", 72.080, 143.600],
-  ["M9", 111.280, 127.600],
-  ["M9", 111.280, 135.600],
-  ["M9", 111.280, 143.600],
-  ["M9", 116.880, 127.600],
-  ["M9", 116.880, 135.600],
-  ["M9", 116.880, 143.600],
-  ["M9", 122.480, 127.600],
-  ["M9", 122.480, 135.600],
-  ["M9", 122.480, 143.600],
-  ["M9", 161.680, 127.600],
-  ["M9", 161.680, 135.600],
-  ["M9", 161.680, 143.600],
-  ["M9", 167.280, 127.600],
-  ["M9", 167.280, 135.600],
-  ["M9", 167.280, 143.600],
-  ["M9", 172.880, 127.600],
-  ["M9", 172.880, 135.600],
-  ["M9", 172.880, 143.600],
-  ["M9", 212.080, 127.600],
-  ["M9", 212.080, 135.600],
-  ["M9", 212.080, 143.600],
-  ["M9", 217.680, 127.600],
-  ["M9", 217.680, 135.600],
-  ["M9", 217.680, 143.600],
-  ["M9", 223.280, 127.600],
-  ["M9", 223.280, 135.600],
-  ["M9", 223.280, 143.600],
-  ["M9", 262.480, 127.600],
-  ["M9", 262.480, 135.600],
-  ["M9", 262.480, 143.600],
-  ["M9", 268.080, 127.600],
-  ["M9", 268.080, 135.600],
-  ["M9", 268.080, 143.600],
-  ["M9", 273.680, 127.600],
-  ["M9", 273.680, 135.600],
-  ["M9", 273.680, 143.600]
+  ["M9", 10.480, 134.890],
+  ["M9", 10.480, 142.890],
+  ["M9", 10.480, 150.890],
+  ["M9", 16.080, 134.890],
+  ["M9", 16.080, 142.890],
+  ["M9", 16.080, 150.890],
+  ["M9", 21.680, 134.890],
+  ["M9", 21.680, 142.890],
+  ["M9", 21.680, 150.890],
+  ["M9", 60.880, 134.890],
+  ["M9", 60.880, 142.890],
+  ["M9", 60.880, 150.890],
+  ["M9", 66.480, 134.890],
+  ["M9", 66.480, 142.890],
+  ["M9", 66.480, 150.890],
+  ["M9", 72.080, 134.890],
+  ["M9", 72.080, 142.890],
+  ["M9", 72.080, 150.890],
+  ["M9", 111.280, 134.890],
+  ["M9", 111.280, 142.890],
+  ["M9", 111.280, 150.890],
+  ["M9", 116.880, 134.890],
+  ["M9", 116.880, 142.890],
+  ["M9", 116.880, 150.890],
+  ["M9", 122.480, 134.890],
+  ["M9", 122.480, 142.890],
+  ["M9", 122.480, 150.890],
+  ["M9", 161.680, 134.890],
+  ["M9", 161.680, 142.890],
+  ["M9", 161.680, 150.890],
+  ["M9", 167.280, 134.890],
+  ["M9", 167.280, 142.890],
+  ["M9", 167.280, 150.890],
+  ["M9", 172.880, 134.890],
+  ["M9", 172.880, 142.890],
+  ["M9", 172.880, 150.890],
+  ["M9", 212.080, 134.890],
+  ["M9", 212.080, 142.890],
+  ["M9", 212.080, 150.890],
+  ["M9", 217.680, 134.890],
+  ["M9", 217.680, 142.890],
+  ["M9", 217.680, 150.890],
+  ["M9", 223.280, 134.890],
+  ["M9", 223.280, 142.890],
+  ["M9", 223.280, 150.890],
+  ["M9", 262.480, 134.890],
+  ["M9", 262.480, 142.890],
+  ["M9", 262.480, 150.890],
+  ["M9", 268.080, 134.890],
+  ["M9", 268.080, 142.890],
+  ["M9", 268.080, 150.890],
+  ["M9", 273.680, 134.890],
+  ["M9", 273.680, 142.890],
+  ["M9", 273.680, 150.890]
 ]
 sources.VSS = [
   ["M9", 35.680, 14.080],
@@ -224,51 +224,51 @@ sources.VSS = [
   ["M9", 248.480, 14.080],
   ["M9", 248.480, 22.080],
   ["M9", 248.480, 30.080],
-  ["M9", 35.680, 127.600],
-  ["M9", 35.680, 135.600],
-  ["M9", 35.680, 143.600],
-  ["M9", 41.280, 127.600],
-  ["M9", 41.280, 135.600],
-  ["M9", 41.280, 143.600],
-  ["M9", 46.880, 127.600],
-  ["M9", 46.880, 135.600],
-  ["M9", 46.880, 143.600],
-  ["M9", 86.080, 127.600],
-  ["M9", 86.080, 135.600],
-  ["M9", 86.080, 143.600],
-  ["M9", 91.680, 127.600],
-  ["M9", 91.680, 135.600],
-  ["M9", 91.680, 143.600],
-  ["M9", 97.280, 127.600],
-  ["M9", 97.280, 135.600],
-  ["M9", 97.280, 143.600],
-  ["M9", 136.480, 127.600],
-  ["M9", 136.480, 135.600],
-  ["M9", 136.480, 143.600],
-  ["M9", 142.080, 127.600],
-  ["M9", 142.080, 135.600],
-  ["M9", 142.080, 143.600],
-  ["M9", 147.680, 127.600],
-  ["M9", 147.680, 135.600],
-  ["M9", 147.680, 143.600],
-  ["M9", 186.880, 127.600],
-  ["M9", 186.880, 135.600],
-  ["M9", 186.880, 143.600],
-  ["M9", 192.480, 127.600],
-  ["M9", 192.480, 135.600],
-  ["M9", 192.480, 143.600],
-  ["M9", 198.080, 127.600],
-  ["M9", 198.080, 135.600],
-  ["M9", 198.080, 143.600],
-  ["M9", 237.280, 127.600],
-  ["M9", 237.280, 135.600],
-  ["M9", 237.280, 143.600],
-  ["M9", 242.880, 127.600],
-  ["M9", 242.880, 135.600],
-  ["M9", 242.880, 143.600],
-  ["M9", 248.480, 127.600],
-  ["M9", 248.480, 135.600],
-  ["M9", 248.480, 143.600]
+  ["M9", 35.680, 134.890],
+  ["M9", 35.680, 142.890],
+  ["M9", 35.680, 150.890],
+  ["M9", 41.280, 134.890],
+  ["M9", 41.280, 142.890],
+  ["M9", 41.280, 150.890],
+  ["M9", 46.880, 134.890],
+  ["M9", 46.880, 142.890],
+  ["M9", 46.880, 150.890],
+  ["M9", 86.080, 134.890],
+  ["M9", 86.080, 142.890],
+  ["M9", 86.080, 150.890],
+  ["M9", 91.680, 134.890],
+  ["M9", 91.680, 142.890],
+  ["M9", 91.680, 150.890],
+  ["M9", 97.280, 134.890],
+  ["M9", 97.280, 142.890],
+  ["M9", 97.280, 150.890],
+  ["M9", 136.480, 134.890],
+  ["M9", 136.480, 142.890],
+  ["M9", 136.480, 150.890],
+  ["M9", 142.080, 134.890],
+  ["M9", 142.080, 142.890],
+  ["M9", 142.080, 150.890],
+  ["M9", 147.680, 134.890],
+  ["M9", 147.680, 142.890],
+  ["M9", 147.680, 150.890],
+  ["M9", 186.880, 134.890],
+  ["M9", 186.880, 142.890],
+  ["M9", 186.880, 150.890],
+  ["M9", 192.480, 134.890],
+  ["M9", 192.480, 142.890],
+  ["M9", 192.480, 150.890],
+  ["M9", 198.080, 134.890],
+  ["M9", 198.080, 142.890],
+  ["M9", 198.080, 150.890],
+  ["M9", 237.280, 134.890],
+  ["M9", 237.280, 142.890],
+  ["M9", 237.280, 150.890],
+  ["M9", 242.880, 134.890],
+  ["M9", 242.880, 142.890],
+  ["M9", 242.880, 150.890],
+  ["M9", 248.480, 134.890],
+  ["M9", 248.480, 142.890],
+  ["M9", 248.480, 150.890]
 ]
 
 # ----------------------------------------------------------------------------
