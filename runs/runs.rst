@@ -30,6 +30,7 @@ B4-b1   -        routed, ECO   -39.4     -3,735   +0.2     2,198     0     133,9
 B5-b1   -        routed, ECO   -6.4      -9       +0.4     1,721     0     135,905 cells, 74.72%
 A8-b1   dc1a652  routed, ECO   +5.7      0        +5.1     26        0     138,567 cells, 68.29%
 B6-b1   3482620  placed        +7.2      0        +11.0    -         -     124,128 cells, 70.24%
+B6-b1   3482620  global route  -9.8      -20      +8.2     120       -     74% (flow estimate)
 ======  =======  ============  ========  =======  =======  ========  ====  ==========================
 
 A3 was built again from commit 89d05dc with the same figures. A4 gated

@@ -45,19 +45,18 @@ netlist of commit dc1a652.
 | Report latency, full four-point report | 65,000 cycles | 64,926 with the wait at a 26,000-cycle interval (38,930 alone) | sign-off bench at f362aa8, `workload` |
 | Line and branch coverage | 90% | 97.7% of lines, 94.4% of branches (earlier RTL) | CI run at c3d8422, `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (earlier RTL) | CI run at c3d8422, `mutants` |
-| Revision B at 64% | signed off | ECO on A7: routed, all 232 pins kept, slow setup -6.4 ps, 0 DRC at 74.72% (run B5); not built on the new netlist | `runs/revb_eco.rst` |
+| Revision B at 64% | signed off | new netlist (B6): placed +7.2 ps at 70.24%, global route -9.8 ps, all 232 pins kept; on A7 (B5): routed, -6.4 ps, 0 DRC at 74.72% | `runs/runs.rst`, `runs/revb_eco.rst` |
 
 Open items:
 
 * No whole sign-off run on the new netlist. The coverage and mutant figures
   are those of the earlier RTL.
-* The second RTL freeze is not declared (see below).
-* Revision B has been built only on the earlier layout A7 (runs B3 to B5):
-  B5 routes clean at 74.72% but misses slow setup by 6.4 ps, and no whole
-  sign-off run of `signoff/tortona_csi_revb.toml` has been made. Its power
-  source points in that configuration are those of the A7 trials.
-* The independent review of the rebuilt grid is not made
-  (`doc/design_review.rst`).
+* Revision B has been built on the new netlist through global route (run
+  B6 on layout A8): slow setup -9.8 ps, 120 gcell edges of overflow, not
+  routed. No whole sign-off run of `signoff/tortona_csi_revb.toml` has
+  been made. The routed trials B3 to B5 were on the earlier layout A7.
+* The review of the rebuilt grid left three cases without a bench run
+  (findings T3 to T5 in `doc/design_review.rst`).
 * Hand-off sets (one make target per revision) and `signoff run --release`
   are not done.
 
@@ -79,8 +78,14 @@ for these reasons:
   quantizer fold now have registered decisions or precomputed compares.
 
 The new netlist fills 59.69% of the frozen core as planned from synthesis,
-so the outline is kept. The second freeze waits for revision B's placement
-and global route of this netlist, which has not been run.
+so the outline is kept. The RTL is frozen again at commit dc1a652, because
+that netlist placed and globally routed on revision B's outline (run B6,
+603 of 648 rows) misses slow setup by 9.8 ps, within 2% of the period,
+with scan flops, clock gates, OCV and uncertainty in, and 120 gcell edges
+of overflow, fewer than the 1,559 that detailed routing cleared in run B5.
+Its worst path is the quantizer's amplitude code cone
+(`u_quantizer.g_code[0].c_amp`, 19 cells), which sizing and buffering must
+close on revision B.
 
 ## Building
 
