@@ -31,6 +31,7 @@ B5-b1   -        routed, ECO   -6.4      -9       +0.4     1,721     0     135,9
 A8-b1   dc1a652  routed, ECO   +5.7      0        +5.1     26        0     138,567 cells, 68.29%
 B6-b1   3482620  placed        +7.2      0        +11.0    -         -     124,128 cells, 70.24%
 B6-b1   3482620  global route  -9.8      -20      +8.2     120       -     74% (flow estimate)
+B7-b1   3482620  routed, ECO   +6.0      0        +6.4     120       0     140,338 cells, 73.61%
 ======  =======  ============  ========  =======  =======  ========  ====  ==========================
 
 A3 was built again from commit 89d05dc with the same figures. A4 gated
@@ -48,7 +49,8 @@ the frequency-domain banks and the band banks.
 A8 took the netlist of the rebuilt grid (commit dc1a652) through the flow
 with hold margins of 5 ps, on the kept outline: 9,750 fewer cells than A7
 for a larger netlist. B6 built revision B by the ECO on A8's database, at
-603 of 648 rows.
+603 of 648 rows, and B7 is the same run through detailed routing, the ECO
+and the final GDS: 0 DRC, all 232 pins kept (``make revb-compare-pins``).
 Records:
 ``first_synthesis.rst`` (A1), ``revb_placement.rst`` (B1), ``revb_eco.rst``
 (B3 to B5) and

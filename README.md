@@ -12,6 +12,8 @@ stream in the report clock domain. It is one flat ASAP7 block with 36
 
 ![Units, macros and pin groups of the routed revision A](runs/tortona_csi_a_units.png)
 
+![Units, macros and pin groups of the routed revision B](runs/tortona_csi_b_units.png)
+
 **Status: not signed off.** The RTL was reopened after the first freeze
 to rebuild the grid phase (commit dc1a652), and a full report now takes
 38,930 cycles alone and 64,926 with the wait at the minimum interval,
@@ -45,16 +47,16 @@ netlist of commit dc1a652.
 | Report latency, full four-point report | 65,000 cycles | 64,926 with the wait at a 26,000-cycle interval (38,930 alone) | sign-off bench at f362aa8, `workload` |
 | Line and branch coverage | 90% | 97.7% of lines, 94.4% of branches (earlier RTL) | CI run at c3d8422, `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (earlier RTL) | CI run at c3d8422, `mutants` |
-| Revision B at 64% | signed off | new netlist (B6): placed +7.2 ps at 70.24%, global route -9.8 ps, all 232 pins kept; on A7 (B5): routed, -6.4 ps, 0 DRC at 74.72% | `runs/runs.rst`, `runs/revb_eco.rst` |
+| Revision B at 64% | signed off | routed by the ECO on A8 (B7): setup +6.0 ps, hold +6.4 ps, 0 DRC, 73.61%, SLVT 7.57%, all 232 pins kept; not signed off | flow ECO stage, `scripts/utilization.py`, `make revb-compare-pins` |
 
 Open items:
 
 * No whole sign-off run on the new netlist. The coverage and mutant figures
   are those of the earlier RTL.
-* Revision B has been built on the new netlist through global route (run
-  B6 on layout A8): slow setup -9.8 ps, 120 gcell edges of overflow, not
-  routed. No whole sign-off run of `signoff/tortona_csi_revb.toml` has
-  been made. The routed trials B3 to B5 were on the earlier layout A7.
+* Revision B has been built on the new netlist through the final GDS (run
+  B7 on layout A8): the flow's slow setup is +6.0 ps and fast hold +6.4 ps,
+  with 0 DRC at 73.61%. No whole sign-off run of
+  `signoff/tortona_csi_revb.toml` has been made.
 * The review of the rebuilt grid left three cases without a bench run
   (findings T3 to T5 in `doc/design_review.rst`).
 * Hand-off sets (one make target per revision) and `signoff run --release`
