@@ -86,15 +86,36 @@ overflow edges against 2,284 in B3, and the ECO ended 6.4 ps short (TNS
 but the repairs after placement use LVT alone, and the final share is
 8.32%. B5 is the state of the scripts.
 
-3 Not done
+3 Runs B6 and B7 on the rebuilt grid
+====================================
+
+The same scripts were run on layout A8, the netlist of commit dc1a652,
+whose grid stage fills 59.56% of revision A's core, so 603 of 648 rows are
+kept (die 282.312 x 164.970 um). The flow's figures are given below.
+
+==========================  ==================  ==================
+Figure                      B6, global route    B7, routed, ECO
+==========================  ==================  ==================
+Setup, slow corner          -9.8 ps             +6.0 ps
+Hold, fast corner           +8.2 ps             +6.4 ps
+Overflow, gcell edges       120                 -
+Router DRC                  -                   0
+Cells                       124,128 (placed)    140,338
+Utilization                 70.24% (placed)     73.61%
+SLVT share                  21.79% (placed)     7.57%
+Pins kept                   232                 232
+==========================  ==================  ==================
+
+The worst path at global route was the quantizer's amplitude code cone
+(19 cells), which the ECO closed by sizing. The smaller strip (45 rows
+against 72 on A7) and the hold margins of 5 ps left utilization under the
+75% bar without the earlier shift-stage change.
+
+4 Not done
 ==========
 
-* B5 misses slow-corner setup by 6.4 ps after the ECO, and fast-corner hold
-  is left at +0.4 ps. B3 met setup with +5.7 ps on the same scripts but for
-  the gap, so the next step is to close B5's last paths, or to compare
-  placement seeds, rather than to change the floorplan again.
-* Utilization stands at 74.72% against the 75% bar, with about 120 um2 to
-  spare.
+* B5 (on A7) missed slow-corner setup by 6.4 ps after the ECO. B7 on the
+  new netlist met it.
 * No whole sign-off run was made on revision B, so slack, clocks, IR drop,
   DRC, LVS and the frozen and equivalence checks are unmeasured there.
 * ``scripts/check_floorplan.py --rev b`` still takes revision B's core as
