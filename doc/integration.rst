@@ -90,8 +90,17 @@ block's supply current follows the memory traffic.
 ============
 
 Revision B removes a full-width strip from the north edge, sized from
-revision A's utilization so that it becomes 64%. At the current netlist
-that is 72 rows (19.44 um), for a die of 282.312 x 157.680 um. West, east
+revision A's utilization so that it becomes 64%. At the netlist of the
+second RTL freeze (commit dc1a652) that is 45 rows (12.15 um), for a die of
+282.312 x 164.970 um (run B7). West, east
 and south pins keep their exact coordinates, and the north pins keep their
 order and x positions on the new edge. ``make revb-compare-pins`` compares
 the two revisions' DEF files and fails on any move on the three kept edges.
+
+7 Pins
+======
+
+The pin table of revision A, by bus, edge, layer and position, is
+generated from the final DEF by ``make pin-table`` (Tortona-CSI Pins,
+Revision A). Revision B's west, east and south pins are the same, and its
+north pins lie 12.15 um lower at the same x positions.
