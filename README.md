@@ -19,7 +19,9 @@ to rebuild the grid phase (commit dc1a652), and a full report now takes
 38,930 cycles alone and 64,926 with the wait at the minimum interval,
 inside the 65,000-cycle goal (sign-off bench, commit f362aa8, 16 of 16
 runs passed). The new netlist has been taken through the flow once (run
-A8, below), and no whole sign-off run has been made on it. The last whole
+A8, below), and the sign-off layout checks on it (placement, grid, macros,
+slack, routing, constraints) passed, but no whole sign-off run has been
+made on it. The last whole
 sign-off run (S5, commit c3d8422, layout A7) was on the earlier netlist
 and ended SIGNOFF OPEN on the latency goal alone. Revision B is built by
 an ECO on revision A's routed database and has not been signed off. The
@@ -34,8 +36,8 @@ netlist of commit dc1a652.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 667 ps, setup slack >= 0 | +5.3 ps (S5); +5.7 ps (A8) | S5 `slack`; A8 ECO stage |
-| Hold at FF, both modes | slack >= 0 | +11.0 ps (S5); +5.1 ps (A8, function mode) | S5 `slack`; A8 ECO stage |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 667 ps, setup slack >= 0 | +5.3 ps (S5); +9.6 ps (A8, sign-off `slack`) | S5; A8 layout checks, `runs/signoff_a8_layout.txt` |
+| Hold at FF, both modes | slack >= 0 | +11.0 ps (S5); +4.8 ps (A8, sign-off `slack`, both modes) | S5; A8 layout checks |
 | Report clock, scan shift | 2.034 ns, 5 ns | met in both modes (S5) | S5 `slack` |
 | West, north, east port budgets | 433, 300, 814 ps | met (S5) | S5 `slack` |
 | SLVT share | at most 28% of instances | 3.08% (S5); 2.96% (A8, 4,102 of 138,567) | `scripts/utilization.py` on the final DEF |
