@@ -169,8 +169,12 @@ amplitude-offset condition stuck at 1  reference, where the value written is
 
 The five were taken up again after S5, as listed below. Where a legal
 input can show a survivor at the ports, a run was added. Where none can,
-the argument is given in full. The mutant check has not been run again on
-the RTL of commit dc1a652, so the counts above are those of S5.
+the argument is given in full. The mutant check run on the RTL of commit
+dc1a652 (sign-off run of lock, design, bench, mutants and coverage at
+commit 25d5567) caught 28 of 30 and 18 of 20 in control logic. Its four
+survivors are the ``csi_quantizer``, ``csi_regs``, ``csi_search`` and
+``bank_ce`` mutants below. The same run measured 97.9% of lines and 94.9% of
+branches.
 
 * ``csi_quantizer``, ``fd_wr_point == n`` stuck at 1. The frequency-domain
   writes run rounds outermost, then layer, row and lane, and each lane's
@@ -205,7 +209,10 @@ the RTL of commit dc1a652, so the counts above are those of S5.
   dc1a652 because it wrote the value that the shift already gives. The
   remaining condition (the point is not the reference) is needed: when
   every strength is 0 the computed code would be 7 where the reference
-  must give 0.
+  must give 0. The mutant that holds the whole condition at 1 still
+  survives in the run on commit dc1a652. A case with every strength 0, or
+  with point 3 as the reference and another point weaker, may show it, but
+  no such case has been added, so it stands open.
 * ``csi_chan_store``, ``bank_ce`` reset value stuck at 1. During reset the
   bank clock is forced on, so the mutant makes each bank read one word
   while in reset, and the first edge after reset raises ``read_done`` once

@@ -47,14 +47,16 @@ netlist of commit dc1a652.
 | Utilization | 57% planned at the frozen outline | 59.69% planned for the new netlist, so the outline is kept; 68.29% final | floorplan report, `scripts/utilization.py` |
 | Outline | 1.6 to 1, die at most 50,004 um2 | die 282.312 x 177.120 um (50,003 um2) | floorplan report |
 | Report latency, full four-point report | 65,000 cycles | 64,926 with the wait at a 26,000-cycle interval (38,930 alone) | sign-off bench at f362aa8, `workload` |
-| Line and branch coverage | 90% | 97.7% of lines, 94.4% of branches (earlier RTL) | CI run at c3d8422, `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (earlier RTL) | CI run at c3d8422, `mutants` |
+| Line and branch coverage | 90% | 97.9% of lines, 94.9% of branches | sign-off run at 25d5567, `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (four survivors, `runs/signoff_a7.rst` section 7) | sign-off run at 25d5567, `mutants` |
 | Revision B at 64% | signed off | routed by the ECO on A8 (B7): setup +6.0 ps, hold +6.4 ps, 0 DRC, 73.61%, SLVT 7.57%, all 232 pins kept; not signed off | flow ECO stage, `scripts/utilization.py`, `make revb-compare-pins` |
 
 Open items:
 
-* No whole sign-off run on the new netlist. The coverage and mutant figures
-  are those of the earlier RTL.
+* No whole sign-off run on either revision, so neither has SIGNOFF PASS,
+  and `signoff run --release` has not been run. Revision B's layout checks
+  (run B7) fail slack in shift mode by 4.6 ps on one reset-bypass endpoint,
+  listed in `signoff/pending`.
 * Revision B has been built on the new netlist through the final GDS (run
   B7 on layout A8): the flow's slow setup is +6.0 ps and fast hold +6.4 ps,
   with 0 DRC at 73.61%. No whole sign-off run of
@@ -100,7 +102,9 @@ through detailed routing and the ECO, the early sign-off run on the placed
 design, the equivalence check of the last netlist against the RTL, the
 floorplan and scan check, the scan shift and four-state reset simulations,
 and the sign-off layout checks (placement, macros, grid, routing, slack,
-constraints). Each step that passes leaves a file in `build/ci/passed`, and
+constraints), then revision B through placement with its pin comparison
+and its early sign-off run. CI does not run the whole sign-off, revision
+B's routing, the views or the hand-off. Each step that passes leaves a file in `build/ci/passed`, and
 the closing line counts those files and names any step that did not run.
 `make signoff` runs the whole sign-off on the routed layout.
 Only a SIGNOFF PASS from it signs the block off.
