@@ -31,7 +31,8 @@ runs are in `runs/`.
 
 The table below gives each target of the requirements against the last
 measured figure, with its run. S5 figures are from the earlier netlist
-(layout A7, `runs/signoff_a7.rst`); A8 figures are the flow's own, on the
+(layout A7, `runs/signoff_a7.rst`); A8 figures are from the flow and the
+sign-off layout checks on the
 netlist of commit dc1a652.
 
 | Target | Limit | Measured | Source |
