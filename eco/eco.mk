@@ -58,8 +58,11 @@ $(REVB_STAMPS)/route.sum: $(REVB_PNR)/9_grt.odb FORCE
 $(REVB_STAMPS)/eco.sum: $(REVB_PNR)/10_route.odb $(REVB_PNR)/10_route.spef FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(SDC_FILES) eco/eco.tcl flow/eco.tcl $(BACKEND_COMMON) $(ECO_COMMON))
 
-$(REVB_STAMPS)/finish.sum: $(REVB_PNR)/11_eco.odb FORCE
-	$(call stamp,$< eco/finish.tcl flow/finish.tcl $(BACKEND_COMMON))
+$(REVB_STAMPS)/shift_eco.sum: $(REVB_PNR)/11_eco.odb $(REVB_PNR)/11_eco.spef FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SDC_FILES) eco/shift_eco.tcl $(BACKEND_COMMON) $(ECO_COMMON))
+
+$(REVB_STAMPS)/finish.sum: $(REVB_PNR)/11_shift.odb FORCE
+	$(call stamp,$< eco/finish.tcl $(BACKEND_COMMON))
 
 # --------------------------------------------------------------------------
 # Outline, macros, pins and grid
@@ -109,7 +112,7 @@ revb-cts: $(REVB_PNR)/8_shift.odb
 
 revb-grt: $(REVB_PNR)/9_grt.def
 
-revb-route: $(REVB_PNR)/11_eco.odb
+revb-route: $(REVB_PNR)/11_shift.odb
 
 $(REVB_PNR)/8_cts.odb: $(REVB_STAMPS)/cts.sum
 	$(REVB_ENV) $(call RUN_STAGE,eco/cts.tcl,$(REVB_LOGS)/8_cts.log)
@@ -125,6 +128,9 @@ $(REVB_PNR)/10_route.odb $(REVB_PNR)/10_route.spef &: $(REVB_STAMPS)/route.sum
 
 $(REVB_PNR)/11_eco.odb $(REVB_PNR)/11_eco.spef &: $(REVB_STAMPS)/eco.sum
 	$(REVB_ENV) $(call RUN_STAGE,eco/eco.tcl,$(REVB_LOGS)/11_eco.log)
+
+$(REVB_PNR)/11_shift.odb $(REVB_PNR)/11_shift.spef &: $(REVB_STAMPS)/shift_eco.sum
+	$(REVB_ENV) $(call RUN_STAGE,eco/shift_eco.tcl,$(REVB_LOGS)/11_shift.log)
 
 # --------------------------------------------------------------------------
 # Final layout

@@ -1,5 +1,24 @@
 # ==========================================================================
-# finish.tcl  Fill and final views of revision B
+# finish.tcl  Fill, supply pins, final database, DEF and netlist, revision B
 # ==========================================================================
 
-source [file join [file dirname [info script]] .. flow finish.tcl]
+# As revision A's finish stage, but from the database of the scan shift
+# patch, the last stage of revision B.
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set final   $::env(FINAL_DIR)
+file mkdir $final $reports
+
+read_db $results/11_shift.odb
+
+# Plain fillers alone: decaps added after routing can break spacing to the
+# wires, and every row must be filled for the kit's deck.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -report_file_name $reports/final_placement.txt
+
+write_db  $final/tortona_csi.odb
+write_def $final/tortona_csi.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $final/tortona_csi.v
+report_design_area
