@@ -130,9 +130,27 @@ $(PNR_DIR)/7_placed.odb $(PNR_DIR)/7_placed.def &: $(STAMPS)/detail.sum
 early: $(PNR_DIR)/7_placed.def
 	signoff run signoff/tortona_csi.toml --early $<
 
-# The whole sign-off run on the final layout, one at a time
-signoff: $(RUN_DIR)/final/tortona_csi.def $(RUN_DIR)/final/tortona_csi.gds
-	signoff run signoff/tortona_csi.toml -j 4 --out build/signoff/tortona_csi
+# Both revisions to GDS, each with the project's own layout checks and its
+# whole sign-off run, one run at a time. SIGNOFF_ARGS passes --record or
+# --release through.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff-a signoff-b
+
+signoff:
+	$(MAKE) signoff-a
+	$(MAKE) signoff-b
+
+signoff-a:
+	$(MAKE) REV=a final check-floorplan scan-shift reset-x
+	python3 scripts/utilization.py --def build/a/final/tortona_csi.def --max-slvt 28
+	signoff run signoff/tortona_csi.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/tortona_csi
+
+signoff-b:
+	$(MAKE) REV=a final
+	$(MAKE) revb revb-compare-pins revb-check-floorplan revb-scan-shift revb-reset-x
+	signoff run signoff/tortona_csi_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/tortona_csi_revb
 
 check-floorplan: $(PNR_DIR)/7_placed.def
 	python3 scripts/check_floorplan.py --def $< --rev $(REV) --flow flow

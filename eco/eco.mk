@@ -16,7 +16,8 @@ REVB_ENV     := REVA_DIR=$(REVA_DIR) RESULTS_DIR=$(REVB_PNR) REPORTS_DIR=$(REVB_
 
 ECO_COMMON := flow/common.tcl eco/keep_logic.tcl eco/threads.tcl
 
-.PHONY: revb-outline revb-place revb-cts revb-grt revb-route revb revb-compare-pins revb-check-pins revb-early revb-utilization
+.PHONY: revb-outline revb-place revb-cts revb-grt revb-route revb revb-compare-pins revb-check-pins revb-early revb-utilization \
+        revb-check-floorplan revb-scan-shift revb-reset-x
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -168,3 +169,23 @@ revb-check-pins: $(REVB_LAYOUT) tests/pins/move_pin.py
 	  > $(REVB_DIR)/checks/moved_pin.txt 2>&1
 	grep -q 'chn_data\[0\]: west pin moves' $(REVB_DIR)/checks/moved_pin.txt
 	@echo "compare_pins fails on the moved pin, as it must"
+
+# Revision B keeps revision A's chains as stitched, so revision A's chain
+# report names the flops of each chain in shift order.
+REVB_CHECKS := $(REVB_DIR)/checks
+REVB_NETLIST := $(REVB_FINAL)/tortona_csi.v
+
+revb-check-floorplan: $(REVB_PNR)/7_placed.def $(REVB_FINAL)/tortona_csi.def
+	python3 scripts/check_floorplan.py --def $< --rev b --flow flow
+	python3 scripts/utilization.py --def $(REVB_FINAL)/tortona_csi.def --max-slvt 28
+
+revb-scan-shift: $(REVB_NETLIST) $(SCAN_CHECK) $(GATE_MODELS)
+	rm -rf $(REVB_CHECKS)/scan_shift && mkdir -p $(REVB_CHECKS)/scan_shift
+	SIMULATOR='$(SIMULATE)' python3 tests/scan/scan_shift.py --netlist $(REVB_NETLIST) \
+	  --chains $(REVA_DIR)/reports/scan_chains.txt --models $(GATE_MODELS) \
+	  --work $(REVB_CHECKS)/scan_shift | tee $(REVB_CHECKS)/scan_shift/result.txt
+
+revb-reset-x: $(REVB_NETLIST) $(RESET_CHECK) $(GATE_MODELS)
+	rm -rf $(REVB_CHECKS)/reset_x && mkdir -p $(REVB_CHECKS)/reset_x
+	SIMULATOR='$(SIMULATE)' python3 tests/reset/reset_x.py --netlist $(REVB_NETLIST) \
+	  --models $(GATE_MODELS) --work $(REVB_CHECKS)/reset_x | tee $(REVB_CHECKS)/reset_x/result.txt

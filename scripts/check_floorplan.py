@@ -63,15 +63,13 @@ class Checker:
     # ----------------------------------------------------------------------
 
     def heights(self):
-        """Base (revision A) and revision B core heights."""
-        row_height = self.settings["row_height"]
-        share = self.settings["rev_b_share"]
+        """Base (revision A) and this layout's core heights."""
         height = self.core[3] - self.core[1]
         if self.rev == "a":
-            base_rows = round(height / row_height)
-        else:
-            base_rows = round(height / row_height / share)
-        return base_rows * row_height, round(base_rows * share) * row_height
+            return height, height
+        # Revision B keeps revision A's die less a strip of whole rows.
+        x0, y0, x1, y1 = self.layout.die
+        return FROZEN_DIE["a"][1] - ((y1 - y0) - height), height
 
     def macros(self):
         return [c for c in self.layout.components.values() if self.layout.master(c).is_macro]
@@ -89,18 +87,25 @@ class Checker:
 
     def aspect(self):
         x0, y0, x1, y1 = self.core
-        height = y1 - y0 if self.rev == "a" else (y1 - y0) / self.settings["rev_b_share"]
+        height = self.heights()[0]
         ratio = (x1 - x0) / height
         if abs(ratio - self.settings["aspect_ratio"]) > 0.01:
             yield f"base core is {ratio:.3f} wide to 1 high, not {self.settings['aspect_ratio']}"
 
     def outline(self):
-        if self.rev not in FROZEN_DIE:
-            return
         x0, y0, x1, y1 = self.layout.die
-        width, height = FROZEN_DIE[self.rev]
-        if abs((x1 - x0) - width) > 0.001 or abs((y1 - y0) - height) > 0.001:
-            yield f"die is {x1 - x0:.3f} x {y1 - y0:.3f} um, frozen at {width:.3f} x {height:.3f} um"
+        width, height = FROZEN_DIE["a"]
+        if self.rev == "a":
+            if abs((x1 - x0) - width) > 0.001 or abs((y1 - y0) - height) > 0.001:
+                yield f"die is {x1 - x0:.3f} x {y1 - y0:.3f} um, frozen at {width:.3f} x {height:.3f} um"
+            return
+        strip = (height - (y1 - y0)) / self.settings["row_height"]
+        if abs((x1 - x0) - width) > 0.001:
+            yield f"die is {x1 - x0:.3f} um wide, revision A's {width:.3f} um"
+        if strip < 0.5 or abs(strip - round(strip)) > 0.001:
+            yield f"north strip is {strip:.3f} rows, not a whole number of rows above 0"
+        else:
+            print(f"      north strip of {round(strip)} rows")
 
     def bands(self):
         x0, y0, x1, y1 = self.core
