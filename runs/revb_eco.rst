@@ -111,13 +111,44 @@ The worst path at global route was the quantizer's amplitude code cone
 against 72 on A7) and the hold margins of 5 ps left utilization under the
 75% bar without the earlier shift-stage change.
 
-4 Not done
+4 Run B8, the shift-mode patch
+==============================
+
+The sign-off layout checks on B7 failed slack in scan shift at one
+endpoint, rst_n to ``u_mac_array.fd_wr_data[10]`` under the 667 ps
+reset-bypass bound, by 4.6 ps. The path runs from the reset pin through
+the bypass gate and the reset tree to the register's data pin, where
+function-mode hold repair had put three buffers. Revision B's ECO stage
+repaired function mode alone, so nothing timed this path in shift mode
+after those buffers went in. Revision A met it (+9.6 ps in the A8 layout
+checks) because its shift hold stage runs after its function-mode repair.
+
+A new stage after the ECO times the routed layout in shift mode and, where
+setup misses, only grows cells, then routes the touched nets. It removes
+no hold buffer and moves no other cell. On B8 it grew one buffer
+(``rebuffer170029``, BUFx2 to BUFx3) with 0 router DRC. The sign-off slack
+check on B8 then passed in both modes at every corner, as listed below.
+
+======  ======  ==========  ==========
+Mode    Corner  Setup (ps)  Hold (ps)
+======  ======  ==========  ==========
+func    SS      +6.9        +20.8
+func    TT      +72.4       +13.2
+func    FF      +104.6      +5.8
+shift   SS      +12.3       +20.8
+shift   TT      +199.8      +13.2
+shift   FF      +304.0      +5.8
+======  ======  ==========  ==========
+
+The scan shift simulation through every chain, the four-state reset run,
+the floorplan and scan check (north strip of 45 rows) and the pin
+comparison passed on B8's final netlist and layout.
+
+5 Not done
 ==========
 
 * B5 (on A7) missed slow-corner setup by 6.4 ps after the ECO. B7 on the
   new netlist met it.
-* No whole sign-off run was made on revision B, so slack, clocks, IR drop,
-  DRC, LVS and the frozen and equivalence checks are unmeasured there.
-* ``scripts/check_floorplan.py --rev b`` still takes revision B's core as
-  57/64 of revision A's and was not run.
+* The whole sign-off run on revision B is recorded in the sign-off record
+  of both revisions, not here.
 * Region densities of the new floorplan were not measured.

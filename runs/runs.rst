@@ -32,6 +32,7 @@ A8-b1   dc1a652  routed, ECO   +5.7      0        +5.1     26        0     138,5
 B6-b1   3482620  placed        +7.2      0        +11.0    -         -     124,128 cells, 70.24%
 B6-b1   3482620  global route  -9.8      -20      +8.2     120       -     74% (flow estimate)
 B7-b1   3482620  routed, ECO   +6.0      0        +6.4     120       0     140,338 cells, 73.61%
+B8-b1   26813b8  shift patch   +6.0      0        +6.4     120       0     140,338 cells, 73.61%
 ======  =======  ============  ========  =======  =======  ========  ====  ==========================
 
 A3 was built again from commit 89d05dc with the same figures. A4 gated
@@ -51,9 +52,12 @@ with hold margins of 5 ps, on the kept outline: 9,750 fewer cells than A7
 for a larger netlist. B6 built revision B by the ECO on A8's database, at
 603 of 648 rows, and B7 is the same run through detailed routing, the ECO
 and the final GDS: 0 DRC, all 232 pins kept (``make revb-compare-pins``).
+B7 missed the 667 ps reset-bypass bound of scan shift on one endpoint in
+sign-off. B8 adds revision B's shift-mode patch stage after the ECO, which
+grew one buffer on that path (shift-mode setup +12.3 ps in sign-off).
 Records:
 ``first_synthesis.rst`` (A1), ``revb_placement.rst`` (B1), ``revb_eco.rst``
-(B3 to B5) and
+(B3 to B8) and
 ``signoff_a6.rst`` (sign-off runs S1 to S4 on A3 to A6).
 The worst setup paths of A7 by cone are in the run record "Layout A7:
 Worst Setup Endpoints", and the cells that the flow adds to the netlist,
