@@ -255,6 +255,7 @@ clean:
 # Clock trees, routing and the final layout follow placement.
 -include flow/backend.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # --------------------------------------------------------------------------
 # Bench at other BEAMS settings

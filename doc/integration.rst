@@ -9,98 +9,269 @@ Tortona-CSI Integration Notes
 1 Block
 =======
 
-``tortona_csi`` is one flat hard block with 40 SRAM macros, built at
-``BEAMS`` = 1. It has two functional clocks, ``clk`` at 1.5 GHz and
-``clk_rpt`` at 491.52 MHz, which are asynchronous, and one scan-shift mode
-in which both clocks run at 200 MHz. Ports, packets, registers and the
-report format are in the interface specification (Tortona-CSI Interface),
-and the behaviour in the block specification (Tortona-CSI Specification).
+``tortona_csi`` is one flat hard block with 40 SRAM macros (36
+``fakeram7_256x32`` and 4 ``fakeram7_64x28``), built at ``BEAMS`` = 1. It
+comes in two revisions with the same ports and the same logic. Revision A
+is the frozen outline, and revision B is revision A's routed layout with a
+full-width strip taken off the north edge. Ports, packets, registers and
+the report format are in the interface specification (Tortona-CSI
+Interface), and the behaviour and floorplan in the block specification
+(Tortona-CSI Specification).
 
-2 Views
-=======
+Neither revision is signed off. Section 8 gives the run that each figure
+below rests on.
 
-``make views`` writes the hand-off views of a revision into
-``build/REV/views`` and ``make final`` the layout into ``build/REV/final``.
-They are listed below.
+2 Revisions
+===========
 
-=====================  ==============================================  ==================
-View                   File                                            Target
-=====================  ==============================================  ==================
-GDS                    ``build/REV/final/tortona_csi.gds``             ``final``
-DEF and netlist        ``build/REV/final/tortona_csi.def``, ``.v``     ``final``
-LEF abstract           ``build/REV/views/tortona_csi.lef``             ``views``
-Liberty per corner     ``build/REV/views/tortona_csi_CORNER.lib``      ``views``
-SPEF per corner        ``build/REV/views/tortona_csi_CORNER.spef``     ``views``
-SDC                    ``build/REV/views/tortona_csi.sdc``             ``views``
-=====================  ==============================================  ==================
+Revision B removes whole rows from the north edge, so that the frozen
+netlist, its taps and its macros fill 64% of the core. The netlist of
+commit dc1a652 fills 59.56% of revision A's core, which gives 603 of 648
+rows. The two outlines are compared below.
 
-The Liberty views are written one corner per session, from constraints
-without ``set_driving_cell``, so that the fast view does not take the slow
-clock-to-output and the driving cell is not counted twice at the top.
+=========================  ========================  ========================
+Figure                     Revision A                Revision B
+=========================  ========================  ========================
+Die (um)                   282.312 x 177.120         282.312 x 164.970
+Die area (um2)             50,003                    46,573
+Core (um)                  280.152 x 174.960         280.152 x 162.810
+Rows                       648                       603
+North edge                 y 177.120                 y 164.970, 12.15 um lower
+North bump row centre      y 155.04                  y 142.89
+=========================  ========================  ========================
 
-3 Port timing
+The strip is taken from the centre band alone, because both macro bands
+keep their width and stay flush with the north and south core edges. The
+north band, the north pins and the north bump row therefore move down by
+the strip, and the south band, the south bump row and every west, east
+and south pin stay where they are in revision A. The north pins keep their
+order and x positions on the new edge.
+
+Revision B also moves the four frequency-domain banks out of the centre
+band, where revision A stands them as one column at its east end. Points 0
+and 1 abut the north band from below and points 2 and 3 stand one halo
+(1.08 um) above the south band, each centred on the seam between two bank
+pairs (pairs 6 and 7, and pairs 7 and 8). The positions are listed in the block specification, section 5.1.
+
+Revision B keeps revision A's netlist, scan chains and port registers.
+Its ECO removes revision A's clock tree, scan enable tree, hold buffers and
+repair buffers, places the cells again and builds those again, so only
+buffers and cell sizes differ. ``make revb-equivalence`` compares revision
+B's final netlist with revision A's, register by register with scan free,
+and with the RTL in function mode. The final layout of revision B also
+carries a scan-shift patch stage after the ECO (commit 26813b8), which
+grew one cell to repair a reset-bypass path in shift mode.
+
+3 Pins
+======
+
+The pin tables, by bus, edge, layer and position, are generated from each
+revision's final DEF by the project's pin table script (Tortona-CSI Pins,
+Revision A, and Tortona-CSI Pins, Revision B). The two tables are the
+same but for the die height. The interfaces are summarised below.
+Positions are pin centres in um from the south-west die corner, as y on
+the west and east edges and as x on the north and south edges.
+
+=====================================================  ======  =======  ======================
+Pins                                                   Edge    Layers   Position (um)
+=====================================================  ======  =======  ======================
+``chn_*``                                              west    M4, M6   y 54.012 to 103.932
+``sb_*``                                               north   M5, M7   x 235.644 to 242.576
+``clk_rpt``, ``rpt_*``, ``rst_rpt_n``                  east    M4, M6   y 65.532 to 91.644
+``scan_in[7]``, ``scan_out[7]``                        east    M4, M6   y 92.048 to 92.412
+``scan_in[6:0]``, ``scan_out[6:0]``                    north   M5, M7   x 38.652 to 194.960
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``         south   M5       x 138.876 to 143.484
+``VDD``, ``VSS``                                       area    M9       50 straps each
+=====================================================  ======  =======  ======================
+
+``make revb-compare-pins`` compares the two final DEF files and fails on
+any pin that moves on the west, east or south edge, or that changes its
+order or x position on the north edge. It is first run on a copy of the
+layout with ``chn_data[0]`` moved by one M4 track, where it must fail.
+
+4 Clocks and resets
+===================
+
+The block has two functional clocks, which are asynchronous, and one scan
+shift mode. They are listed below.
+
+=======  ===========  ========  ========  =======================================
+Clock    Port         Period    Shift     Domain
+=======  ===========  ========  ========  =======================================
+clk      ``clk``      0.667 ns  5.0 ns    everything but the report output side
+clk_rpt  ``clk_rpt``  2.034 ns  5.0 ns    report FIFO read side, ``rpt_*``
+=======  ===========  ========  ========  =======================================
+
+The only data crossing is the report FIFO, with Gray pointers and two-flop
+synchronizers. In shift mode ``scan_en`` and ``test_mode`` are 1, and the
+seven core chains and the one report chain never cross a domain.
+
+``rst_n`` resets the core domain and ``rst_rpt_n`` the report domain. Both
+are active low and asynchronous, and both assertion and release are
+synchronized inside the block, so ``chn_ready`` and ``rpt_valid`` change
+only on their own clock edges. Each reset must be held low for at least 8
+``clk`` cycles and 4 ``clk_rpt`` cycles, whichever is longer (8.2 ns in
+function mode), and the two sides leave reset up to 4 ``clk`` or 3
+``clk_rpt`` cycles apart. A core reset alone closes an open report with
+one abort word. A report reset alone drops the rest of the report being
+sent, and read replies survive it.
+
+5 Port timing
 =============
 
 Every input is captured in a flop next to its pin, and every output comes
-from a flop next to its pin. The one exception is ``rpt_ready``, which is
-captured for the transfer acknowledge and also enables the load of the
-``rpt_*`` output registers directly, so that a word can move in every
-``clk_rpt`` cycle. Its 814 ps budget leaves 1.2 ns inside the block, and the
-register sits at the east edge. The budgets, all against the mean clock
-arrival at the port registers, are given below.
+from a flop next to its pin. The one exception is ``rpt_ready``, which also
+enables the load of the ``rpt_*`` output registers directly, so that a word
+can move in every ``clk_rpt`` cycle. The port budgets of the block's
+constraints are given below, against the mean clock arrival at the port
+registers. They are the same in both revisions.
 
-==========  ===========  ==========  =========================================
-Ports       Clock        Budget      Edge
-==========  ===========  ==========  =========================================
-``chn_*``   ``clk``      433 ps      West, inside revision B's centre band
-``sb_*``    ``clk``      300 ps      North, east of the north macro band
-``rpt_*``   ``clk_rpt``  814 ps      East, below 85% of the base core height
-scan        shift clock  1.0 ns      South and east
-==========  ===========  ==========  =========================================
+==============  ===========  ==========  ==========================================
+Ports           Clock        Budget      Edge
+==============  ===========  ==========  ==========================================
+``chn_*``       ``clk``      433 ps      west, inside revision B's centre band
+``sb_*``        ``clk``      300 ps      north, east of the north macro band
+``rpt_*``       ``clk_rpt``  814 ps      east, below 85% of the base core height
+every port      shift clock  1.0 ns      scan in and out on the north and east edges
+==============  ===========  ==========  ==========================================
 
-Every port is taken as driven by ``BUFx4_ASAP7_75t_L`` and loaded with
-4 fF. ``rst_n`` and ``rst_rpt_n`` are asynchronous inputs with a 667 ps
-bound to their synchronizers and no hold check.
+Every input is taken as driven by ``BUFx4_ASAP7_75t_L`` and every output
+as loaded with 4 fF. ``rst_n`` and ``rst_rpt_n`` have a 667 ps bound to
+their synchronizers in every mode and no hold check. The clock uncertainty
+is 20 ps for setup and 8 ps for hold, with 5% derates for variation and
+10% on the macros (section 8).
 
-4 Resets
-========
-
-Each reset must be held low for at least 8 ``clk`` cycles and 4 ``clk_rpt``
-cycles, whichever is longer (8.2 ns in function mode), and the two sides
-leave reset up to 4 ``clk`` or 3 ``clk_rpt`` cycles apart. Assertion and
-release are both synchronized, so ``chn_ready`` and ``rpt_valid`` change only
-on their own clock edges. A core reset alone closes an open report with one
-abort word. A report reset alone drops the rest of the report being sent,
-and read replies survive it.
-
-5 Power
+6 Power
 =======
 
-The grid has rails on M1 and M2, straps on M5 to M7 and wide straps on M8
-and M9, where the block's supply pins are. Static drop is analysed with
-each rail fed from bumps 50 um apart, one row centred on each macro band,
-each bump taken as the M9 strap points under its 16 um pad. The top level
-must place its bumps on that pitch over the bands, and its own drop adds to
-the block's within the 3% budget. The M8 and M9 straps are 1.8 um wide at a
-5.6 um pitch for each net, so a 16 um pad covers two or three straps of
-its net. Every macro clock is gated by the macro's chip enable, so the
+The grid has rails on M1 and M2, straps on M5 to M7, and straps 1.8 um wide
+at a 5.6 um pitch for each net on M8 and M9. The block's supply pins are
+its M9 straps. Static drop is analysed with one bump row centred on each
+macro band, each bump taken as a 3 by 3 set of points on the M9 straps
+under its 16 um pad. The bump rows are given below.
+
+=======  ========================  =================  ========================
+Net      Pad centres, x (um)       South row, y (um)  North row, y (um)
+=======  ========================  =================  ========================
+``VDD``  16.08 + 50.4 k, k = 0..5  22.08              155.04 (A), 142.89 (B)
+``VSS``  41.28 + 50.4 k, k = 0..4  22.08              155.04 (A), 142.89 (B)
+=======  ========================  =================  ========================
+
+Each pad takes the three straps of its net at its centre and 5.6 um either
+side, at its centre row and 8 um above and below. Revision B's north row
+follows the north band down by the strip. The top level must place its
+bumps on these rows, and its own drop adds to the block's within the 3%
+budget. Every macro clock is gated by the macro's chip enable, so the
 block's supply current follows the memory traffic.
 
-6 Revision B
-============
+7 Views
+=======
 
-Revision B removes a full-width strip from the north edge, sized from
-revision A's utilization so that it becomes 64%. At the netlist of the
-second RTL freeze (commit dc1a652) that is 45 rows (12.15 um), for a die of
-282.312 x 164.970 um (run B7). West, east
-and south pins keep their exact coordinates, and the north pins keep their
-order and x positions on the new edge. ``make revb-compare-pins`` compares
-the two revisions' DEF files and fails on any move on the three kept edges.
+``make handoff`` collects revision A's hand-off set into
+``build/a/handoff`` and ``make revb-handoff`` collects revision B's into
+``build/b/handoff``. Both take the final layout as it stands and start no
+placement, routing or ECO. ``make final`` and ``make revb`` rebuild the
+layouts first where needed. The set is listed below.
 
-7 Pins
-======
+=========================  ====================================  =============================
+View                       File                                  Source
+=========================  ====================================  =============================
+GDS                        ``tortona_csi.gds``                   final layout
+DEF and routed database    ``tortona_csi.def``, ``.odb``         final layout
+Netlist                    ``tortona_csi.v``                     final layout
+LEF abstract               ``tortona_csi.lef``                   ``views``, ``revb-views``
+Liberty per corner         ``tortona_csi_CORNER.lib``            ``views``, ``revb-views``
+SPEF per corner            ``tortona_csi_CORNER.spef``           ``views``, ``revb-views``
+SDC per mode               ``tortona_csi_func.sdc``, ``_shift``  final database, block SDC
+Sign-off report            ``report.json``                       whole sign-off run
+Pins                       ``pin_table.rst``                     final DEF
+Pin comparison (B only)    ``pin_compare.txt``                   both final DEF files
+Manifest                   ``MANIFEST``                          sha256 of every file, commit
+=========================  ====================================  =============================
 
-The pin table of revision A, by bus, edge, layer and position, is
-generated from the final DEF by ``make pin-table`` (Tortona-CSI Pins,
-Revision A). Revision B's west, east and south pins are the same, and its
-north pins lie 12.15 um lower at the same x positions.
+The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and
+fast (FF, 0.77 V, 0 C). Each Liberty view is written in a session of its
+own, from the function-mode constraints without ``set_driving_cell``, so
+that the fast view does not take the slow clock-to-output and the driving
+cell is not counted twice at the top. The mode SDC files are the block's
+own constraints, written back from the final database with the reference
+register of each port budget named. ``MANIFEST`` names the commit and
+whether the work tree held changes, and ``sha256sum -c MANIFEST`` checks
+the set in its folder.
+
+The hand-off stops with a message when the sign-off report of the
+revision is missing (``build/signoff/tortona_csi/report.json`` or
+``build/signoff/tortona_csi_revb/report.json``, or the file named by
+``SIGNOFF_REPORT_A`` or ``SIGNOFF_REPORT_B``). Neither revision has had a
+whole sign-off run on the current netlist, so both targets stop there
+today, after every other file of the set is written.
+
+The inputs have a negative setup time and a positive hold time at the
+pins, because the port registers are clocked through the block's clock
+tree. The views give the figures below at zero clock and data slew, and
+for outputs at the smallest load of the table (5.23 fF), as the late
+clock-to-output. They were read from the views that ``make handoff`` and
+``make revb-handoff`` wrote on the final layouts of section 8.
+
+==============================  =========  =========  =========  =========
+Arc                             A, slow    A, fast    B, slow    B, fast
+==============================  =========  =========  =========  =========
+``chn_data[0]`` setup           -94.4 ps   -67.5 ps   -116.1 ps  -75.6 ps
+``chn_data[0]`` hold            162.9 ps   106.7 ps   178.4 ps   112.0 ps
+``rpt_ready`` setup             295.4 ps   157.1 ps   291.9 ps   141.4 ps
+``rpt_ready`` hold              60.1 ps    39.1 ps    54.6 ps    45.7 ps
+``chn_ready`` from ``clk``      349.3 ps   208.1 ps   369.6 ps   215.4 ps
+``rpt_valid`` from ``clk_rpt``  572.3 ps   329.7 ps   563.8 ps   336.3 ps
+==============================  =========  =========  =========  =========
+
+The timing model leaves out the exceptions between the two clocks, so
+paths that cross between them inside the model are timed tighter than
+the block's constraints time them. The SPEF is extracted with one set of
+rules, so the three corners' files carry the same net capacitances.
+
+8 Sources of the figures
+========================
+
+The slack figures are estimates. The fakeram macros have one typical
+Liberty view, which every corner reads with twice the cell derate, so no
+slow or fast figure of a path through a macro is measured at its corner.
+The figures of these notes and their sources are listed below. The runs
+are those of the run table (Tortona-CSI Runs).
+
+===================================  ==========================================  =========================================
+Figure                               Value                                       Source
+===================================  ==========================================  =========================================
+Outline of revision A                die 282.312 x 177.120 um                    frozen at commit 7abdde8, block
+                                                                                 specification, section 5
+Outline of revision B                603 of 648 rows, die 282.312 x 164.970 um   runs B6 and B7, run record "Runs B3 to
+                                                                                 B5: Revision B ECO", section 3
+Revision A setup and hold            +9.6 ps and +4.8 ps, estimates              run A8, sign-off layout checks (excerpt
+                                                                                 "Sign-off layout checks on layout A8")
+Revision A flow setup and hold       +5.7 ps and +5.1 ps, estimates              run A8, run table
+Revision B flow setup and hold       +6.0 ps and +6.4 ps, estimates              run B7, run table
+Revision B setup, shift mode         -4.6 ps on one reset-bypass endpoint,       run B7, sign-off layout checks (excerpt
+                                     estimate                                    "Sign-off layout checks on revision B,
+                                                                                 run B7"), before the shift patch stage
+Revision B hold                      +5.8 ps, estimate                           the same excerpt
+Pins kept by revision B              232 of 232                                  run B7, and ``make revb-handoff`` on the
+                                                                                 final layout with the shift patch stage
+Revision B logic and ports frozen    passed                                      run B7, the same excerpt
+Revision B equal to A and the RTL    proved                                      run B5 on layout A7, run record "Runs B3
+                                                                                 to B5: Revision B ECO", section 1
+Static drop                          1.56% on VDD, 1.51% on VSS at 139 mW        run S5 on layout A7, run record "Runs S1
+                                                                                 to S5: Full Sign-off of the Routed
+                                                                                 Revision A"
+Bump rows                            section 6                                   sign-off configurations, copied from the
+                                                                                 grid stage of revision A's frozen outline
+                                                                                 and of run B6
+Port arcs of the views               section 7                                   ``make handoff`` on layout A8 and ``make
+                                                                                 revb-handoff`` on layout B7 with the shift
+                                                                                 patch stage
+===================================  ==========================================  =========================================
+
+The following were not measured on the current layouts. No whole sign-off
+run has been made on either revision since the netlist of commit dc1a652,
+so drop, DRC, LVS and the clock checks rest on run S5 and the earlier
+netlist. Revision B's final layout with the shift patch stage has not been
+timed by sign-off, and its equivalence with revision A has not been run
+since run B5.

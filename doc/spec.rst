@@ -524,17 +524,16 @@ The macro positions are given below, as lower left corners.
 ========================  ======  ==================  =======  ======
 Macros                    Points  x (um)              y (um)   Orient
 ========================  ======  ==================  =======  ======
-North band, half 0        0 to 3  1.080 by pairs      114.576  MY, R0
+North band, half 0        0 to 3  1.080 by pairs      121.872  MY, R0
 South band, half 1        0 to 3  1.080 by pairs      1.104    MY, R0
-Beam-domain, north        0, 1    206.840             114.576  MY, R0
+Beam-domain, north        0, 1    206.840             121.872  MY, R0
 Beam-domain, south        2, 3    206.840             1.104    MY, R0
-Frequency-domain, north   0, 1    173.826, 199.530    108.576  R0
+Frequency-domain, north   0, 1    173.826, 199.530    115.872  R0
 Frequency-domain, south   2, 3    173.826, 199.530    44.208   R0
 ========================  ======  ==================  =======  ======
 
 The band pairs step by 25.72 um from the west core edge, as in revision A.
-The y positions are those of the 576-row core of the trials. At 603 rows
-the north band and the north frequency-domain banks lie 7.29 um higher.
+The y positions are those of the 603-row core (layout B8).
 
 Revision A's clock tree, scan_en tree, hold and repair buffers are removed
 at the new outline, and all cells are placed again with a target density of
@@ -547,4 +546,5 @@ function mode and keeps 25 ps at the chain heads alone, which take
 ``scan_in`` from the pins.
 
 The grid is that of revision A. Its bump rows stay centred on the two macro
-bands, so the north row moves down with the north band to 135.6 um.
+bands, so the north row moves down with the north band by the 12.15 um
+strip, to a centre at 142.89 um (straps at 134.89, 142.89 and 150.89 um).

@@ -17,7 +17,7 @@ REVB_ENV     := REVA_DIR=$(REVA_DIR) RESULTS_DIR=$(REVB_PNR) REPORTS_DIR=$(REVB_
 ECO_COMMON := flow/common.tcl eco/keep_logic.tcl eco/threads.tcl
 
 .PHONY: revb-outline revb-place revb-cts revb-grt revb-route revb revb-compare-pins revb-check-pins revb-early revb-utilization \
-        revb-check-floorplan revb-scan-shift revb-reset-x
+        revb-check-floorplan revb-scan-shift revb-reset-x revb-views
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -146,6 +146,27 @@ $(REVB_FINAL)/tortona_csi.gds: $(REVB_FINAL)/tortona_csi.def flow/stream_gds.py
 	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --out $@ \
 	  > $(REVB_LOGS)/13_gds.log 2>&1 || { tail -30 $(REVB_LOGS)/13_gds.log; exit 1; }
+
+# --------------------------------------------------------------------------
+# Views, one session a corner
+# --------------------------------------------------------------------------
+
+# As for revision A, the final database is taken as it stands. `make revb`
+# rebuilds it.
+REVB_VIEWS := $(REVB_DIR)/views
+
+revb-views: $(foreach corner,$(VIEW_CORNERS),$(REVB_VIEWS)/tortona_csi_$(corner).lib)
+
+$(REVB_STAMPS)/views.sum: $(CURDIR)/$(REVB_FINAL)/tortona_csi.odb $(REVB_VIEWS)/tortona_csi_views.sdc FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/views.tcl $(BACKEND_COMMON))
+
+$(REVB_VIEWS)/tortona_csi_%.lib: $(REVB_STAMPS)/views.sum
+	@mkdir -p $(REVB_LOGS)
+	$(REVB_ENV) VIEWS_DIR=$(REVB_VIEWS) VIEW_CORNER=$* $(call RUN_STAGE,flow/views.tcl,$(REVB_LOGS)/views_$*.log)
+
+$(foreach corner,$(VIEW_CORNERS),$(REVB_VIEWS)/tortona_csi_$(corner).spef): $(REVB_VIEWS)/tortona_csi_%.spef: $(REVB_VIEWS)/tortona_csi_%.lib
+
+$(REVB_VIEWS)/tortona_csi.lef $(REVB_VIEWS)/tortona_csi.v $(REVB_VIEWS)/tortona_csi.sdc: $(REVB_VIEWS)/tortona_csi_typical.lib
 
 # --------------------------------------------------------------------------
 # Checks

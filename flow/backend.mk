@@ -36,7 +36,10 @@ $(STAMPS)/eco.sum: $(PNR_DIR)/10_route.odb $(PNR_DIR)/10_route.spef FORCE
 $(STAMPS)/finish.sum: $(PNR_DIR)/11_eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(BACKEND_COMMON))
 
-$(STAMPS)/views.sum: $(FINAL_DIR)/tortona_csi.odb $(VIEWS_DIR)/tortona_csi_views.sdc FORCE
+# The views take the final database as it stands, by a path that no rule
+# names: the flow's stamps hold the thread count, so a views run at another
+# count would otherwise start the flow again. `make final` rebuilds it.
+$(STAMPS)/views.sum: $(CURDIR)/$(FINAL_DIR)/tortona_csi.odb $(VIEWS_DIR)/tortona_csi_views.sdc FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/views.tcl $(BACKEND_COMMON))
 
 # --------------------------------------------------------------------------
@@ -104,14 +107,16 @@ runs/tortona_csi_$(REV)_routed.png: $(FINAL_DIR)/tortona_csi.def flow/routed_pic
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/tortona_csi_$(corner).lib)
 
 # The views' SDC leaves out set_driving_cell, whose cell the timing model
-# would count into every arc.
-$(VIEWS_DIR)/tortona_csi_views.sdc: $(SDC_FILES)
+# would count into every arc. Revision B's views take the same rule.
+build/%/views/tortona_csi_views.sdc: $(SDC_FILES)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' sdc/tortona_csi_common.sdc > $(@D)/tortona_csi_common.sdc
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
 
 $(VIEWS_DIR)/tortona_csi_%.lib: $(STAMPS)/views.sum
 	VIEW_CORNER=$* $(call RUN_STAGE,flow/views.tcl,$(LOGS)/views_$*.log)
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/tortona_csi_$(corner).spef): $(VIEWS_DIR)/tortona_csi_%.spef: $(VIEWS_DIR)/tortona_csi_%.lib
 
 $(VIEWS_DIR)/tortona_csi.lef $(VIEWS_DIR)/tortona_csi.v $(VIEWS_DIR)/tortona_csi.sdc: $(VIEWS_DIR)/tortona_csi_typical.lib
 

@@ -64,8 +64,9 @@ Open items:
   `signoff/tortona_csi_revb.toml` has been made.
 * The review of the rebuilt grid left three cases without a bench run
   (findings T3 to T5 in `doc/design_review.rst`).
-* Hand-off sets (one make target per revision) and `signoff run --release`
-  are not done.
+* `make handoff` and `make revb-handoff` write every file of the hand-off
+  sets but stop at the sign-off report, which neither revision has yet.
+  `signoff run --release` has not been run.
 
 ## RTL freeze
 
@@ -117,10 +118,13 @@ Only a SIGNOFF PASS from it signs the block off.
 | `make route` | clock trees, global and detailed route |
 | `make eco` | timing ECO on the routed database |
 | `make final` | final DEF, netlist, GDS and the layout picture |
-| `make views` | LEF, Liberty and SPEF per corner, SDC |
+| `make views` | LEF, Liberty and SPEF per corner, SDC, from the final database as it stands |
 | `make revb-place` | revision B from revision A's routed database, through placement, in `build/b/pnr` |
 | `make revb` | revision B through routing, ECO and final GDS in `build/b/final` |
 | `make revb-compare-pins` | revision B pins against revision A, after a check that a moved pin fails |
+| `make revb-views` | revision B's LEF, Liberty and SPEF per corner, SDC, in `build/b/views` |
+| `make handoff` | revision A's hand-off set with its manifest in `build/a/handoff`; stops without a sign-off report |
+| `make revb-handoff` | revision B's hand-off set with its manifest in `build/b/handoff`; stops without a sign-off report |
 | `make revb-equivalence` | revision B's final netlist against revision A's and against the RTL |
 | `make bench-beams` | bench at `BEAMS` = 2 and 3 |
 | `make equivalence` | synthesized netlist against the RTL |
