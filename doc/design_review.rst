@@ -246,7 +246,7 @@ argument. No requirement was eased.
      - Specification 2.4 must state the bounds. A case with samples at the
        corners of their range, aligned to a beam and at N3 = 13, must be
        added.
-     - open: no run covers it
+     - ``stalls`` (case ``full_scale``).
    * - T4
      - A core reset in the grid phase has no run. ``reset_core`` resets while
        a report is on the output, long after its grid. By reading, the reset
@@ -257,7 +257,7 @@ argument. No requirement was eased.
      - A run that resets the core at several points of the grid phase (inside
        a pass, while the serializer runs, at a change of point), at N3 = 1
        and 13, and then checks the following reports.
-     - open: no run covers it
+     - ``reset_core`` (case ``grid_reset``).
    * - T5
      - No case has three points. The grid's point loop, the hand-over of the
        last point's metrics, six point pairs of Gram terms and the seven
@@ -265,15 +265,51 @@ argument. No requirement was eased.
      - Low
      - A case at NP = 3 with N3 = 13 and N3 = 1, with the points sent out
        of order.
-     - open: no run covers it
+     - ``stalls`` (case ``three_points``).
 
 The rebuilt grid (commit dc1a652) was reviewed by a reader who had no part
 in it, through the cases of each ``BEAMS`` setting, N3 = 1 and 13, L = 2
 and 4, rank 1 and 2, one to four points, reports back to back at the
 minimum interval, a configuration change between reports and a reset in
 the grid phase. The beam metrics matched the model bit for bit at every
-setting. Its findings are T1 to T5. T3 to T5 passed in scratch runs that
-are not part of the bench, so they stand open until their cases are added.
+setting. Its findings are T1 to T5.
+
+The cases of T3 to T5 are now in the sign-off bench, and every report
+matched the model in the sign-off run of lock, design, bench, mutants and
+coverage on the bench of this change. ``stalls`` with the new cases also
+passes at ``BEAMS`` = 2 and 3, built as ``make bench-beams`` builds it.
+In ``full_scale`` every sample part is -32,768 or 32,767. The case
+generator finds that one part of a grid sum reaches 337,375,458 (0.889 of
+its bound) and one part of y reaches 20,592. The power sum reaches 27,915,583,540, half of its
+bound, because the magnitude of y is at most about 23,170
+(8 x 32,768 x 1,448 / 2^14), so its two parts never reach 23,168 together.
+The power sum therefore fits 35 bits. The stated bound of the grid sum
+cannot be reached either, because the port with i1 = i2 = 0 always takes
+phase 0. Over all 128 beams one part reaches at most 0.889 of it, which
+``full_scale`` attains. With the beam sum held in 29 bits in a scratch copy
+of the RTL, ``full_scale`` fails and the other cases of ``stalls`` pass.
+
+``three_points`` sends the points of a report at N3 = 13 in the order 2, 0,
+1 and of a report at N3 = 1 in the order 1, 2, 0, both at L = 4 and rank 2.
+In both the reference is point 1 and the best candidate holds all three
+points, so the six pairs of Gram terms and the seven subsets are used.
+
+``reset_core`` resets the core at 31 points of the grid phase, and of the
+beam selection that ends it, in reports with full-scale samples of two
+points at N3 = 13 and of four points at N3 = 1. The points are inside a
+pass, while the serializer sends a pass, at the first issue of the next
+point, while the last metrics of a point and of the last point are sorted,
+and every second cycle across the change from point 1 to point 2 at
+N3 = 1. After each reset the next report, whose beams differ and whose
+largest metric is less than half as large, must match. The points are
+timed from the last input beat by the phase rows of Specification 3.2. The
+17 cycles from the last issue of a pass to the serializer load are not in
+the specification and were measured in a scratch copy of the bench, which
+also showed that the first reset of ``reset_core`` already falls in the
+grid phase of the second ``r3_two_points`` report. With the reset made to
+leave the sequencer in the grid phase, the RTL's own assertion on released
+halves stops the run, and without that assertion the reports after the
+resets time out or differ.
 
 2 Checked without a fault
 =========================

@@ -140,6 +140,14 @@ The beam power is ``P[n][b][pol] = (sum over a and f of yI^2 + yQ^2) >> 4``
 (32 bits, unsigned), and the beam metric is
 ``E[n][b] = P[n][b][0] + P[n][b][1]`` (33 bits).
 
+The widths hold at full-scale samples. Each part of ``acc`` is at most
+8 x 32,768 x 1,448 = 379,584,512 in magnitude (30 bits signed), and the
+port with i1 = i2 = 0 always takes phase 0, so no beam reaches more than
+0.889 of that. The magnitude of y is at most about 23,170, so the power sum
+over 4 antennas and 13 frequency units stays under 2^35, and P fits its 32
+bits after the shift by 4. The bench case ``full_scale`` drives every
+sample part to -32,768 or 32,767.
+
 2.5 Beam selection
 ------------------
 

@@ -207,12 +207,35 @@ branches.
 * ``csi_search``, the amplitude-offset condition stuck at 1. The separate
   reset of the amplitude code for a zero shift was removed at commit
   dc1a652 because it wrote the value that the shift already gives. The
-  remaining condition (the point is not the reference) is needed: when
-  every strength is 0 the computed code would be 7 where the reference
-  must give 0. The mutant that holds the whole condition at 1 still
-  survives in the run on commit dc1a652. A case with every strength 0, or
-  with point 3 as the reference and another point weaker, may show it, but
-  no such case has been added, so it stands open.
+  remaining term (the point is not the reference) is needed: when every
+  strength is 0 the computed code would be 7 where the reference must give
+  0. The case ``zero_strength`` (run ``stalls``) holds two such reports,
+  four weak plane waves whose covariance is not 0 but whose Gram terms are
+  (NP = 4, N3 = 2), and an all-zero channel (NP = 1, N3 = 1). With that
+  term held at 1 in a scratch copy of the RTL, ``stalls`` fails on both
+  reports, as shown below.
+
+  ::
+
+    ERROR cycle 100416: stalls zero_strength: report 0 word 1: expected 0_000800000000060b got 0_000870000000060b
+    ERROR cycle 100946: stalls zero_strength: report 1 word 1: expected 0_0000000000000080 got 0_0000700000000080
+    BENCH FAIL 2 errors in stalls
+
+  The mutant that the check draws is narrower. It holds the whole
+  condition at 1 in the copy of the loop body for point 3 alone, which then
+  writes point 3's code at every issue of the code phase. The last issue
+  is that of point NP - 1 at shift 7, so below NP = 4 only the code of an
+  absent point changes. At NP = 4 the last value written is the one the
+  design writes for point 3, unless point 3 is the reference. It is then
+  7 if the reference strength shifted by 7 still fits, which needs a
+  strength of 0, and otherwise the last shift that fitted, which is 0. A
+  reference strength of 0 means that every strength is 0, and the
+  reference is then point 0, the lowest on a tie. No legal input therefore
+  shows this mutant. The sign-off run of lock, design, bench, mutants and
+  coverage on the bench of this change caught 28 of 30 and 18 of 20 in
+  control logic, with this mutant (number 93 of that run) among the same
+  four survivors, and measured 97.9% of lines and 95.1% of branches. With
+  mutant 93 on, ``stalls`` passes, ``zero_strength`` included.
 * ``csi_chan_store``, ``bank_ce`` reset value stuck at 1. During reset the
   bank clock is forced on, so the mutant makes each bank read one word
   while in reset, and the first edge after reset raises ``read_done`` once

@@ -7,11 +7,12 @@
 // Runs (+test=NAME, optional +seed=N)
 //   workload    full reports alone, then paced at the minimum interval,
 //               FIGURE report_interval and report_cycles (+interval=N)
-//   stalls      valid gaps and rpt_ready backpressure, six small cases
+//   stalls      valid gaps and rpt_ready backpressure, nine small cases
 //   config      r5_config with SCRATCH traffic against reports
 //   malformed   malformed case, ERRORS to its limit, sb_status[7], sb_slot drops
 //   shapes      r6_single_basis, four_points and regs
-//   reset_core  rst_n during a report, abort word, beat at release
+//   reset_core  rst_n during a report, abort word, beat at release, rst_n
+//               at points of the grid phase at N3 = 13 and 1
 //   reset_rpt   rst_rpt_n during a report, reads around its release
 //   reset_min   minimum resets, resets across a word crossing
 //   rpt_stall   rpt_ready low for 60,000 core cycles, then a full FIFO
@@ -1293,8 +1294,9 @@ module tortona_csi_tb;
   endtask
 
   task automatic test_stalls();
-    string names [6];
-    names = '{"smallest", "r3_two_points", "r4_bases", "n3_one", "beam_edges", "beam_ties"};
+    string names [9];
+    names = '{"smallest", "r3_two_points", "r4_bases", "n3_one", "beam_edges", "beam_ties",
+              "full_scale", "three_points", "zero_strength"};
     watchdog_cycles   = 400000;
     gap_percent       = 30;
     rpt_ready_percent = 40;
@@ -1467,6 +1469,45 @@ module tortona_csi_tb;
     check_idle("regs");
   endtask
 
+  // Grid phase at the built setting (BEAMS = 1), counted from the cycle
+  // that takes a report's last beat: the first pass starts 3 cycles later,
+  // and every point takes 16 passes of 24 cycles for each frequency unit.
+  localparam int GRID_START  = 3;
+  localparam int GRID_PASSES = 16;
+
+  // The reset reaches the logic 3 cycles after rst_n falls. A pass loads
+  // the serializer 17 cycles after its last issue, a delay that the
+  // specification does not give and that was measured, so SERIAL_WAIT
+  // lands the reset 4 cycles into the serializer's 8.
+  localparam int RESET_WAIT  = 3;
+  localparam int SERIAL_WAIT = 17 + 4 - RESET_WAIT;
+
+  function automatic int grid_cycle(input int n3, input int point, input int pass);
+    return GRID_START + (point * GRID_PASSES + pass) * 24 * n3;
+  endfunction
+
+  // A strong report of grid_reset is cut by rst_n the given number of
+  // cycles after its last beat, and the weaker report after it must match.
+  task automatic reset_in_grid(input int report, input int offset, input string where);
+    longint start;
+
+    feed_segment(report, 0);
+    wait_completion(completions + 1, 20000);
+    start = last_completion_cycle;
+    while (core_cycle < start + longint'(offset))
+      after_negedge();
+    if (sb_status[3] !== 1'b1 || sb_status[5:4] !== 2'b00)
+      fail($sformatf("sb_status %08b at a reset %s: the array is not in its first phase", sb_status, where));
+    drive_resets(1, 0, 1'b0, 1'b1);
+    wait_clk(int'($ceil(reset_min_ns / period_ns)));
+    drive_resets(1, 0, 1'b1, 1'b1);
+    wait_clk(20);
+    clear_expectations();
+    $display("TRIAL rst_n report %0d offset %0d: %s", report, offset, where);
+    feed_segment(report + 1, 1);
+    wait_quiet(60000, $sformatf("report %0d after a reset %s", report + 1, where));
+  endtask
+
   task automatic test_reset_core();
     watchdog_cycles   = 100000;
     rpt_ready_percent = 40;
@@ -1510,6 +1551,31 @@ module tortona_csi_tb;
       fail($sformatf("%0d complete reports after the core reset, expected 1", reports_complete));
     reg_expect(REG_ERRORS, 32'h0);
     small_report("second report after the core reset");
+    check_idle("reset_core");
+
+    // rst_n in the grid phase, report 0 at N3 = 13 and report 2 at N3 = 1
+    watchdog_cycles   = 600000;
+    rpt_ready_percent = 100;
+    use_case("grid_reset");
+    for (int k = 0; k < 2; k++) begin
+      int n3;
+      int points;
+      n3     = k == 0 ? 13 : 1;
+      points = k == 0 ? 2 : 4;
+      reset_in_grid(2 * k, grid_cycle(n3, 0, 5) + 12 * n3, "inside pass 5 of point 0");
+      reset_in_grid(2 * k, grid_cycle(n3, 0, 8) + SERIAL_WAIT, "while the serializer sends pass 7");
+      reset_in_grid(2 * k, grid_cycle(n3, 1, 0) - RESET_WAIT, "at the first issue of point 1");
+      reset_in_grid(2 * k, grid_cycle(n3, 1, 0) + SERIAL_WAIT, "while the last metrics of point 0 are sorted");
+      reset_in_grid(2 * k, grid_cycle(n3, points, 0) + SERIAL_WAIT, "while the last metrics of the last point are sorted");
+    end
+
+    // every second cycle across the change from point 1 to point 2 at N3 = 1
+    for (int offset = grid_cycle(1, 2, 0) - 12; offset <= grid_cycle(1, 2, 0) + 28; offset += 2)
+      reset_in_grid(2, offset, "around the change to point 2");
+
+    // every report of the case whole
+    feed(0, in_count, 1);
+    wait_quiet(200000, "grid_reset after the grid resets");
     check_idle("reset_core");
   endtask
 

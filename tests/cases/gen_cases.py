@@ -69,7 +69,7 @@ class Path:
         return steering(self.beam, p) * self.pol[p // 8] * self.antennas[a] * fu
 
 
-def synthesize(rng, points, n3, noise):
+def synthesize(rng, points, n3, noise, peak_value=PEAK):
     """points: list of Path lists -> integer h[p][a][f] per point, one common scale"""
     raw = []
     for paths in points:
@@ -84,7 +84,7 @@ def synthesize(rng, points, n3, noise):
                 for f in range(n3):
                     ant[f] += noise * rms * cgauss(rng)
     peak = max(max(abs(x.real), abs(x.imag)) for h in raw for row in h for ant in row for x in ant)
-    scale = PEAK / peak
+    scale = peak_value / peak
     out = []
     for h in raw:
         out.append([[[(clip(x.real * scale), clip(x.imag * scale)) for x in ant]
@@ -558,6 +558,204 @@ def case_four_points():
     return s
 
 
+# --------------------------------------------------------------------------
+# Grid bounds, grid resets, three points and zero strengths
+# --------------------------------------------------------------------------
+
+SUM_BOUND = 8 * 32768 * 1448
+Y_BOUND = 23168
+POWER_BOUND = 2 * 4 * 13 * Y_BOUND ** 2
+
+
+def corner_value(x):
+    return -32768 if x < 0 else 32767
+
+
+def quarter_turn(sample, turns):
+    i, q = sample
+    for _ in range(turns % 4):
+        i, q = clip(-q), i
+    return (i, q)
+
+
+def corner_point(base, antenna_turns, tone):
+    # The base holds one full-scale corner sample per port. Each antenna
+    # and frequency unit turns it by whole quarters, which keeps every part
+    # at -32768 or 32767 and moves the bound between I and Q.
+    return [[[quarter_turn(base[p], antenna_turns[a] + tone * f + p // 8) for f in range(13)]
+             for a in range(4)] for p in range(16)]
+
+
+def coherent_base(beam):
+    # A beam whose port phases are all whole quarter turns gives every
+    # product the same 45 degree phase, so |y| reaches its bound.
+    base = []
+    for p in range(16):
+        x = steering(beam, p) * cmath.exp(0.25j * math.pi)
+        base.append((corner_value(x.real), corner_value(x.imag)))
+    return base
+
+
+def part_base(beam):
+    # Each part takes the sign that adds |C| + |S| of its port to the I sum
+    base = []
+    for p in range(16):
+        c, s = model.port_phase(beam, p)
+        base.append((32767 if c < 0 else -32768, 32767 if s < 0 else -32768))
+    return base
+
+
+def trim(channel, n3):
+    return [[[ant[f] for f in range(n3)] for ant in row] for row in channel]
+
+
+def grid_extremes(h, n3):
+    """largest |I| or |Q| of a grid sum, largest |y| part, largest power sum"""
+    largest_sum = largest_y = largest_power = 0
+    for b in range(128):
+        phases = [model.port_phase(b, p) for p in range(16)]
+        for pol in range(2):
+            total = 0
+            for a in range(4):
+                for f in range(n3):
+                    acc_i = acc_q = 0
+                    for p in range(8 * pol, 8 * pol + 8):
+                        re, im = model.mulc(h[p][a][f], phases[p])
+                        acc_i += re
+                        acc_q += im
+                    y_i, y_q = acc_i >> 14, acc_q >> 14
+                    largest_sum = max(largest_sum, abs(acc_i), abs(acc_q))
+                    largest_y = max(largest_y, abs(y_i), abs(y_q))
+                    total += y_i * y_i + y_q * y_q
+            largest_power = max(largest_power, total)
+    return largest_sum, largest_y, largest_power
+
+
+def case_full_scale():
+    n3 = 13
+    channel = [corner_point(coherent_base(34), [0, 1, 2, 3], 1),
+               corner_point(part_base(61), [0, 3, 1, 2], 3)]
+    cfg = model.Config(model.config_value(2, n3, 4, 2, 4))
+    words, trace = model.compute_report(cfg, 0, channel)
+
+    largest_sum, largest_y, largest_power = 0, 0, 0
+    for h in channel:
+        extremes = grid_extremes(h, n3)
+        largest_sum = max(largest_sum, extremes[0])
+        largest_y = max(largest_y, extremes[1])
+        largest_power = max(largest_power, extremes[2])
+    # |y| as a complex value is at most 8 x 32768 x sqrt(2) x 1024 / 2^14,
+    # so the power sum reaches only half of its stated bound.
+    figures = [("grid sum", largest_sum, SUM_BOUND), ("y", largest_y, Y_BOUND),
+               ("power sum", largest_power, POWER_BOUND)]
+    for what, value, bound in figures:
+        print("full_scale: largest %s %d, %.4f of the bound %d" % (what, value, value / bound, bound))
+    if largest_sum < 0.888 * SUM_BOUND or largest_y < 0.888 * Y_BOUND or largest_power < 0.499 * POWER_BOUND:
+        raise SystemExit("full_scale: the grid sums stay far from their bounds")
+    if max(pt["metric"][b] for pt in trace["points"] for b in range(128)) < 3 << 30:
+        raise SystemExit("full_scale: no beam metric above 3 x 2^30")
+    if min(trace["offsets"]["strength"]) == 0:
+        raise SystemExit("full_scale: a point strength is 0, so the eigenvectors cancel")
+
+    s = Stream()
+    s.config(2, n3, 4, 2, 4)
+    s.report(0xC0, channel, n3, [1, 0])
+    s.notes = ["One report: NP 2, N3 13, L 4, rank 2, Mv 4 (19 words), every sample part at -32768 or 32767.",
+               "Point 0 is aligned to beam 34, whose port phases are whole quarter turns, so |y| reaches 16,384 in",
+               "both parts and the power sum half of its stated bound. Point 1 takes the sign of each port's phase",
+               "on beam 61, so one part of the grid sum reaches 0.889 of 8 x 32,768 x 1,448."]
+    return s
+
+
+def metric_peak(channel, cfg):
+    words, trace = model.compute_report(cfg, 0, channel)
+    beams = set(b for pt in trace["points"] for b in pt["beams"])
+    return max(max(pt["metric"]) for pt in trace["points"]), beams
+
+
+def case_grid_reset():
+    # Each strong report is cut by a core reset in its grid phase, and the
+    # weaker one after it must not pick any of the strong beams.
+    rng = random.Random(1013)
+    s = Stream()
+    strong_n3 = 13
+    strong = [corner_point(coherent_base(34), [0, 1, 2, 3], 1),
+              corner_point(part_base(61), [0, 3, 1, 2], 3)]
+    weak = random_report(rng, 2, strong_n3)
+    strong_one = [trim(corner_point(coherent_base(b), [0, 1, 2, 3], 0), 1) for b in [0, 38, 68, 102]]
+    weak_one = random_report(rng, 4, 1)
+    shapes = [(strong, 2, strong_n3, 4, 2, 4), (weak, 2, strong_n3, 4, 1, 2),
+              (strong_one, 4, 1, 4, 2, 1), (weak_one, 4, 1, 2, 1, 1)]
+
+    found = []
+    for channel, np_, n3, L, rank, mv in shapes:
+        found.append(metric_peak(channel, model.Config(model.config_value(np_, n3, L, rank, mv))))
+    for index in (0, 2):
+        if found[index][0] < 2 * found[index + 1][0] or found[index][1] & found[index + 1][1]:
+            raise SystemExit("grid_reset: report %d does not stand clear of the report after it" % index)
+
+    for index, (channel, np_, n3, L, rank, mv) in enumerate(shapes):
+        s.config(np_, n3, L, rank, mv)
+        s.report(0xD0 + index, channel, n3, [1, 0] if np_ == 2 else [3, 0, 2, 1])
+    s.notes = ["Four reports, each after its own CONFIG write, so that a core reset between them changes nothing.",
+               "0xD0 (NP 2, N3 13, L 4, rank 2, Mv 4) and 0xD2 (NP 4, N3 1, L 4, rank 2, Mv 1) hold full-scale corner",
+               "samples, and their largest beam metric is at least twice that of 0xD1 (NP 2, N3 13, L 4, rank 1, Mv 2)",
+               "and 0xD3 (NP 4, N3 1, L 2, rank 1, Mv 1), which select none of their beams."]
+    return s
+
+
+def case_three_points():
+    rng = random.Random(1014)
+    s = Stream()
+    shapes = [(13, 4, 2, 4, [2, 0, 1]), (1, 4, 2, 1, [1, 2, 0])]
+    for index, (n3, L, rank, mv, order) in enumerate(shapes):
+        cfg = model.Config(model.config_value(3, n3, L, rank, mv))
+        for _ in range(100):
+            channel = random_report(rng, 3, n3)
+            words, trace = model.compute_report(cfg, 0, channel)
+            mask = trace["candidates"][trace["best"]][0]
+            if trace["offsets"]["ref"] != 0 and mask not in (1, 2, 4):
+                break
+        else:
+            raise SystemExit("three_points: no channel with a reference above point 0 and two points selected")
+        if len(trace["candidates"]) != 1 + 1 + 4 + 1 + 4 + 4 + 16 or order == sorted(order):
+            raise SystemExit("three_points: the search or the point order is not that of three points")
+        s.config(3, n3, L, rank, mv)
+        s.report(0xE0 + index, channel, n3, order)
+    s.notes = ["Two reports of three points, L 4, rank 2: N3 13 with Mv 4 (28 words), points sent 2, 0, 1,",
+               "and N3 1 with Mv 1, points sent 1, 2, 0. In each the reference is not point 0 and the best",
+               "subset holds two or three points (seven subsets, 31 candidates)."]
+    return s
+
+
+def case_zero_strength():
+    rng = random.Random(1015)
+    s = Stream()
+    n3 = 2
+    cfg = model.Config(model.config_value(4, n3, 2, 1, 1))
+    for peak_value in range(600, 3000, 100):
+        channel = synthesize(rng, [plane_wave(rng, b) for b in [11, 52, 90, 125]], n3, 0.02, peak_value)
+        words, trace = model.compute_report(cfg, 0, channel)
+        rows = [r for pt in trace["points"] for f in range(n3) for row in pt["R"][f] for r in row]
+        if any(r != (0, 0) for r in rows) and not any(trace["offsets"]["strength"]):
+            break
+    else:
+        raise SystemExit("zero_strength: no scale gives zero strengths with a non-zero covariance")
+    off = trace["offsets"]
+    if off["ref"] != 0 or off["amp"] != [0, 7, 7, 7]:
+        raise SystemExit("zero_strength: offsets %s" % off["amp"])
+
+    s.config(4, n3, 2, 1, 1)
+    s.report(0xF0, channel, n3, [2, 3, 1, 0])
+    quiet = [[[(0, 0)] for _ in range(4)] for _ in range(16)]
+    s.config(1, 1, 2, 1, 1)
+    s.report(0xF1, [quiet], 1)
+    s.notes = ["Two reports in which every point strength is 0. 0xF0 (NP 4, N3 2, L 2, rank 1, Mv 1) holds weak",
+               "plane waves (peak %d) whose covariance is not 0 but whose Gram terms are, so points 1 to 3 get" % peak_value,
+               "amplitude offset 7 and the reference, point 0, gets 0. 0xF1 (NP 1, N3 1, L 2, rank 1, Mv 1) is all zeros."]
+    return s
+
+
 CASES = [
     ("workload", case_workload),
     ("smallest", case_smallest),
@@ -571,6 +769,10 @@ CASES = [
     ("beam_ties", case_beam_ties),
     ("n3_one", case_n3_one),
     ("four_points", case_four_points),
+    ("full_scale", case_full_scale),
+    ("grid_reset", case_grid_reset),
+    ("three_points", case_three_points),
+    ("zero_strength", case_zero_strength),
 ]
 
 
