@@ -144,7 +144,24 @@ The scan shift simulation through every chain, the four-state reset run,
 the floorplan and scan check (north strip of 45 rows) and the pin
 comparison passed on B8's final netlist and layout.
 
-5 Not done
+5 Run B9, the scan_en trunk
+==========================
+
+The whole sign-off run S7 on B8 failed one check, electrical, on the
+loads of ``scan_en_upper_9_net``: 3 pins over the cells' 320 ps slew
+limit at the slow and typical corners and 8 at the fast corner, worst
+``scan_en_mid_100/A`` at 328.6 ps (slow) and 340.3 ps (fast). That net runs
+across a 96 um tile of the shorter core to 13 middle buffers of the
+scan_en tree. The flow read it at 315.7 ps, under the limit, so the ECO's
+repair_design did not run, and the tree's nets are fixed, so it would not
+have changed them. The shift patch stage now keeps 10% of the limit in
+hand: a scan_en tree net whose slowest load passes 288 ps gets a twin of
+its driver, fed from the same net and placed among the farther half of
+its loads. On B9 this split that one net (7 of 13 loads), with 0 router
+DRC, and left the other figures of B8 unchanged. The whole sign-off run
+S8 on B9 is in the sign-off excerpts.
+
+6 Not done
 ==========
 
 * B5 (on A7) missed slow-corner setup by 6.4 ps after the ECO. B7 on the

@@ -33,6 +33,7 @@ B6-b1   3482620  placed        +7.2      0        +11.0    -         -     124,1
 B6-b1   3482620  global route  -9.8      -20      +8.2     120       -     74% (flow estimate)
 B7-b1   3482620  routed, ECO   +6.0      0        +6.4     120       0     140,338 cells, 73.61%
 B8-b1   26813b8  shift patch   +6.0      0        +6.4     120       0     140,338 cells, 73.61%
+B9-b1   c5b7e1d  shift patch   +6.0      0        +6.4     120       0     140,339 cells, 73.61%
 ======  =======  ============  ========  =======  =======  ========  ====  ==========================
 
 A3 was built again from commit 89d05dc with the same figures. A4 gated
@@ -55,9 +56,13 @@ and the final GDS: 0 DRC, all 232 pins kept (``make revb-compare-pins``).
 B7 missed the 667 ps reset-bypass bound of scan shift on one endpoint in
 sign-off. B8 adds revision B's shift-mode patch stage after the ECO, which
 grew one buffer on that path (shift-mode setup +12.3 ps in sign-off).
+The whole sign-off run S7 on B8 then failed electrical on the loads of one
+scan_en trunk net (328.6 ps against 320 ps), which the flow had read at
+315.7 ps. B9 gives that net a twin driver in the same stage and is the
+layout of revision B's release.
 Records:
 ``first_synthesis.rst`` (A1), ``revb_placement.rst`` (B1), ``revb_eco.rst``
-(B3 to B8) and
+(B3 to B9) and
 ``signoff_a6.rst`` (sign-off runs S1 to S4 on A3 to A6).
 The worst setup paths of A7 by cone are in the run record "Layout A7:
 Worst Setup Endpoints", and the cells that the flow adds to the netlist,
