@@ -18,7 +18,8 @@ the report format are in the interface specification (Tortona-CSI
 Interface), and the behaviour and floorplan in the block specification
 (Tortona-CSI Specification).
 
-Neither revision is signed off. Section 8 gives the run that each figure
+Both revisions are signed off: revision A by sign-off run S6 on layout
+A8 and revision B by run S8 on layout B9. Section 8 gives the run that each figure
 below rests on.
 
 2 Revisions
@@ -59,8 +60,9 @@ repair buffers, places the cells again and builds those again, so only
 buffers and cell sizes differ. ``make revb-equivalence`` compares revision
 B's final netlist with revision A's, register by register with scan free,
 and with the RTL in function mode. The final layout of revision B also
-carries a scan-shift patch stage after the ECO (commit 26813b8), which
-grew one cell to repair a reset-bypass path in shift mode.
+carries a scan-shift patch stage after the ECO (commit c5b7e1d), which
+grew one cell to repair a reset-bypass path in shift mode and added a
+twin driver to one scan_en trunk net for slew.
 
 3 Pins
 ======
@@ -243,35 +245,25 @@ Figure                               Value                                      
 ===================================  ==========================================  =========================================
 Outline of revision A                die 282.312 x 177.120 um                    frozen at commit 7abdde8, block
                                                                                  specification, section 5
-Outline of revision B                603 of 648 rows, die 282.312 x 164.970 um   runs B6 and B7, run record "Runs B3 to
-                                                                                 B5: Revision B ECO", section 3
-Revision A setup and hold            +9.6 ps and +4.8 ps, estimates              run A8, sign-off layout checks (excerpt
-                                                                                 "Sign-off layout checks on layout A8")
-Revision A flow setup and hold       +5.7 ps and +5.1 ps, estimates              run A8, run table
-Revision B flow setup and hold       +6.0 ps and +6.4 ps, estimates              run B7, run table
-Revision B setup, shift mode         -4.6 ps on one reset-bypass endpoint,       run B7, sign-off layout checks (excerpt
-                                     estimate                                    "Sign-off layout checks on revision B,
-                                                                                 run B7"), before the shift patch stage
-Revision B hold                      +5.8 ps, estimate                           the same excerpt
-Pins kept by revision B              232 of 232                                  run B7, and ``make revb-handoff`` on the
-                                                                                 final layout with the shift patch stage
-Revision B logic and ports frozen    passed                                      run B7, the same excerpt
-Revision B equal to A and the RTL    proved                                      run B5 on layout A7, run record "Runs B3
-                                                                                 to B5: Revision B ECO", section 1
-Static drop                          1.56% on VDD, 1.51% on VSS at 139 mW        run S5 on layout A7, run record "Runs S1
-                                                                                 to S5: Full Sign-off of the Routed
-                                                                                 Revision A"
+Outline of revision B                603 of 648 rows, die 282.312 x 164.970 um   runs B6 to B9, sign-off goal on
+                                                                                 ``die_area_um2`` in run S8
+Revision A setup and hold            +9.6 ps and +4.8 ps, estimates              sign-off run S6 on layout A8
+Revision B setup and hold            +6.7 ps and +5.8 ps, estimates              sign-off run S8 on layout B9
+Revision B setup, shift mode         +12.3 ps, estimate                          sign-off run S8
+Port register skew, clk at SS        13.7 ps (A), 23.2 ps (B)                    runs S6 and S8, ``clocks``
+Pins kept by revision B              232 of 232                                  ``make revb-compare-pins`` on layout B9
+Revision B logic and ports frozen    passed                                      run S8, ``frozen``
+Revision B equal to A and the RTL    equivalent                                  ``make revb-equivalence`` on layout B9
+Static drop                          1.56% VDD, 1.61% VSS (A); 1.45% VDD,        runs S6 and S8, ``ir``, estimates
+                                     1.57% VSS (B)
+Power, workload at TT                139.4 mW (A), 140.1 mW (B)                  runs S6 and S8, ``power``, estimates
 Bump rows                            section 6                                   sign-off configurations, copied from the
                                                                                  grid stage of revision A's frozen outline
                                                                                  and of run B6
 Port arcs of the views               section 7                                   ``make handoff`` on layout A8 and ``make
-                                                                                 revb-handoff`` on layout B7 with the shift
-                                                                                 patch stage
+                                                                                 revb-handoff`` on layout B8
 ===================================  ==========================================  =========================================
 
-The following were not measured on the current layouts. No whole sign-off
-run has been made on either revision since the netlist of commit dc1a652,
-so drop, DRC, LVS and the clock checks rest on run S5 and the earlier
-netlist. Revision B's final layout with the shift patch stage has not been
-timed by sign-off, and its equivalence with revision A has not been run
-since run B5.
+The port arcs of section 7 were read from views of layout B8, which
+differs from B9 only by the twin scan_en driver, and were not read again
+on B9.

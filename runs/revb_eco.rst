@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. revb_eco.rst  Revision B as an ECO on layout A7
+.. revb_eco.rst  Revision B as an ECO on layouts A7 and A8
 .. ==========================================================================
 
 =====================================
-Runs B3 to B5: Revision B ECO
+Runs B3 to B9: Revision B ECO
 =====================================
 
 1 Result
@@ -145,7 +145,7 @@ the floorplan and scan check (north strip of 45 rows) and the pin
 comparison passed on B8's final netlist and layout.
 
 5 Run B9, the scan_en trunk
-==========================
+===========================
 
 The whole sign-off run S7 on B8 failed one check, electrical, on the
 loads of ``scan_en_upper_9_net``: 3 pins over the cells' 320 ps slew
