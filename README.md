@@ -6,67 +6,88 @@ modem. It takes channel estimates of up to four transmission points on a
 eigen problem per point and frequency unit, scores every point subset and
 co-phasing candidate, and sends the enhanced Type II report on a 64-bit
 stream in the report clock domain. It is one flat ASAP7 block with 36
-`fakeram7_256x32` and 4 `fakeram7_64x28` macros, closed at 1.5 GHz.
+`fakeram7_256x32` and 4 `fakeram7_64x28` macros, closed at 1.5 GHz, in two
+revisions: A on the frozen outline, and B with a full-width north strip
+given to the neighbouring block.
 
-![Routed layout, revision A](runs/tortona_csi_a_routed.png)
+![Macros, units and pin groups of revision A (layout A8)](runs/tortona_csi_a_units.png)
 
-![Units, macros and pin groups of the routed revision A](runs/tortona_csi_a_units.png)
+## Status
 
-![Units, macros and pin groups of the routed revision B](runs/tortona_csi_b_units.png)
+Both revisions are signed off. Release 1.0 is the commit tagged
+`release-1.0`. Its RTL is that of the second freeze (commit dc1a652). Its
+layouts are A8 (revision A) and B9 (revision B, the ECO on A8's routed
+database), and `make` rebuilds both bit for bit from a clean checkout
+(same DEF and netlist checksums as the runs below). The release runs S9
+and S10 were made by `make signoff` on a clean checkout of commit 65469d7.
+The commits after it up to `release-1.0` change only documents, run
+records, pictures and the tool notes. `make handoff` and `make
+revb-handoff` built both hand-off sets on that checkout, from the reports
+of S9 and S10 (manifests in `runs/handoff_a.txt` and `runs/handoff_b.txt`).
 
-**Status: not signed off.** The RTL was reopened after the first freeze
-to rebuild the grid phase (commit dc1a652), and a full report now takes
-38,930 cycles alone and 64,926 with the wait at the minimum interval,
-inside the 65,000-cycle goal (sign-off bench, commit f362aa8, 16 of 16
-runs passed). The new netlist has been taken through the flow once (run
-A8, below), and the sign-off layout checks on it (placement, grid, macros,
-slack, routing, constraints) passed, but no whole sign-off run has been
-made on it. The last whole
-sign-off run (S5, commit c3d8422, layout A7) was on the earlier netlist
-and ended SIGNOFF OPEN on the latency goal alone. Revision B is built by
-an ECO on revision A's routed database and has not been signed off. The
-runs are in `runs/`.
+The whole sign-off runs are listed below, and the run record "Runs S6 to
+S10: Sign-off of Revisions A and B" gives their causes and figures.
+Excerpts are in `runs/`.
+
+| Run | Revision, layout | Commit | Command | Verdict |
+|---|---|---|---|---|
+| S6 | A, A8 | dc7d1eb | `signoff run signoff/tortona_csi.toml --record` | SIGNOFF PASS, 28 passed, 6 not applicable (`runs/signoff_s6.txt`) |
+| S7 | B, B8 | c7488dd | `signoff run signoff/tortona_csi_revb.toml --record` | SIGNOFF FAIL on electrical, slew of one scan_en net (`runs/signoff_s7.txt`) |
+| S8 | B, B9 | c5b7e1d | `signoff run signoff/tortona_csi_revb.toml --record` | SIGNOFF PASS, 29 passed, 5 not applicable (`runs/signoff_s8.txt`) |
+| S9 | A, A8 | 65469d7 | `make signoff SIGNOFF_ARGS=--release`, clean checkout | SIGNOFF PASS, 29 passed with `record`, 5 not applicable (`runs/signoff_s9.txt`) |
+| S10 | B, B9 | 65469d7 | the same run, revision B | SIGNOFF PASS, 30 passed with `record`, 4 not applicable (`runs/signoff_s10.txt`) |
+
+`signoff/pending` is empty.
 
 ## Targets and results
 
-The table below gives each target of the requirements against the last
-measured figure, with its run. S5 figures are from the earlier netlist
-(layout A7, `runs/signoff_a7.rst`); A8 figures are from the flow and the
-sign-off layout checks on the
-netlist of commit dc1a652.
+The table below gives each target of the requirements against the
+figures of the recorded runs S6 (revision A) and S8 (revision B).
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Revision A (S6) | Revision B (S8) |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 667 ps, setup slack >= 0 | +5.3 ps (S5); +9.6 ps (A8, sign-off `slack`) | S5; A8 layout checks, `runs/signoff_a8_layout.txt` |
-| Hold at FF, both modes | slack >= 0 | +11.0 ps (S5); +4.8 ps (A8, sign-off `slack`, both modes) | S5; A8 layout checks |
-| Report clock, scan shift | 2.034 ns, 5 ns | met in both modes (S5) | S5 `slack` |
-| West, north, east port budgets | 433, 300, 814 ps | met (S5) | S5 `slack` |
-| SLVT share | at most 28% of instances | 3.08% (S5); 2.96% (A8, 4,102 of 138,567) | `scripts/utilization.py` on the final DEF |
-| Static IR drop per rail | at most 3% | 1.56% on VDD, 1.51% on VSS at 139 mW (S5) | S5 `ir` |
-| Signal layers | M1 to M7 | met (S5) | S5 `routing` |
-| Router DRC | none | 0 (S5); 0 (A8) | flow ECO stage |
-| Utilization | 57% planned at the frozen outline | 59.69% planned for the new netlist, so the outline is kept; 68.29% final | floorplan report, `scripts/utilization.py` |
-| Outline | 1.6 to 1, die at most 50,004 um2 | die 282.312 x 177.120 um (50,003 um2) | floorplan report |
-| Report latency, full four-point report | 65,000 cycles | 64,926 with the wait at a 26,000-cycle interval (38,930 alone) | sign-off bench at f362aa8, `workload` |
-| Line and branch coverage | 90% | 97.9% of lines, 94.9% of branches | sign-off run at 25d5567, `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (four survivors, `runs/signoff_a7.rst` section 7) | sign-off run at 25d5567, `mutants` |
-| Revision B at 64% | signed off | routed by the ECO on A8 (B7): setup +6.0 ps, hold +6.4 ps, 0 DRC, 73.61%, SLVT 7.57%, all 232 pins kept; not signed off | flow ECO stage, `scripts/utilization.py`, `make revb-compare-pins` |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 667 ps, setup slack >= 0 | +9.6 ps | +6.7 ps |
+| Hold at FF, function and shift modes | slack >= 0 | +4.8 ps | +5.8 ps |
+| Scan shift, reset-bypass bound | 667 ps | met | +12.3 ps |
+| Report clock and port budgets (west, north, east) | 2.034 ns; 433, 300, 814 ps | met | met |
+| Port register skew, `clk` at SS | at most 33.4 ps | 13.7 ps | 23.2 ps |
+| Slew and load | 320 ps, Liberty load | met | met (worst 264.6 ps) |
+| SLVT share | at most 28% of instances | 2.96% (4,102 of 138,567) | 7.57% (10,620 of 140,339) |
+| Static IR drop per rail | at most 3% | 1.56% VDD, 1.61% VSS | 1.45% VDD, 1.57% VSS |
+| Power, `workload` at TT (estimate) | - | 139.4 mW | 140.1 mW |
+| Signal layers, router DRC, opens | M1 to M7, none | met, 0, 0 | met, 0, 0 |
+| Die | 1.6 to 1, at most 50,004 um2; B 46,496 to 46,650 um2 | 282.312 x 177.120 um, 50,003 um2 | 282.312 x 164.970 um, 46,573 um2 |
+| Utilization (cells, taps, macros over core) | 57% planned (A), 64% (B) | 59.69% planned, 68.29% final | 64% planned, 73.61% final |
+| Report latency, full four-point report | 65,000 cycles | 64,926 with the wait at a 26,000-cycle interval (38,930 alone) | 64,926 |
+| Line and branch coverage | 90% | 97.9%, 94.9% | 97.9%, 95.1% |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Revision B pins | west, east, south kept; north order and x kept | - | 232 of 232 kept (`runs/revb_pins.txt`) |
+| Revision B ports and logic | equal to revision A and the RTL | - | `frozen` passed; `make revb-equivalence` equivalent on B9 |
 
-Open items:
+Utilization and the SLVT share come from `scripts/utilization.py` on the
+final DEF, because the sign-off command's area figures count the bounding
+box. Power, IR drop and the paths through the macros rest on the macros'
+typical-only timing and power views and are estimates. S6 ran on the bench
+of commit dc7d1eb and S8 on that of commit 75b2c48, which adds four cases,
+hence the branch figures. The figures of S6 and S8 are in
+`runs/signoff.csv`.
 
-* No whole sign-off run on either revision, so neither has SIGNOFF PASS,
-  and `signoff run --release` has not been run. Revision B's layout checks
-  (run B7) fail slack in shift mode by 4.6 ps on one reset-bypass endpoint,
-  listed in `signoff/pending`.
-* Revision B has been built on the new netlist through the final GDS (run
-  B7 on layout A8): the flow's slow setup is +6.0 ps and fast hold +6.4 ps,
-  with 0 DRC at 73.61%. No whole sign-off run of
-  `signoff/tortona_csi_revb.toml` has been made.
-* The review of the rebuilt grid left three cases without a bench run
-  (findings T3 to T5 in `doc/design_review.rst`).
-* `make handoff` and `make revb-handoff` write every file of the hand-off
-  sets but stop at the sign-off report, which neither revision has yet.
-  `signoff run --release` has not been run.
+What stays open, with nothing in `signoff/pending`:
+
+* Four mutants survive (run record "Runs S1 to S5: Full Sign-off of the Routed Revision A", section 7).
+  Three have a full argument that no legal input shows them. The `DROPS`
+  saturation mutant needs more than 3 x 10^7 cycles, beyond the bench's
+  time limit.
+* The remaining deep cones (lane multipliers, search, quantizer squarers,
+  the report counter from the FIFO synchronizer) are closed by sizing and
+  buffering, not in the RTL.
+* The array's ports `xw_ant[3]` and `xw_data[127:96]` are always 0.
+* The sign-off `rtl` check compares 1,765 of 71,232 points by 20,000
+  random cycles rather than by proof, as its note says.
+* The views' timing models leave out exceptions with `-through` or `-to`,
+  so they may be tighter than the block's constraints, and the three SPEF
+  files of a revision carry the same parasitics (one set of extraction
+  rules).
 
 ## RTL freeze
 
@@ -106,10 +127,15 @@ floorplan and scan check, the scan shift and four-state reset simulations,
 and the sign-off layout checks (placement, macros, grid, routing, slack,
 constraints), then revision B through placement with its pin comparison
 and its early sign-off run. CI does not run the whole sign-off, revision
-B's routing, the views or the hand-off. Each step that passes leaves a file in `build/ci/passed`, and
-the closing line counts those files and names any step that did not run.
-`make signoff` runs the whole sign-off on the routed layout.
-Only a SIGNOFF PASS from it signs the block off.
+B's routing and ECO, the views or the hand-off sets. Each step that passes
+leaves a file in `build/ci/passed`, and the closing line counts those files
+and names any step that did not run.
+
+`make signoff` builds revision A and then revision B to GDS and, for each,
+runs the floorplan and scan check, the scan shift and four-state reset
+simulations, the SLVT share, revision B's pin comparison and the whole
+sign-off command (`SIGNOFF_ARGS=--release` or `--record` passes through).
+Only a SIGNOFF PASS from it signs a revision off.
 
 | Target | Result |
 |---|---|
@@ -122,6 +148,7 @@ Only a SIGNOFF PASS from it signs the block off.
 | `make revb-place` | revision B from revision A's routed database, through placement, in `build/b/pnr` |
 | `make revb` | revision B through routing, ECO and final GDS in `build/b/final` |
 | `make revb-compare-pins` | revision B pins against revision A, after a check that a moved pin fails |
+| `make revb-check-floorplan`, `revb-scan-shift`, `revb-reset-x` | revision B's floorplan and SLVT, scan shift and reset checks |
 | `make revb-views` | revision B's LEF, Liberty and SPEF per corner, SDC, in `build/b/views` |
 | `make handoff` | revision A's hand-off set with its manifest in `build/a/handoff`; stops without a sign-off report |
 | `make revb-handoff` | revision B's hand-off set with its manifest in `build/b/handoff`; stops without a sign-off report |
@@ -134,7 +161,8 @@ Only a SIGNOFF PASS from it signs the block off.
 | `make reset-x` | four-state simulation of both minimum resets on the final netlist |
 | `make unit-picture` | picture of macros, units and pin groups in `build/a/reports/units.png` |
 | `make pin-table` | pin table by bus, edge and layer in `build/a/reports/pin_table.rst` |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | both revisions to GDS, their own layout checks and the whole sign-off run of each |
+| `make signoff-a`, `make signoff-b` | the same for one revision |
 
 `build/` is a link to a folder under `/var/cache`, made by hand, so that a
 fresh checkout starts empty.
