@@ -204,27 +204,33 @@ the set in its folder.
 The hand-off stops with a message when the sign-off report of the
 revision is missing (``build/signoff/tortona_csi/report.json`` or
 ``build/signoff/tortona_csi_revb/report.json``, or the file named by
-``SIGNOFF_REPORT_A`` or ``SIGNOFF_REPORT_B``). Neither revision has had a
-whole sign-off run on the current netlist, so both targets stop there
-today, after every other file of the set is written.
+``SIGNOFF_REPORT_A`` or ``SIGNOFF_REPORT_B``). ``make signoff`` leaves
+both reports, so both targets complete after it. Run on their own in a
+fresh checkout, they stop there after every other file of the set is
+written.
 
 The inputs have a negative setup time and a positive hold time at the
 pins, because the port registers are clocked through the block's clock
-tree. The views give the figures below at zero clock and data slew, and
-for outputs at the smallest load of the table (5.23 fF), as the late
-clock-to-output. They were read from the views that ``make handoff`` and
-``make revb-handoff`` wrote on the final layouts of section 8.
+tree. The table below gives each arc at zero clock and data slew, and for
+outputs at the smallest load of the table (5.23 fF). Of an arc's rise and
+fall tables the larger value is given, so setup and hold are the tighter
+of the two and the clock-to-output is the late one. ``make port-arcs``
+writes the table with ``scripts/port_arcs.py`` from the views that ``make
+views`` and ``make revb-views`` wrote on layouts A8 and B9 (section 8),
+and fails unless each fast view's clock-to-output is shorter than the slow
+view's, which a view written with both corners loaded would not be. It
+was seen to fail with the slow view given as the fast one.
 
-==============================  =========  =========  =========  =========
-Arc                             A, slow    A, fast    B, slow    B, fast
-==============================  =========  =========  =========  =========
-``chn_data[0]`` setup           -94.4 ps   -67.5 ps   -116.1 ps  -75.6 ps
-``chn_data[0]`` hold            162.9 ps   106.7 ps   178.4 ps   112.0 ps
-``rpt_ready`` setup             295.4 ps   157.1 ps   291.9 ps   141.4 ps
-``rpt_ready`` hold              60.1 ps    39.1 ps    54.6 ps    45.7 ps
-``chn_ready`` from ``clk``      349.3 ps   208.1 ps   369.6 ps   215.4 ps
-``rpt_valid`` from ``clk_rpt``  572.3 ps   329.7 ps   563.8 ps   336.3 ps
-==============================  =========  =========  =========  =========
+==============================  ========  ========  =========  ========
+Arc                             A, slow   A, fast   B, slow    B, fast
+==============================  ========  ========  =========  ========
+``chn_data[0]`` setup           -87.8 ps  -67.5 ps  -108.0 ps  -75.6 ps
+``chn_data[0]`` hold            165.8 ps  114.7 ps  180.3 ps   120.0 ps
+``rpt_ready`` setup             296.8 ps  168.9 ps  291.9 ps   149.2 ps
+``rpt_ready`` hold              75.0 ps   44.8 ps   69.7 ps    56.4 ps
+``chn_ready`` from ``clk``      349.3 ps  209.0 ps  369.6 ps   215.4 ps
+``rpt_valid`` from ``clk_rpt``  572.3 ps  335.3 ps  563.8 ps   336.3 ps
+==============================  ========  ========  =========  ========
 
 The timing model leaves out the exceptions between the two clocks, so
 paths that cross between them inside the model are timed tighter than
@@ -260,10 +266,7 @@ Power, workload at TT                139.4 mW (A), 140.1 mW (B)                 
 Bump rows                            section 6                                   sign-off configurations, copied from the
                                                                                  grid stage of revision A's frozen outline
                                                                                  and of run B6
-Port arcs of the views               section 7                                   ``make handoff`` on layout A8 and ``make
-                                                                                 revb-handoff`` on layout B8
+Port arcs of the views               section 7                                   ``make port-arcs`` on the views of layouts
+                                                                                 A8 and B9
 ===================================  ==========================================  =========================================
 
-The port arcs of section 7 were read from views of layout B8, which
-differs from B9 only by the twin scan_en driver, and were not read again
-on B9.

@@ -22,7 +22,7 @@ LAYOUT_B  := $(CURDIR)/$(REVB_FINAL)
 SIGNOFF_REPORT_A ?= build/signoff/tortona_csi/report.json
 SIGNOFF_REPORT_B ?= build/signoff/tortona_csi_revb/report.json
 
-.PHONY: handoff revb-handoff
+.PHONY: handoff revb-handoff port-arcs
 
 handoff: $(HANDOFF_A)/MANIFEST
 
@@ -101,6 +101,19 @@ $(HANDOFF_B)/pin_table.rst: $(LAYOUT_B)/tortona_csi.def scripts/pin_table.py
 	@mkdir -p $(@D)
 	python3 scripts/pin_table.py --def $< --out $@ \
 	  --title "Tortona-CSI Pins, Revision B" --source "the final DEF of revision B"
+
+# --------------------------------------------------------------------------
+# Port arcs of both revisions' views (the table of the integration notes)
+# --------------------------------------------------------------------------
+
+# Each fast view must give a shorter clock-to-output than the slow one: a
+# view written with both corners loaded would not.
+
+PORT_ARC_VIEWS := $(foreach rev,A B,$(foreach corner,slow fast,\
+  --view "$(rev), $(corner)=$(if $(filter A,$(rev)),build/a/views,$(REVB_VIEWS))/tortona_csi_$(corner).lib"))
+
+port-arcs: $(foreach corner,slow fast,build/a/views/tortona_csi_$(corner).lib $(REVB_VIEWS)/tortona_csi_$(corner).lib)
+	python3 scripts/port_arcs.py $(PORT_ARC_VIEWS) --faster "A, fast<A, slow" --faster "B, fast<B, slow"
 
 # --------------------------------------------------------------------------
 # Manifest

@@ -152,6 +152,7 @@ Only a SIGNOFF PASS from it signs a revision off.
 | `make revb-views` | revision B's LEF, Liberty and SPEF per corner, SDC, in `build/b/views` |
 | `make handoff` | revision A's hand-off set with its manifest in `build/a/handoff`; stops without a sign-off report |
 | `make revb-handoff` | revision B's hand-off set with its manifest in `build/b/handoff`; stops without a sign-off report |
+| `make port-arcs` | setup, hold and clock-to-output of sample ports from both revisions' slow and fast views; fails unless each fast view is the faster |
 | `make revb-equivalence` | revision B's final netlist against revision A's and against the RTL |
 | `make bench-beams` | bench at `BEAMS` = 2 and 3 |
 | `make equivalence` | synthesized netlist against the RTL |
@@ -202,6 +203,7 @@ time flat.
 | `scripts/check_floorplan.py` | frozen outline, utilization, aspect ratio, macro bands and orientation, keep-outs, pin edges, scan chains and the scan enable tree, routing layers |
 | `scripts/utilization.py` | utilization and the SLVT share (at most 28% of instances) |
 | `scripts/compare_pins.py` | revision B pins against revision A |
+| `scripts/port_arcs.py` | port arcs of the timing views; each fast view's clock-to-output below the slow view's |
 | `scripts/region_density.py` | cell density of the north, centre and south bands and of their east parts |
 | `tests/pins/move_pin.py` | a layout with one pin moved, on which the pin comparison must fail |
 | `tests/scan/scan_shift.py` | loads and unloads every scan chain of the final netlist in the simulator |
