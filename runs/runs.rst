@@ -64,7 +64,7 @@ Records:
 ``first_synthesis.rst`` (A1), ``revb_placement.rst`` (B1), ``revb_eco.rst``
 (B3 to B9) and
 ``signoff_a6.rst`` (sign-off runs S1 to S4 on A3 to A6),
-``signoff_a7.rst`` (S5 on A7) and ``signoff_release.rst`` (S6 to S10 on
+``signoff_a7.rst`` (S5 on A7) and ``signoff_release.rst`` (S6 to S12 on
 A8, B8 and B9).
 The worst setup paths of A7 by cone are in the run record "Layout A7:
 Worst Setup Endpoints", and the cells that the flow adds to the netlist,

@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 =====================================================
-Runs S6 to S10: Sign-off of Revisions A and B
+Runs S6 to S12: Sign-off of Revisions A and B
 =====================================================
 
 1 Runs
@@ -13,7 +13,9 @@ Revision A (layout A8) and revision B (layouts B8 and B9, the ECO on A8)
 were taken through the whole sign-off command, first with ``--record``
 and then with ``--release`` from a clean checkout by ``make signoff``. The
 runs are listed below. Excerpts of each are in ``runs/signoff_s6.txt`` to
-``runs/signoff_s10.txt``.
+``runs/signoff_s12.txt``. S11 and S12 repeat the release runs with
+``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=8`` on a new machine
+with an empty build folder, from commit c8bfa80 (``release-1.0``).
 
 =====  ========  =======  ==========  ===================================
 Run    Layout    Commit   Options     Verdict
@@ -23,7 +25,19 @@ S7     B8        c7488dd  --record    SIGNOFF FAIL, electrical
 S8     B9        c5b7e1d  --record    SIGNOFF PASS, 29 passed
 S9     A8        65469d7  --release   SIGNOFF PASS, 29 passed
 S10    B9        65469d7  --release   SIGNOFF PASS, 30 passed
+S11    A8        c8bfa80  --release   SIGNOFF PASS, 29 passed
+S12    B9        c8bfa80  --release   SIGNOFF PASS, 30 passed
 =====  ========  =======  ==========  ===================================
+
+S11 and S12 rebuilt layouts A8 and B9 with the same final DEF and netlist
+checksums as S9 and S10 (those of ``runs/handoff_a.txt`` and
+``runs/handoff_b.txt``), and their checks passed with the same items,
+notes and figures; only the order in which the checks finished differs.
+The GDS files differ in their checksums, because a GDS carries the time it
+was written in its library and cell headers; they were not compared with
+those fields left out, since the GDS of S9 and S10 was not kept. The
+views that ``make views`` and ``make revb-views`` wrote after S11 and S12
+have the Liberty and LEF checksums of S9's and S10's hand-off sets.
 
 Before S6, two items stood open. The report latency goal was met by the
 rebuilt grid (run record "Runs S1 to S5: Full Sign-off of the Routed

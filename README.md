@@ -24,9 +24,14 @@ The commits after it up to `release-1.0` change only documents, run
 records, pictures and the tool notes. `make handoff` and `make
 revb-handoff` built both hand-off sets on that checkout, from the reports
 of S9 and S10 (manifests in `runs/handoff_a.txt` and `runs/handoff_b.txt`).
+The runs S11 and S12 repeated both release runs from `release-1.0` on a
+new machine with an empty build folder, with the same layouts, verdicts
+and figures. The commits after `release-1.0` add the port-arc table of
+the views and its check (`make port-arcs`) and these records; they change
+no RTL, constraint or flow stage.
 
 The whole sign-off runs are listed below, and the run record "Runs S6 to
-S10: Sign-off of Revisions A and B" gives their causes and figures.
+S12: Sign-off of Revisions A and B" gives their causes and figures.
 Excerpts are in `runs/`.
 
 | Run | Revision, layout | Commit | Command | Verdict |
@@ -36,6 +41,8 @@ Excerpts are in `runs/`.
 | S8 | B, B9 | c5b7e1d | `signoff run signoff/tortona_csi_revb.toml --record` | SIGNOFF PASS, 29 passed, 5 not applicable (`runs/signoff_s8.txt`) |
 | S9 | A, A8 | 65469d7 | `make signoff SIGNOFF_ARGS=--release`, clean checkout | SIGNOFF PASS, 29 passed with `record`, 5 not applicable (`runs/signoff_s9.txt`) |
 | S10 | B, B9 | 65469d7 | the same run, revision B | SIGNOFF PASS, 30 passed with `record`, 4 not applicable (`runs/signoff_s10.txt`) |
+| S11 | A, A8 | c8bfa80 | `make signoff SIGNOFF_ARGS=--release`, new machine, empty build folder | SIGNOFF PASS, 29 passed with `record`, 5 not applicable (`runs/signoff_s11.txt`) |
+| S12 | B, B9 | c8bfa80 | the same run, revision B | SIGNOFF PASS, 30 passed with `record`, 4 not applicable (`runs/signoff_s12.txt`) |
 
 `signoff/pending` is empty.
 
