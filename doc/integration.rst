@@ -237,6 +237,13 @@ paths that cross between them inside the model are timed tighter than
 the block's constraints time them. The SPEF is extracted with one set of
 rules, so the three corners' files carry the same net capacitances.
 
+The block closes hold at the fast corner with little to spare (+4.8 ps on
+revision A and +5.8 ps on revision B, section 8), and the views carry no
+margin beyond it. A top that reads the block through the Liberty views
+sees only its port arcs; the port registers' hold against the top's own
+clock tree is best timed flat, with the block's netlist and SPEF, once the
+top's tree is built.
+
 8 Sources of the figures
 ========================
 

@@ -14,7 +14,7 @@ given to the neighbouring block.
 
 ## Status
 
-Both revisions are signed off. Release 1.0 is the commit tagged
+Both revisions are signed off. Release 1.0 is commit c8bfa80, tagged
 `release-1.0`. Its RTL is that of the second freeze (commit dc1a652). Its
 layouts are A8 (revision A) and B9 (revision B, the ECO on A8's routed
 database), and `make` rebuilds both bit for bit from a clean checkout
