@@ -152,9 +152,17 @@ signoff-b:
 	$(MAKE) revb revb-compare-pins revb-check-floorplan revb-scan-shift revb-reset-x
 	signoff run signoff/tortona_csi_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/tortona_csi_revb
 
-check-floorplan: $(PNR_DIR)/7_placed.def
+# The check must fail on a copy of the layout with one scan pin moved to
+# the north edge.
+check-floorplan: $(PNR_DIR)/7_placed.def tests/pins/move_pin.py
 	python3 scripts/check_floorplan.py --def $< --rev $(REV) --flow flow
 	python3 scripts/utilization.py --def $< --max-slvt 28
+	@mkdir -p $(CHECKS_DIR)
+	python3 tests/pins/move_pin.py --def $< --pin 'scan_in[0]' --mirror --out $(CHECKS_DIR)/north_scan_pin.def
+	! python3 scripts/check_floorplan.py --def $(CHECKS_DIR)/north_scan_pin.def --rev $(REV) --flow flow \
+	  > $(CHECKS_DIR)/north_scan_pin.txt 2>&1
+	grep -q 'scan_in\[0\] at .* is not on the south edge' $(CHECKS_DIR)/north_scan_pin.txt
+	@echo "check_floorplan fails on a scan pin moved to the north edge, as it must"
 
 picture: $(REPORTS_DIR)/placed.png
 

@@ -36,12 +36,12 @@ set north {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   switch -regexp -- $name {
-    {^chn_}                       { lappend west $name }
-    {^(rpt_|clk_rpt|rst_rpt_n)}   { lappend east $name }
-    {^scan_(in|out)\[7\]$}        { lappend east $name }
-    {^(clk|rst_n|scan_en|test_mode)$} { lappend south $name }
-    {^(sb_|scan_in|scan_out)}     { lappend north $name }
-    default                       { error "port $name has no edge" }
+    {^chn_}                                { lappend west $name }
+    {^(rpt_|clk_rpt$)}                     { lappend east $name }
+    {^(clk|rst_n|rst_rpt_n|scan_en|test_mode)$} { lappend south $name }
+    {^scan_(in|out)\[}                     { lappend south $name }
+    {^sb_}                                 { lappend north $name }
+    default                                { error "port $name has no edge" }
   }
 }
 
@@ -83,7 +83,7 @@ if {[lindex $span 1] > $core_lly + 0.85 * $base_height} {
 }
 
 # --------------------------------------------------------------------------
-# South: clock and test controls at mid-width
+# South: clock and test controls at mid-width, scan over the pair channels
 # --------------------------------------------------------------------------
 
 set mid_x [expr {($core_llx + $core_urx) / 2}]
@@ -93,19 +93,38 @@ foreach name {rst_n scan_en clk test_mode} {
   set x [expr {$x + 4 * $pin_pitch}]
 }
 
-# --------------------------------------------------------------------------
-# North: scan chains over pair channels, sideband east of the band
-# --------------------------------------------------------------------------
-
-# Chain i enters and leaves over channel i + 1, so its head and tail share
-# one route down into the core.
+# Each core chain enters and leaves over one pair channel of the south
+# band, so that its head and tail share one route up into the core. The
+# channel at mid-width carries the clock and controls, so chains 4 to 6
+# take the channels east of it.
+set mid_channel [expr {int(($mid_x - $core_llx) / $pair_width)}]
+set channel 1
 for {set chain 0} {$chain < 7} {incr chain} {
-  set channel_x [expr {$core_llx + ($chain + 1) * $pair_width + $bank_width + $pair_channel / 2}]
-  place_pin -pin_name scan_in\[$chain\]  -layer M5 -location [list [expr {$channel_x - 1.0}] $die_ury] -force_to_die_boundary
-  place_pin -pin_name scan_out\[$chain\] -layer M7 -location [list [expr {$channel_x + 1.0}] $die_ury] -force_to_die_boundary
+  if {$channel == $mid_channel} {
+    incr channel
+  }
+  set channel_x [expr {$core_llx + $channel * $pair_width + $bank_width + $pair_channel / 2}]
+  place_pin -pin_name scan_in\[$chain\]  -layer M5 -location [list [expr {$channel_x - 1.0}] 0] -force_to_die_boundary
+  place_pin -pin_name scan_out\[$chain\] -layer M7 -location [list [expr {$channel_x + 1.0}] 0] -force_to_die_boundary
+  incr channel
+}
+if {$channel > 9} {
+  error "the core chains need [expr {$channel - 1}] pair channels, and a band has 9"
 }
 
-set sideband [lsort -dictionary [lsearch -all -inline -regexp $north {^sb_}]]
+# The report chain and the report reset enter east of the band, below the
+# report region at the east edge.
+set x [expr {$core_llx + $band_width + 0.75 * ($core_urx - $core_llx - $band_width)}]
+foreach name {scan_in[7] rst_rpt_n scan_out[7]} layer {M5 M7 M5} {
+  place_pin -pin_name $name -layer $layer -location [list $x 0] -force_to_die_boundary
+  set x [expr {$x + 4 * $pin_pitch}]
+}
+
+# --------------------------------------------------------------------------
+# North: sideband east of the band
+# --------------------------------------------------------------------------
+
+set sideband [lsort -dictionary $north]
 set x [expr {$core_llx + $band_width + 2 * $pin_pitch * 4}]
 set index 0
 foreach name $sideband {

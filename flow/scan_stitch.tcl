@@ -190,20 +190,26 @@ proc settle_tail {order} {
   return [concat [lreplace $order $index $index] [list $item]]
 }
 
+# Each chain is walked north up the west half of its flops and back south
+# down the east half, since both of its pins lie on the south edge.
+proc chain_order {insts} {
+  set flops [lsort -real -index 0 [lmap inst $insts { list [lindex [centre $inst] 0] $inst }]]
+  set flops [lmap item $flops { lindex $item 1 }]
+  set half [expr {[llength $flops] / 2}]
+  settle_tail [concat [serpentine [lrange $flops 0 [expr {$half - 1}]] 0] [serpentine [lrange $flops $half end] 1]]
+}
+
 # Core chains take equal shares of the core flops in strips from west to
-# east. Each strip is walked south down its west half and back north up its
-# east half, since both of its pins lie on the north edge.
+# east. The report chain holds every report-domain flop.
 set core_flops [lsort -real -index 0 [lmap inst [dict get $domain clk] { list [lindex [centre $inst] 0] $inst }]]
 set core_chains 7
 set share [expr {int(ceil([llength $core_flops] / double($core_chains)))}]
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set strip [lmap item [lrange $core_flops [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]] { lindex $item 1 }]
-  set half [expr {[llength $strip] / 2}]
-  set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] 1] [serpentine [lrange $strip $half end] 0]]
-  lappend chains $chain [settle_tail $order]
+  lappend chains $chain [chain_order $strip]
 }
-lappend chains 7 [settle_tail [serpentine [dict get $domain clk_rpt] 1]]
+lappend chains 7 [chain_order [dict get $domain clk_rpt]]
 
 # --------------------------------------------------------------------------
 # Stitching

@@ -184,13 +184,14 @@ class Checker:
 
     @staticmethod
     def side(name):
+        """The edge that the requirements give a port."""
         if name.startswith("chn_"):
             return "west"
-        if re.match(r"(rpt_|clk_rpt|rst_rpt_n)|scan_(in|out)\[7\]$", name):
+        if re.match(r"rpt_|clk_rpt$", name):
             return "east"
-        if name in ("clk", "rst_n", "scan_en", "test_mode"):
+        if name in ("clk", "rst_n", "rst_rpt_n", "scan_en", "test_mode") or re.match(r"scan_(in|out)\[\d+\]$", name):
             return "south"
-        if re.match(r"sb_|scan_(in|out)\[[0-6]\]$", name):
+        if name.startswith("sb_"):
             return "north"
         return None
 
@@ -226,10 +227,14 @@ class Checker:
                 yield f"{name} at y {pin.y:.3f} lies outside revision B's centre band"
             if side == "east" and pin.y > y0 + 0.85 * base_height:
                 yield f"{name} at y {pin.y:.3f} lies above 85% of the base core height"
-            if side == "north" and pin.x <= band_end and not any(c0 <= pin.x <= c1 for c0, c1 in channels):
+            over_bank = pin.x <= band_end and not any(c0 <= pin.x <= c1 for c0, c1 in channels)
+            if side == "north" and over_bank:
                 yield f"{name} at x {pin.x:.3f} lies over a bank"
-            if side == "south" and abs(pin.x - (x0 + x1) / 2) > 0.1 * (x1 - x0):
+            if side == "south" and name in ("clk", "rst_n", "scan_en", "test_mode") \
+                    and abs(pin.x - (x0 + x1) / 2) > 0.1 * (x1 - x0):
                 yield f"{name} at x {pin.x:.3f} is far from mid-width"
+            if side == "south" and over_bank:
+                yield f"{name} at x {pin.x:.3f} lies over a bank"
 
     def layers(self):
         signal_top = self.settings["signal_layers"].split("-")[-1]
