@@ -69,7 +69,7 @@ $(STAMPS)/scan.sum: $(PNR_DIR)/4_pdn.odb FORCE
 	$(call stamp,$< flow/scan_swap.tcl $(FLOW_COMMON))
 
 $(STAMPS)/global.sum: $(PNR_DIR)/5_scan.odb FORCE
-	$(call stamp,$< $(SDC_FILES) flow/global_place.tcl flow/scan_stitch.tcl flow/timing.tcl $(FLOW_COMMON))
+	$(call stamp,$< $(SDC_FILES) flow/global_place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/timing.tcl $(FLOW_COMMON))
 
 $(STAMPS)/detail.sum: $(PNR_DIR)/6_global.odb FORCE
 	$(call stamp,$< $(SDC_FILES) flow/detail_place.tcl flow/timing.tcl $(FLOW_COMMON))

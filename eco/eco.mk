@@ -39,7 +39,7 @@ $(REVB_STAMPS)/pdn.sum: $(REVB_PNR)/3_pins.odb FORCE
 	$(call stamp,$< eco/pdn.tcl flow/pdn.tcl $(ECO_COMMON))
 
 $(REVB_STAMPS)/global.sum: $(REVB_PNR)/4_pdn.odb FORCE
-	$(call stamp,$< $(SDC_FILES) eco/global_place.tcl flow/timing.tcl $(ECO_COMMON))
+	$(call stamp,$< $(SDC_FILES) eco/global_place.tcl flow/regions.tcl flow/timing.tcl $(ECO_COMMON))
 
 $(REVB_STAMPS)/detail.sum: $(REVB_PNR)/6_global.odb FORCE
 	$(call stamp,$< $(SDC_FILES) eco/detail_place.tcl flow/detail_place.tcl flow/timing.tcl $(ECO_COMMON))

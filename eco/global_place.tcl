@@ -27,6 +27,8 @@ set place_density 0.62
 # First placement, for the scan_en tree
 # --------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] .. flow regions.tcl]
+
 global_placement -density $place_density -skip_routability
 
 # --------------------------------------------------------------------------

@@ -20,6 +20,8 @@ set_opt_config -keep_sizing_vt 1
 # Scan order from a first placement
 # --------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] regions.tcl]
+
 global_placement -density 0.65 -skip_routability
 
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -1,0 +1,175 @@
+# ==========================================================================
+# regions.tcl  Placement regions of the search and report units
+# ==========================================================================
+#
+# Sourced by both revisions' global placement before the first placement.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_llx [expr {double([$core xMin]) / $dbu}]
+set core_lly [expr {double([$core yMin]) / $dbu}]
+set core_urx [expr {double([$core xMax]) / $dbu}]
+set core_ury [expr {double([$core yMax]) / $dbu}]
+
+set bank_master [[ord::get_db] findMaster fakeram7_256x32]
+set bank_width  [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set band_end    [expr {$core_llx + 9 * (2 * $bank_width + $pair_channel)}]
+set rev_b_height [expr {[[odb::dbIntProperty_find $block rev_b_rows] getValue] * $row_height}]
+
+# Each region holds its members at this density, under the placement
+# target, so that the placer meets it inside the region too.
+set region_density 0.6
+
+# --------------------------------------------------------------------------
+# Members and their area
+# --------------------------------------------------------------------------
+
+proc cell_area {cells} {
+  global dbu
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+# Logic outside every unit (cells that synthesis or an earlier repair put at
+# the top level) joins a region when every cell it connects to lies in that
+# region, or a cone would be split across the fence. A cell that links a
+# region with any other logic stays free, since a fence would pull it away
+# from one side. Nets to more than 32 pins say nothing of where a cell
+# belongs.
+proc region_cells {units} {
+  global block
+  set region_of [dict create]
+  set loose {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[regexp {^(u_\w+)\.} $name -> unit]} {
+      if {[dict exists $units $unit]} {
+        dict set region_of $inst [dict get $units $unit]
+      } else {
+        dict set region_of $inst ""
+      }
+    } else {
+      lappend loose $inst
+    }
+  }
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set joined 0
+    foreach inst $loose {
+      if {[dict exists $region_of $inst]} {
+        continue
+      }
+      set votes [dict create]
+      set known 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour ne $inst && [dict exists $region_of $neighbour]} {
+            dict incr votes [dict get $region_of $neighbour]
+            incr known
+          }
+        }
+      }
+      dict for {region count} $votes {
+        if {$region ne "" && $count == $known} {
+          dict set region_of $inst $region
+          incr joined
+        }
+      }
+    }
+    if {$joined == 0} {
+      break
+    }
+  }
+  set members [dict create]
+  dict for {inst region} $region_of {
+    if {$region ne ""} {
+      dict lappend members $region $inst
+    }
+  }
+  return $members
+}
+
+# Boxes snap outward to sites and rows, inside the core.
+proc make_region {name cells x0 y0 x1 y1} {
+  global block dbu core_llx core_lly core_urx core_ury site_width row_height
+  set region [$block findRegion $name]
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+  set x0 [expr {max($core_llx, $core_llx + floor(($x0 - $core_llx) / $site_width + 1e-6) * $site_width)}]
+  set x1 [expr {min($core_urx, $core_llx + ceil(($x1 - $core_llx) / $site_width - 1e-6) * $site_width)}]
+  set y0 [expr {max($core_lly, $core_lly + floor(($y0 - $core_lly) / $row_height + 1e-6) * $row_height)}]
+  set y1 [expr {min($core_ury, $core_lly + ceil(($y1 - $core_lly) / $row_height - 1e-6) * $row_height)}]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  foreach inst $cells {
+    $region addInst $inst
+  }
+  puts [format "region %-8s %6d cells  %8.1f um2  x %7.2f to %7.2f  y %7.2f to %7.2f  density %.2f" \
+    $name [llength $cells] [cell_area $cells] $x0 $x1 $y0 $y1 \
+    [expr {[cell_area $cells] / (($x1 - $x0) * ($y1 - $y0))}]]
+}
+
+# --------------------------------------------------------------------------
+# Report region at the east edge
+# --------------------------------------------------------------------------
+
+# The packer, the report FIFO and the report reset synchronizer sit by
+# the rpt_* pins, in the east half of the strip east of the bands. The
+# quantizer fills the west half, between its frequency-domain banks and
+# the packer. Both are centred on the rpt_* pins.
+set rpt_low  1e9
+set rpt_high -1e9
+foreach bterm [$block getBTerms] {
+  if {[string match rpt_* [$bterm getName]]} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set rpt_low  [expr {min($rpt_low,  double([$box yMin]) / $dbu)}]
+    set rpt_high [expr {max($rpt_high, double([$box yMax]) / $dbu)}]
+  }
+}
+set rpt_centre [expr {($rpt_low + $rpt_high) / 2}]
+
+set strip_x0 [expr {$band_end + $macro_halo}]
+set strip_mid [expr {($strip_x0 + $core_urx) / 2}]
+
+set members [region_cells {u_packer report u_rpt_fifo report u_rst_rpt report u_quantizer quantize u_search search}]
+
+set cells  [dict get $members report]
+set height [expr {[cell_area $cells] / $region_density / ($core_urx - $strip_mid)}]
+make_region report $cells $strip_mid [expr {$rpt_centre - $height / 2}] $core_urx [expr {$rpt_centre + $height / 2}]
+
+set cells  [dict get $members quantize]
+set height [expr {[cell_area $cells] / $region_density / ($strip_mid - $strip_x0)}]
+make_region quantize $cells $strip_x0 [expr {$rpt_centre - $height / 2}] $strip_mid [expr {$rpt_centre + $height / 2}]
+
+# --------------------------------------------------------------------------
+# Search region west of the array
+# --------------------------------------------------------------------------
+
+# The search takes 512 bits a cycle from the channel banks and passes 57
+# bits to the packer, so it stays by the bank field. It spans the centre
+# band that the west pins are planned for, which lies inside the centre
+# band of either revision, and leaves the west end to the ingest and the
+# chn_* port registers.
+set ingest_width 16.0
+set centre_low  [expr {$core_lly + $bank_height + $macro_halo}]
+set centre_high [expr {$core_lly + $rev_b_height - $bank_height - $macro_halo}]
+set cells [dict get $members search]
+set width [expr {[cell_area $cells] / $region_density / ($centre_high - $centre_low)}]
+set x0 [expr {$core_llx + $ingest_width}]
+make_region search $cells $x0 $centre_low [expr {$x0 + $width}] $centre_high
