@@ -17,7 +17,7 @@ REVB_ENV     := REVA_DIR=$(REVA_DIR) RESULTS_DIR=$(REVB_PNR) REPORTS_DIR=$(REVB_
 ECO_COMMON := flow/common.tcl eco/keep_logic.tcl eco/threads.tcl
 
 .PHONY: revb-outline revb-place revb-cts revb-grt revb-route revb revb-compare-pins revb-check-pins revb-early revb-utilization \
-        revb-check-floorplan revb-scan-shift revb-reset-x revb-views
+        revb-check-floorplan revb-scan-shift revb-reset-x revb-views revb-clock-tree revb-worst-paths
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -210,3 +210,27 @@ revb-reset-x: $(REVB_NETLIST) $(RESET_CHECK) $(GATE_MODELS)
 	rm -rf $(REVB_CHECKS)/reset_x && mkdir -p $(REVB_CHECKS)/reset_x
 	SIMULATOR='$(SIMULATE)' python3 tests/reset/reset_x.py --netlist $(REVB_NETLIST) \
 	  --models $(GATE_MODELS) --work $(REVB_CHECKS)/reset_x | tee $(REVB_CHECKS)/reset_x/result.txt
+
+# --------------------------------------------------------------------------
+# Clock tree figures, one session a corner
+# --------------------------------------------------------------------------
+
+revb-clock-tree: $(REVB_REPORTS)/clock_tree.txt
+
+$(REVB_REPORTS)/clock_tree_%.txt: $(REVB_FINAL)/tortona_csi.odb $(REVB_PNR)/11_shift.spef $(SDC_FILES) scripts/clock_tree.tcl
+	CLOCK_DB=$< CLOCK_SPEF=$(REVB_PNR)/11_shift.spef CLOCK_CORNER=$* CLOCK_FILE=$@ \
+	  $(REVB_ENV) $(call RUN_STAGE,scripts/clock_tree.tcl,$(REVB_LOGS)/clock_tree_$*.log)
+
+$(REVB_REPORTS)/clock_tree.txt: $(foreach corner,$(VIEW_CORNERS),$(REVB_REPORTS)/clock_tree_$(corner).txt)
+	{ echo "Clock trees of $(REVB_FINAL)/tortona_csi.odb, function mode, derates off"; \
+	  head -1 $<; for file in $^; do sed -n '2,3p' $$file; done; tail -1 $<; } > $@
+
+# --------------------------------------------------------------------------
+# Worst endpoints
+# --------------------------------------------------------------------------
+
+revb-worst-paths: $(REVB_REPORTS)/worst_setup.txt $(REVB_REPORTS)/worst_hold.txt
+
+$(REVB_REPORTS)/worst_%.txt: $(REVB_FINAL)/tortona_csi.odb $(REVB_PNR)/11_shift.spef $(SYNTH_NETLIST) $(SDC_FILES) scripts/worst_paths.tcl
+	PATHS_DB=$< PATHS_SPEF=$(REVB_PNR)/11_shift.spef PATHS_SYNTH=$(SYNTH_NETLIST) PATHS_FILE=$@ PATHS_CHECK=$* \
+	  PATHS_COUNT=$(if $(filter setup,$*),20,10) $(REVB_ENV) $(call RUN_STAGE,scripts/worst_paths.tcl,$(REVB_LOGS)/worst_$*.log)

@@ -9,10 +9,13 @@ export FINAL_DIR VIEWS_DIR SHIFT_SDC_FILE
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# Parasitics of the last routed stage, for the clock and path reports
+CLOCK_SPEF ?= $(PNR_DIR)/11_eco.spef
+
 BACKEND_COMMON := flow/corners.tcl flow/clock_figures.tcl
 VIEW_CORNERS   := slow typical fast
 
-.PHONY: cts shift grt route eco final routed-picture views compare-pins worst-paths cell-breakdown
+.PHONY: cts shift grt route eco final routed-picture views compare-pins worst-paths cell-breakdown clock-tree
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -131,11 +134,13 @@ compare-pins:
 # Path and cell reports
 # --------------------------------------------------------------------------
 
-worst-paths: $(REPORTS_DIR)/worst_paths.txt
+# Twenty setup endpoints at the slow corner and ten hold endpoints at the
+# fast one, each with what closed it
+worst-paths: $(REPORTS_DIR)/worst_setup.txt $(REPORTS_DIR)/worst_hold.txt
 
-$(REPORTS_DIR)/worst_paths.txt: $(FINAL_DIR)/tortona_csi.odb $(PNR_DIR)/11_eco.spef $(SDC_FILES) scripts/worst_paths.tcl
-	PATHS_DB=$< PATHS_SPEF=$(PNR_DIR)/11_eco.spef PATHS_FILE=$@ \
-	  $(call RUN_STAGE,scripts/worst_paths.tcl,$(LOGS)/worst_paths.log)
+$(REPORTS_DIR)/worst_%.txt: $(FINAL_DIR)/tortona_csi.odb $(CLOCK_SPEF) $(SYNTH_NETLIST) $(SDC_FILES) scripts/worst_paths.tcl
+	PATHS_DB=$< PATHS_SPEF=$(CLOCK_SPEF) PATHS_SYNTH=$(SYNTH_NETLIST) PATHS_FILE=$@ PATHS_CHECK=$* \
+	  PATHS_COUNT=$(if $(filter setup,$*),20,10) $(call RUN_STAGE,scripts/worst_paths.tcl,$(LOGS)/worst_$*.log)
 
 CELL_STAGES := 1_floorplan 4_pdn 5_scan 6_global 7_placed 8_cts 8_shift 9_grt 10_route 11_eco
 CELLS_DIR   := $(RUN_DIR)/cells
@@ -148,3 +153,17 @@ $(CELLS_DIR)/%.txt: $(PNR_DIR)/%.odb scripts/list_cells.tcl
 
 $(REPORTS_DIR)/cell_breakdown.txt: $(foreach stage,$(CELL_STAGES),$(CELLS_DIR)/$(stage).txt) scripts/cell_breakdown.py
 	python3 scripts/cell_breakdown.py --cells $(CELLS_DIR) > $@
+
+# --------------------------------------------------------------------------
+# Clock tree figures, one session a corner
+# --------------------------------------------------------------------------
+
+clock-tree: $(REPORTS_DIR)/clock_tree.txt
+
+$(REPORTS_DIR)/clock_tree_%.txt: $(FINAL_DIR)/tortona_csi.odb $(CLOCK_SPEF) $(SDC_FILES) scripts/clock_tree.tcl
+	CLOCK_DB=$< CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$* CLOCK_FILE=$@ \
+	  $(call RUN_STAGE,scripts/clock_tree.tcl,$(LOGS)/clock_tree_$*.log)
+
+$(REPORTS_DIR)/clock_tree.txt: $(foreach corner,$(VIEW_CORNERS),$(REPORTS_DIR)/clock_tree_$(corner).txt)
+	{ echo "Clock trees of $(FINAL_DIR)/tortona_csi.odb, function mode, derates off"; \
+	  head -1 $<; for file in $^; do sed -n '2,3p' $$file; done; tail -1 $<; } > $@

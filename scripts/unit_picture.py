@@ -62,6 +62,24 @@ def unit_of(name, master):
     return "buffers"
 
 
+def read_regions(path):
+    """Boxes of the DEF's placement regions, by name."""
+    regions = {}
+    inside = False
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "REGIONS":
+            inside = True
+        elif words[0] == "COMPONENTS" or (inside and words[:2] == ["END", "REGIONS"]):
+            break
+        elif inside and words[0] == "-":
+            numbers = [int(value) for value in re.findall(r"-?\d+", line.split(None, 2)[2])]
+            regions[words[1]] = [tuple(numbers[index:index + 4]) for index in range(0, len(numbers) - 3, 4)]
+    return regions
+
+
 def pin_group(name):
     for label, pattern, colour in PIN_GROUPS:
         if re.match(pattern, name):
@@ -184,6 +202,19 @@ def main():
     # Macros, outlined and labelled by kind
     text_size = 0.015 * (die_x1 - die_x0)
     labels = canvas.layer(0x000000, on_top=True)
+
+    # Placement regions, outlined and named
+    regions = read_regions(args.def_path)
+    if regions:
+        frame = canvas.layer(0x000000, hollow=True, width=3, on_top=True)
+        for name, boxes in sorted(regions.items()):
+            for box in boxes:
+                x0, y0, x1, y1 = (value / layout.units for value in box)
+                canvas.box(frame, x0, y0, x1, y1)
+                canvas.text(labels, name, x0 + 0.5, y1 - 1.2 * text_size, 0.8 * text_size)
+    if regions:
+        legend.append(("Regions", None, None))
+        legend.append((f"placement regions  {len(regions)}", 0x000000, frame))
     legend.append(("Macros", None, None))
     for (kind, boxes), colour in zip(sorted(macros.items()), MACRO_COLOURS * 4):
         layer = canvas.layer(0xffffff, frame=colour, width=2)

@@ -1,11 +1,15 @@
 # ==========================================================================
-# worst_paths.tcl  Worst setup endpoints of a routed layout
+# worst_paths.tcl  Worst setup or hold endpoints of a routed layout
 # ==========================================================================
 #
-# Run as a flow stage with PATHS_DB, PATHS_SPEF and PATHS_FILE set (make
-# worst-paths). PATHS_COUNT gives the number of endpoints (30).
+# Run as a flow stage with PATHS_DB, PATHS_SPEF, PATHS_SYNTH and PATHS_FILE
+# set (make worst-paths). PATHS_CHECK is setup (slow corner, the default)
+# or hold (fast corner), and PATHS_COUNT the number of endpoints (30).
 
-set corner_names {slow}
+set check [expr {[info exists ::env(PATHS_CHECK)] ? $::env(PATHS_CHECK) : "setup"}]
+set corner [dict get {setup slow hold fast} $check]
+set path_delay [dict get {setup max hold min} $check]
+set corner_names [list $corner]
 source [file join [file dirname [info script]] .. flow corners.tcl]
 source [file join [file dirname [info script]] .. flow clock_figures.tcl]
 
@@ -20,12 +24,30 @@ read_sdc $::env(SDC_FILE)
 set count [expr {[info exists ::env(PATHS_COUNT)] ? $::env(PATHS_COUNT) : 30}]
 
 # --------------------------------------------------------------------------
+# Cells as synthesized
+# --------------------------------------------------------------------------
+
+# A cell of a path that synthesis did not make was added by a repair, and
+# one whose master changed was sized or swapped to another threshold.
+set synthesized [dict create]
+set netlist [open $::env(PATHS_SYNTH)]
+while {[gets $netlist line] >= 0} {
+  if {[regexp {^\s*(\S+_ASAP7_75t_\S+)\s+\\?(\S+)\s*\($} $line -> master name]} {
+    dict set synthesized [string map {\\ {}} $name] $master
+  }
+}
+close $netlist
+if {[dict size $synthesized] == 0} {
+  error "no cells read from $::env(PATHS_SYNTH)"
+}
+
+# --------------------------------------------------------------------------
 # Register tree mean
 # --------------------------------------------------------------------------
 
 set tree_mean [dict create]
 foreach clock {clk clk_rpt} {
-  dict set tree_mean $clock [mean_clock_arrival $clock slow]
+  dict set tree_mean $clock [mean_clock_arrival $clock $corner]
 }
 
 proc is_register {cell} {
@@ -34,7 +56,8 @@ proc is_register {cell} {
 
 # Early and late rising arrival at a clock pin
 proc clock_arrival {pin clock} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  global corner
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     return [list "" ""]
   }
@@ -45,8 +68,8 @@ proc clock_arrival {pin clock} {
 # One line a path
 # --------------------------------------------------------------------------
 
-set columns {rank slack_ps at_mean stages slvt_pc launch capture cap_mean late_buf start end end_cell}
-set line_format "%-6s %8s %8s %6s %6s %8s %8s %8s %-11s  %-62s %-62s %s"
+set columns {rank slack_ps at_mean stages slvt_pc added resized launch capture cap_mean late_buf closed_by start end end_cell}
+set line_format "%-6s %8s %8s %6s %6s %5s %7s %8s %8s %8s %-11s %-24s  %-62s %-62s %s"
 
 proc number {value} {
   expr {$value eq "" ? "-" : [format %.1f $value]}
@@ -57,12 +80,14 @@ proc number {value} {
 # check uses them. at_mean is the slack with the capture register moved to
 # the mean (midway) arrival of its clock's register tree.
 proc path_line {rank path_end} {
-  global tree_mean line_format
+  global tree_mean line_format synthesized
   set slack [get_property $path_end slack]
   set start_pin [get_property $path_end startpoint]
   set end_pin [get_property $path_end endpoint]
 
   set cells {}
+  set added 0
+  set resized 0
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
@@ -70,7 +95,14 @@ proc path_line {rank path_end} {
     }
     set cell [get_cells -of_objects $pin]
     if {![is_register $cell]} {
-      lappend cells [get_property $cell ref_name]
+      set master [get_property $cell ref_name]
+      lappend cells $master
+      set name [string map {\\ {}} [get_full_name $cell]]
+      if {![dict exists $synthesized $name]} {
+        incr added
+      } elseif {[dict get $synthesized $name] ne $master} {
+        incr resized
+      }
     }
   }
   set stages [llength $cells]
@@ -108,8 +140,22 @@ proc path_line {rank path_end} {
     }
   }
 
-  format $line_format $rank [number $slack] [number $at_mean] $stages [format %.0f $share] \
-    [number $launch] [number $capture] [number $capture_mean] $late_buffer \
+  set closed_by {}
+  if {$late_buffer ne "-"} {
+    lappend closed_by late-clock
+  }
+  if {$added} {
+    lappend closed_by buffering
+  }
+  if {$resized} {
+    lappend closed_by sizing
+  }
+  if {![llength $closed_by]} {
+    lappend closed_by no-change
+  }
+
+  format $line_format $rank [number $slack] [number $at_mean] $stages [format %.0f $share] $added $resized \
+    [number $launch] [number $capture] [number $capture_mean] $late_buffer [join $closed_by +] \
     [get_full_name $start_pin] [get_full_name $end_pin] $end_ref
 }
 
@@ -118,12 +164,12 @@ proc path_line {rank path_end} {
 # --------------------------------------------------------------------------
 
 set out [open $::env(PATHS_FILE) w]
-puts $out [format "slow corner, function mode, register-tree mean latency clk %.1f ps, clk_rpt %.1f ps" \
-  [dict get $tree_mean clk] [dict get $tree_mean clk_rpt]]
+puts $out [format "%s, %s corner, function mode, register-tree mean latency clk %.1f ps, clk_rpt %.1f ps" \
+  $check $corner [dict get $tree_mean clk] [dict get $tree_mean clk_rpt]]
 puts $out ""
 puts $out [format $line_format {*}$columns]
 
-set ranked [lmap path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1] {
+set ranked [lmap path_end [find_timing_paths -path_delay $path_delay -group_path_count $count -endpoint_path_count 1] {
   list [get_property $path_end slack] $path_end
 }]
 set rank 0
@@ -146,7 +192,7 @@ foreach buffer [get_cells eco_skew_*] {
       if {[get_property $data_pin is_clock] || ![regexp {/(D|SI|SE)$} [get_full_name $data_pin]]} {
         continue
       }
-      set path_end [find_timing_paths -path_delay max -to $data_pin -group_path_count 1]
+      set path_end [find_timing_paths -path_delay $path_delay -to $data_pin -group_path_count 1]
       if {$path_end ne "" && [regexp {/D$} [get_full_name $data_pin]]} {
         puts $out [path_line [incr rank] $path_end]
       }
