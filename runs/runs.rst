@@ -60,12 +60,10 @@ The whole sign-off run S7 on B8 then failed electrical on the loads of one
 scan_en trunk net (328.6 ps against 320 ps), which the flow had read at
 315.7 ps. B9 gives that net a twin driver in the same stage and is the
 layout of revision B's release.
-Records:
-``first_synthesis.rst`` (A1), ``revb_placement.rst`` (B1), ``revb_eco.rst``
-(B3 to B9) and
-``signoff_a6.rst`` (sign-off runs S1 to S4 on A3 to A6),
-``signoff_a7.rst`` (S5 on A7) and ``signoff_release.rst`` (S6 to S12 on
-A8, B8 and B9).
+The run records are "Run A1: Trial Synthesis and BEAMS", "Run B1:
+Revision B Placement", "Runs B3 to B9: Revision B ECO", "Runs S1 to S5:
+Full Sign-off of the Routed Revision A" (sign-off runs on A3 to A7) and
+"Runs S6 to S12: Sign-off of Revisions A and B" (A8, B8 and B9).
 The worst setup paths of A7 by cone are in the run record "Layout A7:
 Worst Setup Endpoints", and the cells that the flow adds to the netlist,
 by kind and stage, with the margin changes that cut them, in "Layout A7:
