@@ -21,7 +21,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # The logic fills 54% of the room that the banks leave, against 47% in
 # revision A. A target a little under that of revision A spreads it into
 # the pair channels and the east corners before the centre band fills.
-set place_density 0.62
+set place_density  0.62
+set region_density $place_density
 
 # --------------------------------------------------------------------------
 # First placement, for the scan_en tree

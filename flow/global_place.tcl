@@ -20,9 +20,11 @@ set_opt_config -keep_sizing_vt 1
 # Scan order from a first placement
 # --------------------------------------------------------------------------
 
+set place_density  0.65
+set region_density $place_density
 source [file join [file dirname [info script]] regions.tcl]
 
-global_placement -density 0.65 -skip_routability
+global_placement -density $place_density -skip_routability
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
@@ -30,7 +32,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Placement for timing and routes
 # --------------------------------------------------------------------------
 
-global_placement -skip_initial_place -density 0.65 -timing_driven -routability_driven
+global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven
 
 estimate_parasitics -placement
 buffer_ports

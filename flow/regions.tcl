@@ -18,9 +18,11 @@ set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set band_end    [expr {$core_llx + 9 * (2 * $bank_width + $pair_channel)}]
 set rev_b_height [expr {[[odb::dbIntProperty_find $block rev_b_rows] getValue] * $row_height}]
 
-# Each region holds its members at this density, under the placement
-# target, so that the placer meets it inside the region too.
-set region_density 0.6
+# Each region holds its members at the placement target of the stage that
+# sources this file, so that the placer meets it inside the region too.
+if {![info exists region_density]} {
+  error "regions.tcl needs region_density"
+}
 
 # --------------------------------------------------------------------------
 # Members and their area
@@ -38,10 +40,12 @@ proc cell_area {cells} {
 
 # Logic outside every unit (cells that synthesis or an earlier repair put at
 # the top level) joins a region when every cell it connects to lies in that
-# region, or a cone would be split across the fence. A cell that links a
-# region with any other logic stays free, since a fence would pull it away
-# from one side. Nets to more than 32 pins say nothing of where a cell
-# belongs.
+# region, or a cone would be split across the fence. A cell that touches a
+# port, a free cell or another region stays free, since a fence would pull
+# it away from one side. Nets to more than 32 pins say nothing of where a
+# cell belongs. The frequency-domain bank wrappers (clock gates and
+# multiplexers) stay free too, by their banks, which revision B moves next
+# to the bands.
 proc region_cells {units} {
   global block
   set region_of [dict create]
@@ -53,7 +57,7 @@ proc region_cells {units} {
     }
     set name [$inst getName]
     if {[regexp {^(u_\w+)\.} $name -> unit]} {
-      if {[dict exists $units $unit]} {
+      if {[dict exists $units $unit] && ![regexp {^u_quantizer\.g_fd\[\d+\]\.u_bank\.} $name]} {
         dict set region_of $inst [dict get $units $unit]
       } else {
         dict set region_of $inst ""
@@ -70,18 +74,30 @@ proc region_cells {units} {
       }
       set votes [dict create]
       set known 0
+      set open 0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
           continue
         }
+        if {[llength [$net getBTerms]]} {
+          incr open
+        }
         foreach other [$net getITerms] {
           set neighbour [$other getInst]
-          if {$neighbour ne $inst && [dict exists $region_of $neighbour]} {
+          if {$neighbour eq $inst} {
+            continue
+          }
+          if {[dict exists $region_of $neighbour]} {
             dict incr votes [dict get $region_of $neighbour]
             incr known
+          } else {
+            incr open
           }
         }
+      }
+      if {$open} {
+        continue
       }
       dict for {region count} $votes {
         if {$region ne "" && $count == $known} {
