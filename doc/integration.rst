@@ -79,17 +79,24 @@ Pins                                                   Edge    Layers   Position
 =====================================================  ======  =======  ======================
 ``chn_*``                                              west    M4, M6   y 54.012 to 103.932
 ``sb_*``                                               north   M5, M7   x 235.644 to 242.576
-``clk_rpt``, ``rpt_*``, ``rst_rpt_n``                  east    M4, M6   y 65.532 to 91.644
-``scan_in[7]``, ``scan_out[7]``                        east    M4, M6   y 92.048 to 92.412
-``scan_in[6:0]``, ``scan_out[6:0]``                    north   M5, M7   x 38.652 to 194.960
+``clk_rpt``, ``rpt_*``                                 east    M4, M6   y 66.108 to 91.856
 ``clk``, ``rst_n``, ``scan_en``, ``test_mode``         south   M5       x 138.876 to 143.484
+``scan_in[6:0]``, ``scan_out[6:0]``                    south   M5, M7   x 38.652 to 220.688
+``scan_in[7]``, ``rst_rpt_n``, ``scan_out[7]``         south   M5, M7   x 269.052 to 272.124
 ``VDD``, ``VSS``                                       area    M9       50 straps each
 =====================================================  ======  =======  ======================
 
-``make revb-compare-pins`` compares the two final DEF files and fails on
-any pin that moves on the west, east or south edge, or that changes its
-order or x position on the north edge. It is first run on a copy of the
-layout with ``chn_data[0]`` moved by one M4 track, where it must fail.
+The north edge holds the ``sb_*`` sideband alone. Clock, resets and scan
+enter from the south. The core chains' pins lie in pairs over the pair
+channels of the south macro band, and the report chain and ``rst_rpt_n``
+east of that band, below the report logic. ``make revb-compare-pins``
+compares the two final DEF files and fails on any pin that moves on the
+west, east or south edge, or that changes its order or x position on the
+north edge. It is first run on a copy of the layout with ``chn_data[0]``
+moved by one M4 track, where it must fail. ``make check-floorplan`` holds
+every port to the edge that the requirements give it, and is first seen
+to fail on a copy of the layout with ``scan_in[0]`` moved to the north
+edge.
 
 4 Clocks and resets
 ===================
@@ -134,7 +141,7 @@ Ports           Clock        Budget      Edge
 ``chn_*``       ``clk``      433 ps      west, inside revision B's centre band
 ``sb_*``        ``clk``      300 ps      north, east of the north macro band
 ``rpt_*``       ``clk_rpt``  814 ps      east, below 85% of the base core height
-every port      shift clock  1.0 ns      scan in and out on the north and east edges
+every port      shift clock  1.0 ns      scan in and out on the south edge
 ==============  ===========  ==========  ==========================================
 
 Every input is taken as driven by ``BUFx4_ASAP7_75t_L`` and every output

@@ -453,15 +453,23 @@ of about 280 x 175 um.
 * Each pair channel holds its banks' write and read registers and that
   point's share of the distribution and read pipeline.
 * The west end of the centre band holds the ``chn_*`` pin registers, skid
-  buffer and parser. The centre band holds the write distribution, the read
-  multiplexers and the MAC array at mid-width, with the sorter and the four
-  ``fakeram7_64x28`` banks east of the array.
-* East of the bands are the quantizer, search and packer, and the east edge
-  holds ``csi_rpt_fifo`` and the ``rpt_*`` registers.
-* West pins lie inside revision B's centre band, on M4 and M6. East pins lie
-  below 85% of the base core height. North pins lie over a pair channel or
-  east of the north band. South pins lie near mid-width, where the clock root
-  is.
+  buffer and parser, with the search unit east of them. The centre band
+  holds the write distribution, the read multiplexers and the MAC array at
+  mid-width, with the sorter and the four ``fakeram7_64x28`` banks east of
+  the array.
+* The strip east of the bands holds the rest of the report path. Its west
+  half holds the quantizer, beside its frequency-domain banks. Its east half
+  holds the packer, ``csi_rpt_fifo`` with the ``rpt_*`` registers and the
+  report reset synchronizer, level with the ``rpt_*`` pins.
+* West pins lie inside revision B's centre band, on M4 and M6. East pins
+  (``rpt_*`` and ``clk_rpt``) lie below 85% of the base core height. North
+  pins are the ``sb_*`` sideband alone, east of the north band. South pins
+  are the clock, both resets and scan. ``clk``, ``rst_n``, ``scan_en`` and
+  ``test_mode`` lie near mid-width over pair channel 5, where the clock root
+  is. Each core chain's ``scan_in`` and ``scan_out`` share one pair channel
+  (chains 0 to 3 over channels 1 to 4, chains 4 to 6 over channels 6 to 8),
+  and ``scan_in[7]``, ``rst_rpt_n`` and ``scan_out[7]`` lie east of the
+  south band, below the report region.
 
 Signals route on M1 to M7, and M8 and M9 carry power. The grid has rails on
 M1 and M2, straps on M5 to M7 and wide M8 and M9 straps, fed from bumps
@@ -505,10 +513,10 @@ and south pins keep their exact coordinates, and the north pins keep their
 order and x positions on the new edge.
 
 Both macro bands keep their width and stay flush with the north and south
-core edges, because the west pins, the north scan pins over the pair
-channels and the sideband pins east of the north band are fixed. The strip
-therefore comes out of the centre band alone, which falls from 91.0 um to
-71.5 um (21%) while the core loses 11%. When revision B was first placed with
+core edges, because the west and south pins and the sideband pins east of
+the north band are fixed. The strip
+therefore comes out of the centre band alone, which falls from 90.9 um to
+78.8 um (13%) while the core loses 6.9%. When revision B was first placed with
 revision A's floorplan compressed, the centre band held 60.0% cell density
 and the regions east of the bands 60 to 65%, against 56.7% and 29 to 58% in
 revision A, while the pair channels were 41% full. The first routed trial missed setup by 24 ps and
@@ -556,3 +564,58 @@ function mode and keeps 25 ps at the chain heads alone, which take
 The grid is that of revision A. Its bump rows stay centred on the two macro
 bands, so the north row moves down with the north band by the 12.15 um
 strip, to a centre at 142.89 um (straps at 134.89, 142.89 and 150.89 um).
+
+5.2 Unit placement
+------------------
+
+The nets between the units follow the data flow. They were counted on
+layout A8 by the project's unit report, which follows nets through the
+buffers and inverters that the flow and synthesis add and leaves out clock,
+scan and nets that reach more than eight units. The largest counts of the
+back end are listed below.
+
+====================  ====================  ====  ==========================================
+Unit                  Unit                  Nets  Signals
+====================  ====================  ====  ==========================================
+``u_packer``          ``u_rpt_fifo``        454   FIFO write data, space and report state
+``u_chan_store``      ``u_search``          267   search read of the channel banks
+``u_mac_array``       ``u_packer``          177   selected beams and bases
+``u_packer``          ``u_regs``            104   register read reply, drop and report counts
+``u_rpt_fifo``        ``rpt_*`` pins        67    report stream
+``u_packer``          ``u_quantizer``       64    strongest coefficients, code read port
+``u_packer``          ``u_search``          57    search result
+``u_mac_array``       ``u_quantizer``       37    frequency-domain bank writes
+``u_quantizer``       ``u_search``          1     none of the data path
+====================  ====================  ====  ==========================================
+
+The search therefore takes no data from the quantizer. It reads the
+channel banks at 512 bits a cycle and passes 57 bits on, so it belongs by
+the bank field and not east of the bands, where the read bus would cross
+the die. It lies in the centre band between the ingest and the MAC array.
+The quantizer and the packer take their data from the east end of the
+array, and the packer feeds the report FIFO, whose read side drives the
+east pins. The packer, the FIFO and the report registers are therefore kept
+together at the east edge, and the quantizer between them and its banks.
+The register read reply and the search result (161 nets) then cross the
+die to the packer. The search result is register to register. The reply
+starts at the ingest's address register and passes the register file's
+read multiplexer, about eight levels of logic, on its way across.
+
+Global placement holds each of these units in a region of its own, which
+no other cell may enter. Each region is sized to hold its cells at the
+revision's placement target (0.65 in revision A, 0.62 in revision B), so
+that the placer meets its target inside the region and the rest of the
+core keeps its own density. Each is derived from the floorplan in both
+revisions. Logic at the top level joins a region only when every cell it
+connects to lies in that region, and the frequency-domain bank wrappers
+stay free, by their banks.
+
+=========  ==============================================  ==========================================
+Region     Members                                         Box
+=========  ==============================================  ==========================================
+report     ``u_packer``, ``u_rpt_fifo``, ``u_rst_rpt``     east half of the strip east of the bands,
+                                                           centred on the ``rpt_*`` pins
+quantize   ``u_quantizer``                                 west half of that strip, centred likewise
+search     ``u_search``                                    centre band, from 16 um east of the west
+                                                           core edge
+=========  ==============================================  ==========================================
