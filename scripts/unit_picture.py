@@ -260,8 +260,11 @@ def main():
         edges = ", ".join(f"{edge} {count}" for edge, count in group["edges"].most_common())
         legend.append((f"{label}  ({edges})", group["colour"], layer))
 
-    # Legend east of the die
+    # Legend east of the die, its lines closer where the die is short
     step = 1.45 * text_size
+    headers = sum(1 for _, colour, _ in legend if colour is None)
+    room = (die_y1 - die_y0) + 2 * mark
+    step = min(step, room / (len(legend) + 1 + 0.4 * headers))
     legend_x = die_x1 + 2.5 * mark
     y = die_y1 + mark - step
     widest = 0
