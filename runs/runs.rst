@@ -13,28 +13,36 @@ uncertainty; sign-off figures are in the run records. Overflow is the count
 of global-route gcell edges over capacity after the router's last pass,
 which detailed routing then cleared.
 
-======  =======  ============  ========  =======  =======  ========  ====  ==========================
-Run     Commit   Stage         WNS ps    TNS ps   Hold ps  Overflow  DRC   Area
-======  =======  ============  ========  =======  =======  ========  ====  ==========================
-A1-b2   07dab49  placed        +4.5      0        +11.0    0         -     146,316 cells, 62.3%
-A1-b1   d703491  placed        +18.6     0        +7.5     -         -     111,465 cells, 62.1%
-A2-b1   1255691  routed, ECO   +6.0      0        +7.9     59        0     65% (flow estimate)
-A3-b1   c240ffd  routed, ECO   +5.0      0        +5.4     80        0     124,468 cells, 64.6%
-B1-b1   c240ffd  placed        +9.0      0        +7.4     -         -     111,609 cells, 69.6%
-A4-b1   c4defce  routed, ECO   +5.0      0        +8.2     618       0     67% (flow estimate)
-A5-b1   7dca8be  routed, ECO   -5.5      -39      +14.8    706       0     67% (flow estimate)
-A6-b1   e1ca1f6  routed, ECO   +2.4      0        +9.2     706       0     148,325 cells, 68.7%
-B2-b1   607f549  routed, ECO   -24.4     -        +10.9    1,774     0     150,817 cells, 77.3%
-B3-b1   -        routed, ECO   +5.7      0        +7.5     2,284     4     135,135 cells, 74.48%
-B4-b1   -        routed, ECO   -39.4     -3,735   +0.2     2,198     0     133,908 cells, 74.17%
-B5-b1   -        routed, ECO   -6.4      -9       +0.4     1,721     0     135,905 cells, 74.72%
-A8-b1   dc1a652  routed, ECO   +5.7      0        +5.1     26        0     138,567 cells, 68.29%
-B6-b1   3482620  placed        +7.2      0        +11.0    -         -     124,128 cells, 70.24%
-B6-b1   3482620  global route  -9.8      -20      +8.2     120       -     74% (flow estimate)
-B7-b1   3482620  routed, ECO   +6.0      0        +6.4     120       0     140,338 cells, 73.61%
-B8-b1   26813b8  shift patch   +6.0      0        +6.4     120       0     140,338 cells, 73.61%
-B9-b1   c5b7e1d  shift patch   +6.0      0        +6.4     120       0     140,339 cells, 73.61%
-======  =======  ============  ========  =======  =======  ========  ====  ==========================
+=======  =======  ============  ========  =======  =======  ========  ====  ==========================
+Run      Commit   Stage         WNS ps    TNS ps   Hold ps  Overflow  DRC   Area
+=======  =======  ============  ========  =======  =======  ========  ====  ==========================
+A1-b2    07dab49  placed        +4.5      0        +11.0    0         -     146,316 cells, 62.3%
+A1-b1    d703491  placed        +18.6     0        +7.5     -         -     111,465 cells, 62.1%
+A2-b1    1255691  routed, ECO   +6.0      0        +7.9     59        0     65% (flow estimate)
+A3-b1    c240ffd  routed, ECO   +5.0      0        +5.4     80        0     124,468 cells, 64.6%
+B1-b1    c240ffd  placed        +9.0      0        +7.4     -         -     111,609 cells, 69.6%
+A4-b1    c4defce  routed, ECO   +5.0      0        +8.2     618       0     67% (flow estimate)
+A5-b1    7dca8be  routed, ECO   -5.5      -39      +14.8    706       0     67% (flow estimate)
+A6-b1    e1ca1f6  routed, ECO   +2.4      0        +9.2     706       0     148,325 cells, 68.7%
+B2-b1    607f549  routed, ECO   -24.4     -        +10.9    1,774     0     150,817 cells, 77.3%
+B3-b1    -        routed, ECO   +5.7      0        +7.5     2,284     4     135,135 cells, 74.48%
+B4-b1    -        routed, ECO   -39.4     -3,735   +0.2     2,198     0     133,908 cells, 74.17%
+B5-b1    -        routed, ECO   -6.4      -9       +0.4     1,721     0     135,905 cells, 74.72%
+A8-b1    dc1a652  routed, ECO   +5.7      0        +5.1     26        0     138,567 cells, 68.29%
+B6-b1    3482620  placed        +7.2      0        +11.0    -         -     124,128 cells, 70.24%
+B6-b1    3482620  global route  -9.8      -20      +8.2     120       -     74% (flow estimate)
+B7-b1    3482620  routed, ECO   +6.0      0        +6.4     120       0     140,338 cells, 73.61%
+B8-b1    26813b8  shift patch   +6.0      0        +6.4     120       0     140,338 cells, 73.61%
+B9-b1    c5b7e1d  shift patch   +6.0      0        +6.4     120       0     140,339 cells, 73.61%
+A9a-b1   -        routed, ECO   +4.4      0        +7.4     95        0     -
+A9b-b1   -        routed, ECO   +5.5      0        +2.9     259       0     -
+A9c-b1   9e13771  routed, ECO   +6.0      0        +5.5     55        0     -
+B10a-b1  -        clock tree    -174.6    -        +0.7     -         -     -
+B10b-b1  -        global route  -87.6     -        +7.9     94        -     -
+B10c-b1  9e13771  routed        -86.1     -        +5.0     375       -     -
+A9-b1    5cccea9  routed, ECO   +5.2      0        +6.8     130       0     144,375 cells, 69.39%
+B10-b1   5cccea9  shift patch   +3.8      0        +7.3     341       0     144,830 cells, 74.24%
+=======  =======  ============  ========  =======  =======  ========  ====  ==========================
 
 A3 was built again from commit 89d05dc with the same figures. A4 gated
 every macro clock, took the reset bypass to kit cells and strengthened the
@@ -60,11 +68,18 @@ The whole sign-off run S7 on B8 then failed electrical on the loads of one
 scan_en trunk net (328.6 ps against 320 ps), which the flow had read at
 315.7 ps. B9 gives that net a twin driver in the same stage and is the
 layout of revision B's release.
+A9a to A9 and B10a to B10 moved the scan pins and ``rst_rpt_n`` to the
+south edge and fenced the search, the quantizer and the report logic in
+placement regions. They differ in which top-level logic joins a region
+and in the regions' density. A9 and B10 are the layouts of release 1.1.
 The run records are "Run A1: Trial Synthesis and BEAMS", "Run B1:
 Revision B Placement", "Runs B3 to B9: Revision B ECO", "Runs S1 to S5:
 Full Sign-off of the Routed Revision A" (sign-off runs on A3 to A7) and
-"Runs S6 to S12: Sign-off of Revisions A and B" (A8, B8 and B9).
+"Runs S6 to S12: Sign-off of Revisions A and B" (A8, B8 and B9),
+"Runs A9 and B10: South Scan Pins and Report Path Regions" and "Runs S13
+to S16: Sign-off of Release 1.1".
 The worst setup paths of A7 by cone are in the run record "Layout A7:
-Worst Setup Endpoints", and the cells that the flow adds to the netlist,
+Worst Setup Endpoints", those of A9 and B10 with their worst hold
+endpoints in "Layouts A9 and B10: Worst Endpoints", and the cells that the flow adds to the netlist,
 by kind and stage, with the margin changes that cut them, in "Layout A7:
 Added Cells and the Flow's Margins".
