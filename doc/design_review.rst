@@ -319,3 +319,95 @@ occupancy (208 of 256 words), the 64-word frequency-domain bank, the grid
 row of 53,248 cycles (of the first array), the macro area, the report stream rate (37 words for
 the largest report), the west and north port timing and the SRAM read path
 into the bank register showed no fault.
+
+3 Pin edges and unit regions
+============================
+
+The move of the scan pins and ``rst_rpt_n`` to the south edge and the
+placement regions of the report path (Specification 5 and 5.2) were
+reviewed by a reader who had no part in them, with the requirements, the
+specification, the pin and region scripts and the placed and routed trial
+layouts. The reader worked the chain heads' hold from the south pins, the
+shift-mode reset bypass from ``rst_rpt_n``, the report path's worst setup
+paths, the regions on revision B's shorter core and the north pins of
+revision B. The faults found are listed below. Runs are those of the run
+record "Runs A9 and B10: South Scan Pins and Report Path Regions".
+
+.. list-table:: Review findings of the pin and region change
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - P1
+     - On trial B10b a top-level flow-control gate of the ingest
+       (``_3700_``) joined the report region by a majority of its nets. The
+       skid enable ran from ``u_ingest.skid_count[0]`` at x = 111 um to the
+       region edge at x = 257 um and back to the write distribution's clock
+       gate at x = 16 um (-87.6 ps at global route).
+     - High
+     - Top-level logic joins a region only when every cell it connects to
+       lies in that region and it touches no port and no free cell.
+     - B10 places at +14.9 ps before legalization, and ``_3700_`` and its
+       driver are free in A9 and B10. Setup in sign-off runs S13 and S14.
+   * - P2
+     - Specification 5.2 called the register read reply register to
+       register. It starts at the ingest's address register and passes the
+       register file's read multiplexer, eight levels of logic over about
+       254 um (+50.3 ps on trial A9a).
+     - Medium
+     - Specification 5.2 corrected. The RTL stays frozen, so the path is
+       closed by buffering and sizing.
+     - Setup in sign-off runs S13 and S14, where no reply path is among the
+       worst endpoints (run record "Layouts A9 and B10: Worst Endpoints").
+   * - P3
+     - The quantize region took the frequency-domain bank wrappers (clock
+       gates, address and data multiplexers), which revision B moves next
+       to the bands. On trial B10b all four clock gates sat on the region
+       edge at x = 233.6 um, 34 to 60 um from their banks, and the bank
+       write slack fell from 73.0 ps to 36.7 ps.
+     - Medium
+     - The bank wrappers stay out of the region, by their banks.
+     - B10, bank write paths in sign-off run S14.
+   * - P4
+     - Regions held at 60% left the rest of revision B's core at 62.58%,
+       above its 0.62 target, which the placer then raised to 0.63. The
+       pair channels ended 81% full (59% and 62% in revision A).
+     - Low
+     - Each region holds its cells at the revision's own placement target
+       (0.65 in A, 0.62 in B).
+     - Placement trials on B10c's outline: +13.7 ps at 0.62 against
+       -13.8 ps at 0.60.
+   * - P5
+     - Each core chain's pins share one pair channel, but its flops are an
+       equal share of the core flops by x, so a head or tail can lie far
+       from its pins (chain 6 of A9 lies east of x = 242 um, its pins at
+       218.7 and 220.7 um; a tail of B10 is 147 um from ``scan_out[0]``).
+     - Low
+     - None. The shift clock and the 1.0 ns scan port budget cover the
+       distance. The chain heads held by 19.8 ps or more on the trials, and
+       shift-mode hold holds by +6.6 ps (A9) and +6.9 ps (B10) over every
+       path.
+     - Shift-mode setup and hold in sign-off runs S13 and S14,
+       ``make scan-shift`` and ``make revb-scan-shift``.
+   * - P6
+     - Specification 5.1 gave the centre band as falling from 91.0 to
+       71.5 um while the core loses 11%, figures of the 576-row trials.
+     - Low
+     - Corrected to 90.9 to 78.8 um and 6.9% for 603 rows.
+     - Specification 5.1.
+
+The reader found no fault in the other cases. Each chain head holds by
+25.0 to 38.0 ps on trial A9a and 19.8 to 33.7 ps on the revision B trial,
+the thinnest being the report chain head, 73 um from ``scan_in[7]``. The
+shift-mode bypass from ``rst_rpt_n`` reaches its farthest report-domain
+register (99.3 um away on A9a) at 362.9 ps against the 667 ps bound. The
+bypass from ``rst_n`` under the same bound is thinner (+33.8 ps on A9a,
++0.65 ps on the revision B trial). All three regions lie inside revision
+B's core, at least 18.4 um from the moved frequency-domain banks. Revision
+B differs from revision A only in the ten ``sb_*`` pins, which move down by
+the 12.15 um strip with their order and x kept, and no scan or reset pin
+lies on the north edge of either revision.

@@ -18,9 +18,9 @@ the report format are in the interface specification (Tortona-CSI
 Interface), and the behaviour and floorplan in the block specification
 (Tortona-CSI Specification).
 
-Both revisions are signed off: revision A by sign-off run S6 on layout
-A8 and revision B by run S8 on layout B9. Section 8 gives the run that each figure
-below rests on.
+Both revisions are signed off: revision A by sign-off run S13 on layout
+A9 and revision B by run S14 on layout B10. Section 8 gives the run that
+each figure below rests on.
 
 2 Revisions
 ===========
@@ -124,6 +124,36 @@ function mode), and the two sides leave reset up to 4 ``clk`` or 3
 ``clk_rpt`` cycles apart. A core reset alone closes an open report with
 one abort word. A report reset alone drops the rest of the report being
 sent, and read replies survive it.
+
+4.1 Clock trees
+---------------
+
+Each clock has one tree in each revision, rooted at its pin. The
+insertion delay from the pin to the clock pins of the registers and banks
+and the skew between them are given below in ps, without the derates of
+the block's constraints. They were measured by ``make clock-tree`` and
+``make revb-clock-tree`` on layouts A9 and B10, one corner a session,
+over 23,086 ``clk`` and 95 ``clk_rpt`` registers and the 40 banks.
+
+=======  ========  ===========  ===========  ======  ===========  ===========  ======
+Clock    Corner    A minimum    A maximum    A skew  B minimum    B maximum    B skew
+=======  ========  ===========  ===========  ======  ===========  ===========  ======
+clk      slow      278.1        381.3        103.2   286.2        369.7        83.6
+clk      typical   203.8        281.7        77.9    210.3        273.2        63.0
+clk      fast      162.0        231.9        69.9    165.4        218.7        53.3
+clk_rpt  slow      105.3        121.9        16.6    145.9        170.5        24.7
+clk_rpt  typical   75.5         86.3         10.8    103.0        118.0        15.0
+clk_rpt  fast      59.3         68.9         9.6     80.2         90.9         10.8
+=======  ========  ===========  ===========  ======  ===========  ===========  ======
+
+The ``clk`` skew is wide because the tree builder lets registers of
+paths with slack to spare be clocked early or late, and the banks' clocks
+lead their registers by design. The port registers of each interface are
+balanced among themselves (section 8). The ECO of neither revision added
+a late capture clock. Since the ``clk_rpt`` tree now serves only the
+report logic at the east edge, its insertion delay is less than half that
+of layouts A8 and B9 (250.3 to 263.4 ps and 215.7 to 231.8 ps at the slow
+corner).
 
 5 Port timing
 =============
@@ -244,8 +274,8 @@ paths that cross between them inside the model are timed tighter than
 the block's constraints time them. The SPEF is extracted with one set of
 rules, so the three corners' files carry the same net capacitances.
 
-The block closes hold at the fast corner with little to spare (+4.8 ps on
-revision A and +5.8 ps on revision B, section 8), and the views carry no
+The block closes hold at the fast corner with little to spare (+6.6 ps on
+revision A and +6.9 ps on revision B, section 8), and the views carry no
 margin beyond it. A top that reads the block through the Liberty views
 sees only its port arcs; the port registers' hold against the top's own
 clock tree is best timed flat, with the block's netlist and SPEF, once the
@@ -265,18 +295,19 @@ Figure                               Value                                      
 ===================================  ==========================================  =========================================
 Outline of revision A                die 282.312 x 177.120 um                    frozen at commit 7abdde8, block
                                                                                  specification, section 5
-Outline of revision B                603 of 648 rows, die 282.312 x 164.970 um   runs B6 to B9, sign-off goal on
-                                                                                 ``die_area_um2`` in run S8
-Revision A setup and hold            +9.6 ps and +4.8 ps, estimates              sign-off run S6 on layout A8
-Revision B setup and hold            +6.7 ps and +5.8 ps, estimates              sign-off run S8 on layout B9
-Revision B setup, shift mode         +12.3 ps, estimate                          sign-off run S8
-Port register skew, clk at SS        13.7 ps (A), 23.2 ps (B)                    runs S6 and S8, ``clocks``
-Pins kept by revision B              232 of 232                                  ``make revb-compare-pins`` on layout B9
-Revision B logic and ports frozen    passed                                      run S8, ``frozen``
-Revision B equal to A and the RTL    equivalent                                  ``make revb-equivalence`` on layout B9
-Static drop                          1.56% VDD, 1.61% VSS (A); 1.45% VDD,        runs S6 and S8, ``ir``, estimates
-                                     1.57% VSS (B)
-Power, workload at TT                139.4 mW (A), 140.1 mW (B)                  runs S6 and S8, ``power``, estimates
+Outline of revision B                603 of 648 rows, die 282.312 x 164.970 um   runs B6 to B10, sign-off goal on
+                                                                                 ``die_area_um2`` in run S14
+Revision A setup and hold            +3.8 ps and +6.6 ps, estimates              sign-off run S13 on layout A9
+Revision B setup and hold            +6.9 ps and +6.9 ps, estimates              sign-off run S14 on layout B10
+Shift-mode setup                     +108.8 ps (A), +52.8 ps (B), estimates      runs S13 and S14, reset bypass
+Port register skew, clk at SS        17.5 ps (A), 9.2 ps (B)                     runs S13 and S14, ``clocks``
+Clock insertion delay and skew       section 4.1                                 ``make clock-tree`` and
+                                                                                 ``make revb-clock-tree`` on A9 and B10
+Pins kept by revision B              232 of 232                                  ``make revb-compare-pins`` on layout B10
+Revision B logic and ports frozen    passed                                      run S14, ``frozen``
+Static drop                          1.73% VDD, 1.63% VSS (A); 1.22% VDD,        runs S13 and S14, ``ir``, estimates
+                                     1.29% VSS (B)
+Power, workload at TT                140.0 mW (A), 141.4 mW (B)                  runs S13 and S14, ``power``, estimates
 Bump rows                            section 6                                   sign-off configurations, copied from the
                                                                                  grid stage of revision A's frozen outline
                                                                                  and of run B6

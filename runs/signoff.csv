@@ -1,31 +1,31 @@
 name,figure,value
 tortona_csi,bench_report_cycles,64926
 tortona_csi,bench_report_interval,26000
-tortona_csi,cell_area_um2,20213.9
+tortona_csi,cell_area_um2,20753.9
 tortona_csi,core_area_um2,49015.4
 tortona_csi,die_area_um2,50003.1
 tortona_csi,excepted_endpoints,3908
 tortona_csi,exceptions,11
-tortona_csi,hold_slack_ns,0.004784
+tortona_csi,hold_slack_ns,0.006581
 tortona_csi,max_delays_ns,0.667
 tortona_csi,period_ns,0.667
-tortona_csi,power_mw,139.404
-tortona_csi,setup_slack_ns,0.009616
+tortona_csi,power_mw,140.021
+tortona_csi,setup_slack_ns,0.00382
 tortona_csi,synth_cells,112569
 tortona_csi,timed_endpoints,96098
-tortona_csi,wire_length_um,1.03216e+06
+tortona_csi,wire_length_um,1.13371e+06
 tortona_csi_revb,bench_report_cycles,64926
 tortona_csi_revb,bench_report_interval,26000
-tortona_csi_revb,cell_area_um2,20327.9
+tortona_csi_revb,cell_area_um2,20612.9
 tortona_csi_revb,core_area_um2,45611.5
 tortona_csi_revb,die_area_um2,46573
 tortona_csi_revb,excepted_endpoints,3908
 tortona_csi_revb,exceptions,11
-tortona_csi_revb,hold_slack_ns,0.005801
+tortona_csi_revb,hold_slack_ns,0.0069
 tortona_csi_revb,max_delays_ns,0.667
 tortona_csi_revb,period_ns,0.667
-tortona_csi_revb,power_mw,140.053
-tortona_csi_revb,setup_slack_ns,0.006689
+tortona_csi_revb,power_mw,141.445
+tortona_csi_revb,setup_slack_ns,0.00692
 tortona_csi_revb,synth_cells,112569
 tortona_csi_revb,timed_endpoints,96098
-tortona_csi_revb,wire_length_um,1.09666e+06
+tortona_csi_revb,wire_length_um,1.23736e+06

@@ -15,7 +15,7 @@ and then with ``--release`` from a clean checkout by ``make signoff``. The
 runs are listed below. Excerpts of each are in ``runs/signoff_s6.txt`` to
 ``runs/signoff_s12.txt``. S11 and S12 repeat the release runs with
 ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=8`` on a new machine
-with an empty build folder, from commit c8bfa80 (``release-1.0``).
+with an empty build folder, from commit c8bfa80, which is release 1.0.
 
 =====  ========  =======  ==========  ===================================
 Run    Layout    Commit   Options     Verdict

@@ -10,29 +10,24 @@ stream in the report clock domain. It is one flat ASAP7 block with 36
 revisions: A on the frozen outline, and B with a full-width north strip
 given to the neighbouring block.
 
-![Macros, units and pin groups of revision A (layout A8)](runs/tortona_csi_a_units.png)
+![Macros, units, placement regions and pin groups of revision A (layout A9)](runs/tortona_csi_a_units.png)
 
 ## Status
 
-Both revisions are signed off. Release 1.0 is commit c8bfa80, tagged
-`release-1.0`. Its RTL is that of the second freeze (commit dc1a652). Its
-layouts are A8 (revision A) and B9 (revision B, the ECO on A8's routed
-database), and `make` rebuilds both bit for bit from a clean checkout
-(same DEF and netlist checksums as the runs below). The release runs S9
-and S10 were made by `make signoff` on a clean checkout of commit 65469d7.
-The commits after it up to `release-1.0` change only documents, run
-records, pictures and the tool notes. `make handoff` and `make
-revb-handoff` built both hand-off sets on that checkout, from the reports
-of S9 and S10 (manifests in `runs/handoff_a.txt` and `runs/handoff_b.txt`).
-The runs S11 and S12 repeated both release runs from `release-1.0` on a
-new machine with an empty build folder, with the same layouts, verdicts
-and figures. The commits after `release-1.0` add the port-arc table of
-the views and its check (`make port-arcs`) and these records; they change
-no RTL, constraint or flow stage.
+Both revisions are signed off by the recorded runs S13 and S14, and
+release 1.1 is the commit on which the release runs that follow them are
+made. Its RTL is that of the second freeze (commit dc1a652), and its layouts are A9
+(revision A) and B10 (revision B, the ECO on A9's routed database). It
+moves the scan pins and `rst_rpt_n` to the south edge, so that the north
+edge holds the `sb_*` sideband alone, and holds the report path's units in
+placement regions along its data flow, with the search in the centre band
+by the channel banks (Specification 5.2 and the run record "Runs A9 and
+B10: South Scan Pins and Report Path Regions"). Release 1.0 was commit
+c8bfa80, on layouts A8 and B9.
 
-The whole sign-off runs are listed below, and the run record "Runs S6 to
-S12: Sign-off of Revisions A and B" gives their causes and figures.
-Excerpts are in `runs/`.
+The whole sign-off runs are listed below. The run record "Runs S6 to
+S12: Sign-off of Revisions A and B" gives the causes and figures of the
+earlier ones, and excerpts of all are in `runs/`.
 
 | Run | Revision, layout | Commit | Command | Verdict |
 |---|---|---|---|---|
@@ -43,58 +38,78 @@ Excerpts are in `runs/`.
 | S10 | B, B9 | 65469d7 | the same run, revision B | SIGNOFF PASS, 30 passed with `record`, 4 not applicable (`runs/signoff_s10.txt`) |
 | S11 | A, A8 | c8bfa80 | `make signoff SIGNOFF_ARGS=--release`, new machine, empty build folder | SIGNOFF PASS, 29 passed with `record`, 5 not applicable (`runs/signoff_s11.txt`) |
 | S12 | B, B9 | c8bfa80 | the same run, revision B | SIGNOFF PASS, 30 passed with `record`, 4 not applicable (`runs/signoff_s12.txt`) |
+| S13 | A, A9 | e3f8cc0 | `make signoff SIGNOFF_ARGS=--record` | SIGNOFF PASS, 28 passed, 6 not applicable (`runs/signoff_s13.txt`) |
+| S14 | B, B10 | e3f8cc0 | the same run, revision B | SIGNOFF PASS, 29 passed, 5 not applicable (`runs/signoff_s14.txt`) |
 
 `signoff/pending` is empty.
 
 ## Targets and results
 
 The table below gives each target of the requirements against the
-figures of the recorded runs S6 (revision A) and S8 (revision B).
+figures of the recorded runs S13 (revision A, layout A9) and S14
+(revision B, layout B10), both made from commit e3f8cc0.
 
-| Target | Limit | Revision A (S6) | Revision B (S8) |
+| Target | Limit | Revision A (S13) | Revision B (S14) |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 667 ps, setup slack >= 0 | +9.6 ps | +6.7 ps |
-| Hold at FF, function and shift modes | slack >= 0 | +4.8 ps | +5.8 ps |
-| Scan shift, reset-bypass bound | 667 ps | met | +12.3 ps |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 667 ps, setup slack >= 0 | +3.8 ps | +6.9 ps |
+| Hold at FF, function and shift modes | slack >= 0 | +6.6 ps | +6.9 ps |
+| Scan shift, reset-bypass bound | 667 ps | +108.8 ps | +52.8 ps |
 | Report clock and port budgets (west, north, east) | 2.034 ns; 433, 300, 814 ps | met | met |
-| Port register skew, `clk` at SS | at most 33.4 ps | 13.7 ps | 23.2 ps |
-| Slew and load | 320 ps, Liberty load | met | met (worst 264.6 ps) |
-| SLVT share | at most 28% of instances | 2.96% (4,102 of 138,567) | 7.57% (10,620 of 140,339) |
-| Static IR drop per rail | at most 3% | 1.56% VDD, 1.61% VSS | 1.45% VDD, 1.57% VSS |
-| Power, `workload` at TT (estimate) | - | 139.4 mW | 140.1 mW |
+| Port register skew, `clk` at SS | at most 33.4 ps | 17.5 ps | 9.2 ps |
+| Slew and load | 320 ps, Liberty load | met (worst 276.2 ps) | met (worst 316.8 ps) |
+| SLVT share | at most 28% of instances | 5.14% (7,427 of 144,375) | 11.13% (16,122 of 144,830) |
+| Static IR drop per rail | at most 3% | 1.73% VDD, 1.63% VSS | 1.22% VDD, 1.29% VSS |
+| Power, `workload` at TT (estimate) | - | 140.0 mW | 141.4 mW |
 | Signal layers, router DRC, opens | M1 to M7, none | met, 0, 0 | met, 0, 0 |
+| Pin edges | clock, reset, scan south; sideband north; stream west; report east | met (`make check-floorplan`) | met (`make revb-check-floorplan`) |
 | Die | 1.6 to 1, at most 50,004 um2; B 46,496 to 46,650 um2 | 282.312 x 177.120 um, 50,003 um2 | 282.312 x 164.970 um, 46,573 um2 |
-| Utilization (cells, taps, macros over core) | 57% planned (A), 64% (B) | 59.69% planned, 68.29% final | 64% planned, 73.61% final |
+| Utilization (cells, taps, macros over core) | 57% planned (A), 64% (B) | 59.69% planned, 69.39% final | 64% planned, 74.24% final |
 | Report latency, full four-point report | 65,000 cycles | 64,926 with the wait at a 26,000-cycle interval (38,930 alone) | 64,926 |
-| Line and branch coverage | 90% | 97.9%, 94.9% | 97.9%, 95.1% |
+| Line and branch coverage | 90% | 97.9%, 95.1% | 97.9%, 95.1% |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| Revision B pins | west, east, south kept; north order and x kept | - | 232 of 232 kept (`runs/revb_pins.txt`) |
-| Revision B ports and logic | equal to revision A and the RTL | - | `frozen` passed; `make revb-equivalence` equivalent on B9 |
+| Revision B pins | west, east, south kept; north order and x kept | - | 232 of 232 kept (`runs/signoff_s14.txt`) |
+| Revision B ports and logic | equal to revision A and the RTL | - | `frozen` passed |
 
 Utilization and the SLVT share come from `scripts/utilization.py` on the
 final DEF, because the sign-off command's area figures count the bounding
 box. Power, IR drop and the paths through the macros rest on the macros'
-typical-only timing and power views and are estimates. S6 ran on the bench
-of commit dc7d1eb and S8 on that of commit 75b2c48, which adds four cases,
-hence the branch figures. The figures of S6 and S8 are in
-`runs/signoff.csv`.
+typical-only timing and power views and are estimates. The figures of S13
+and S14 are in `runs/signoff.csv`. The clock trees' insertion delays and
+skews, for a top level, are in the integration notes (Tortona-CSI
+Integration Notes, section 4.1).
 
 What stays open, with nothing in `signoff/pending`:
 
+* Revision A's utilization is 59.69% against the 57% of the requirements.
+  The outline was fixed at the first RTL freeze for 57%, and the netlist
+  of the second freeze fills 59.69% of it (section "RTL freeze").
 * Four mutants survive (run record "Runs S1 to S5: Full Sign-off of the Routed Revision A", section 7).
   Three have a full argument that no legal input shows them. The `DROPS`
-  saturation mutant needs more than 3 x 10^7 cycles, beyond the bench's
-  time limit.
-* The remaining deep cones (lane multipliers, search, quantizer squarers,
-  the report counter from the FIFO synchronizer) are closed by sizing and
-  buffering, not in the RTL.
+  saturation mutant needs more than 10^9 cycles of legal input, and the
+  sign-off command's bench rules do not let a test preload the counter.
+* The remaining deep cones (lane multipliers, search, quantizer squarers)
+  are closed by sizing and buffering, not in the RTL. The register read
+  reply crosses the die through the register file's read multiplexer in
+  one cycle, and the search result crosses it register to register.
+* The legalizer moves free cells that global placement leaves inside a
+  placement region out to its edge, which costs 60 to 90 ps at placement
+  that the clock tree, route and ECO repairs recover. B10 entered detailed
+  routing at -84.7 ps with 341 overflowed edges, and its ECO closed it.
+* A core chain's flops are an equal share of the core flops by x, so a
+  chain's head or tail can lie far from its pins on the south edge (up to
+  147 um on revision B). Shift timing meets.
 * The array's ports `xw_ant[3]` and `xw_data[127:96]` are always 0.
-* The sign-off `rtl` check compares 1,765 of 71,232 points by 20,000
-  random cycles rather than by proof, as its note says.
+* The sign-off `rtl` check compares 1,763 (A9) and 1,773 (B10) of
+  71,232 points by 20,000 random cycles rather than by proof, as its note
+  says.
 * The views' timing models leave out exceptions with `-through` or `-to`,
   so they may be tighter than the block's constraints, and the three SPEF
   files of a revision carry the same parasitics (one set of extraction
   rules).
+* Revision B's worst slew is 316.8 ps against the 320 ps limit, at a
+  scan enable pin (`u_mac_array.st_round[5][0]`, run S14).
+* The GDS is not byte for byte reproducible, because it carries the time
+  it was written in its headers.
 
 ## RTL freeze
 
@@ -167,7 +182,10 @@ Only a SIGNOFF PASS from it signs a revision off.
 | `make check-floorplan` | floorplan, pin, macro, scan and SLVT checks |
 | `make scan-shift` | scan shift simulation of every chain in the final netlist |
 | `make reset-x` | four-state simulation of both minimum resets on the final netlist |
-| `make unit-picture` | picture of macros, units and pin groups in `build/a/reports/units.png` |
+| `make unit-picture` | picture of macros, units, placement regions and pin groups in `build/a/reports/units.png` |
+| `make clock-tree`, `make revb-clock-tree` | each clock's insertion delay and skew at each corner, and the ECO's late capture clocks |
+| `make worst-paths`, `make revb-worst-paths` | twenty worst setup endpoints (slow) and ten worst hold endpoints (fast), with what closed each |
+| `python3 scripts/unit_report.py --def DEF` | each unit's cells, mean position and extent, the nets between units and the report path's wire |
 | `make pin-table` | pin table by bus, edge and layer in `build/a/reports/pin_table.rst` |
 | `make signoff` | both revisions to GDS, their own layout checks and the whole sign-off run of each |
 | `make signoff-a`, `make signoff-b` | the same for one revision |
@@ -207,12 +225,12 @@ time flat.
 
 | Script | Checks |
 |---|---|
-| `scripts/check_floorplan.py` | frozen outline, utilization, aspect ratio, macro bands and orientation, keep-outs, pin edges, scan chains and the scan enable tree, routing layers |
+| `scripts/check_floorplan.py` | frozen outline, utilization, aspect ratio, macro bands and orientation, keep-outs, every port on the edge that the requirements give it, scan chains and the scan enable tree, routing layers |
 | `scripts/utilization.py` | utilization and the SLVT share (at most 28% of instances) |
 | `scripts/compare_pins.py` | revision B pins against revision A |
 | `scripts/port_arcs.py` | port arcs of the timing views; each fast view's clock-to-output below the slow view's |
 | `scripts/region_density.py` | cell density of the north, centre and south bands and of their east parts |
-| `tests/pins/move_pin.py` | a layout with one pin moved, on which the pin comparison must fail |
+| `tests/pins/move_pin.py` | a layout with one pin moved, on which the pin comparison must fail, or with `scan_in[0]` moved to the north edge, on which the floorplan check must fail |
 | `tests/scan/scan_shift.py` | loads and unloads every scan chain of the final netlist in the simulator |
 | `tests/reset/reset_x.py` | both resets at their minimum length on the final netlist from an unknown start, no control output unknown after |
 | `flow/pdn.tcl` (grid stage) | static drop with the planned macro powers and the logic power budget |
