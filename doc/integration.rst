@@ -253,21 +253,26 @@ outputs at the smallest load of the table (5.23 fF). Of an arc's rise and
 fall tables the larger value is given, so setup and hold are the tighter
 of the two and the clock-to-output is the late one. ``make port-arcs``
 writes the table with ``scripts/port_arcs.py`` from the views that ``make
-views`` and ``make revb-views`` wrote on layouts A8 and B9 (section 8),
+views`` and ``make revb-views`` wrote on layouts A9 and B10 (section 8),
 and fails unless each fast view's clock-to-output is shorter than the slow
 view's, which a view written with both corners loaded would not be. It
 was seen to fail with the slow view given as the fast one.
 
-==============================  ========  ========  =========  ========
-Arc                             A, slow   A, fast   B, slow    B, fast
-==============================  ========  ========  =========  ========
-``chn_data[0]`` setup           -87.8 ps  -67.5 ps  -108.0 ps  -75.6 ps
-``chn_data[0]`` hold            165.8 ps  114.7 ps  180.3 ps   120.0 ps
-``rpt_ready`` setup             296.8 ps  168.9 ps  291.9 ps   149.2 ps
-``rpt_ready`` hold              75.0 ps   44.8 ps   69.7 ps    56.4 ps
-``chn_ready`` from ``clk``      349.3 ps  209.0 ps  369.6 ps   215.4 ps
-``rpt_valid`` from ``clk_rpt``  572.3 ps  335.3 ps  563.8 ps   336.3 ps
-==============================  ========  ========  =========  ========
+==============================  ========  ========  ========  ========
+Arc                             A, slow   A, fast   B, slow   B, fast
+==============================  ========  ========  ========  ========
+``chn_data[0]`` setup           -84.0 ps  -63.8 ps  -96.1 ps  -75.5 ps
+``chn_data[0]`` hold            167.3 ps  109.7 ps  178.3 ps  120.0 ps
+``rpt_ready`` setup             225.9 ps  117.9 ps  234.2 ps  120.1 ps
+``rpt_ready`` hold              40.3 ps   32.2 ps   68.5 ps   46.4 ps
+``chn_ready`` from ``clk``      425.6 ps  251.2 ps  431.4 ps  253.5 ps
+``rpt_valid`` from ``clk_rpt``  234.0 ps  128.6 ps  292.2 ps  161.3 ps
+==============================  ========  ========  ========  ========
+
+The ``rpt_*`` outputs leave 338 ps (A) and 272 ps (B) sooner than on
+layouts A8 and B9 (572.3 ps and 563.8 ps from ``clk_rpt`` at the slow
+corner), because their registers now lie at the east edge on a short
+report clock tree.
 
 The timing model leaves out the exceptions between the two clocks, so
 paths that cross between them inside the model are timed tighter than
@@ -305,6 +310,7 @@ Clock insertion delay and skew       section 4.1                                
                                                                                  ``make revb-clock-tree`` on A9 and B10
 Pins kept by revision B              232 of 232                                  ``make revb-compare-pins`` on layout B10
 Revision B logic and ports frozen    passed                                      run S14, ``frozen``
+Revision B equal to A and the RTL    equivalent                                  ``make revb-equivalence`` on layout B10
 Static drop                          1.73% VDD, 1.63% VSS (A); 1.22% VDD,        runs S13 and S14, ``ir``, estimates
                                      1.29% VSS (B)
 Power, workload at TT                140.0 mW (A), 141.4 mW (B)                  runs S13 and S14, ``power``, estimates
@@ -312,6 +318,6 @@ Bump rows                            section 6                                  
                                                                                  grid stage of revision A's frozen outline
                                                                                  and of run B6
 Port arcs of the views               section 7                                   ``make port-arcs`` on the views of layouts
-                                                                                 A8 and B9
+                                                                                 A9 and B10
 ===================================  ==========================================  =========================================
 

@@ -68,7 +68,7 @@ figures of the recorded runs S13 (revision A, layout A9) and S14
 | Line and branch coverage | 90% | 97.9%, 95.1% | 97.9%, 95.1% |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
 | Revision B pins | west, east, south kept; north order and x kept | - | 232 of 232 kept (`runs/signoff_s14.txt`) |
-| Revision B ports and logic | equal to revision A and the RTL | - | `frozen` passed |
+| Revision B ports and logic | equal to revision A and the RTL | - | `frozen` passed; `make revb-equivalence` equivalent on B10 |
 
 Utilization and the SLVT share come from `scripts/utilization.py` on the
 final DEF, because the sign-off command's area figures count the bounding
