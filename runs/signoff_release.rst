@@ -30,8 +30,8 @@ S12    B9        c8bfa80  --release   SIGNOFF PASS, 30 passed
 =====  ========  =======  ==========  ===================================
 
 S11 and S12 rebuilt layouts A8 and B9 with the same final DEF and netlist
-checksums as S9 and S10 (those of ``runs/handoff_a.txt`` and
-``runs/handoff_b.txt``), and their checks passed with the same items,
+checksums as S9 and S10 (those of the hand-off manifests of release 1.0,
+since replaced by those of release 1.1), and their checks passed with the same items,
 notes and figures; only the order in which the checks finished differs.
 The GDS files differ in their checksums, because a GDS carries the time it
 was written in its library and cell headers; they were not compared with

@@ -14,9 +14,10 @@ given to the neighbouring block.
 
 ## Status
 
-Both revisions are signed off by the recorded runs S13 and S14, and
-release 1.1 is the commit on which the release runs that follow them are
-made. Its RTL is that of the second freeze (commit dc1a652), and its layouts are A9
+Both revisions are signed off. Release 1.1 is commit 6b39ba6, on which
+the release runs S15 and S16 gave SIGNOFF PASS from a clean checkout, and
+the commits after it change only documents, run records and pin tables.
+Its RTL is that of the second freeze (commit dc1a652), and its layouts are A9
 (revision A) and B10 (revision B, the ECO on A9's routed database). It
 moves the scan pins and `rst_rpt_n` to the south edge, so that the north
 edge holds the `sb_*` sideband alone, and holds the report path's units in
@@ -25,9 +26,15 @@ by the channel banks (Specification 5.2 and the run record "Runs A9 and
 B10: South Scan Pins and Report Path Regions"). Release 1.0 was commit
 c8bfa80, on layouts A8 and B9.
 
-The whole sign-off runs are listed below. The run record "Runs S6 to
-S12: Sign-off of Revisions A and B" gives the causes and figures of the
-earlier ones, and excerpts of all are in `runs/`.
+The whole sign-off runs are listed below. The run records "Runs S6 to
+S12: Sign-off of Revisions A and B" and "Runs S13 to S16: Sign-off of
+Release 1.1" give their causes and figures, and excerpts of all are in
+`runs/`. The release runs were made in a clean worktree of 6b39ba6 whose
+flow stages had been built beforehand from the same flow inputs, so
+`make signoff` built no stage again, and the final DEF files have the
+checksums of S13 and S14. `make handoff` and `make revb-handoff` built
+both hand-off sets there (manifests in `runs/handoff_a.txt` and
+`runs/handoff_b.txt`). The local CI run was not repeated for release 1.1.
 
 | Run | Revision, layout | Commit | Command | Verdict |
 |---|---|---|---|---|
@@ -40,6 +47,8 @@ earlier ones, and excerpts of all are in `runs/`.
 | S12 | B, B9 | c8bfa80 | the same run, revision B | SIGNOFF PASS, 30 passed with `record`, 4 not applicable (`runs/signoff_s12.txt`) |
 | S13 | A, A9 | e3f8cc0 | `make signoff SIGNOFF_ARGS=--record` | SIGNOFF PASS, 28 passed, 6 not applicable (`runs/signoff_s13.txt`) |
 | S14 | B, B10 | e3f8cc0 | the same run, revision B | SIGNOFF PASS, 29 passed, 5 not applicable (`runs/signoff_s14.txt`) |
+| S15 | A, A9 | 6b39ba6 | `make signoff SIGNOFF_ARGS=--release`, clean checkout | SIGNOFF PASS, 29 passed with `record`, 5 not applicable (`runs/signoff_s15.txt`) |
+| S16 | B, B10 | 6b39ba6 | the same run, revision B | SIGNOFF PASS, 30 passed with `record`, 4 not applicable (`runs/signoff_s16.txt`) |
 
 `signoff/pending` is empty.
 
