@@ -84,7 +84,10 @@ load_ff = 4.0
 figure = "bench_report_cycles"
 max    = 65000
 
-# Die of the outline fixed at RTL freeze for 57% utilization, 282.312 x 177.120 um
+# Die of the outline fixed at the second RTL freeze for 57% utilization,
+# about 289.0 x 180.6 um at 1.6 to 1, for a netlist, taps and macros that
+# fill 59.56% of the 280.152 x 174.960 um core of the first outline. The
+# bound leaves the grid's rounding no lower than about 56.8%.
 [[goal]]
 figure = "die_area_um2"
-max    = 50004
+max    = 52450
