@@ -16,7 +16,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # Revision A's utilization is the project's own figure for the frozen
 # netlist, its taps and its macros over revision A's core. The core keeps
 # its width, so whole rows come off the top until that area fills 64%.
-set rev_b_util 0.64
 set base_report [open $reports/base_utilization.txt]
 if {![regexp -line {^utilization\s+([\d.]+) %} [read $base_report] -> base_util]} {
   error "no utilization in $reports/base_utilization.txt"

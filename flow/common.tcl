@@ -9,6 +9,7 @@ set reports  $::env(REPORTS_DIR)
 file mkdir $results $reports
 
 set_thread_count $::env(NUM_THREADS)
+source [file join [file dirname [info script]] repair_targets.tcl]
 
 # --------------------------------------------------------------------------
 # Slow corner, LVT and SLVT, macros last
@@ -34,11 +35,12 @@ set core_margin    1.08
 set pair_channel   9.0
 set macro_halo     1.08
 set target_util    0.57
-set die_ceiling    {282.312 177.120}
+set util_window    0.001
+set rev_b_util     0.64
 set aspect_ratio   1.6
-set rev_b_share    [expr {57.0 / 64.0}]
 set tap_cell       TAPCELL_ASAP7_75t_L
 set tap_distance   25
+set scan_end_reach 10.0
 
 # --------------------------------------------------------------------------
 # Layers

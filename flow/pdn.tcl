@@ -13,14 +13,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Taps
 # --------------------------------------------------------------------------
 
-# The tap doubles as end cap, so every row piece in a pair channel starts
-# and ends on a tap and keeps its rows.
-tapcell \
-  -distance       $tap_distance \
-  -tapcell_master $tap_cell \
-  -endcap_master  $tap_cell \
-  -halo_width_x   $macro_halo \
-  -halo_width_y   $macro_halo
+source [file join [file dirname [info script]] taps.tcl]
 
 # --------------------------------------------------------------------------
 # Grid

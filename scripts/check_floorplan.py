@@ -12,9 +12,6 @@ import tomllib
 
 from layout_db import Layout, LayoutError, fail
 
-# Die of each revision in um, fixed at RTL freeze
-FROZEN_DIE = {"a": (282.312, 177.120)}
-
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 BUFFERS = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
 
@@ -24,25 +21,49 @@ def flow_settings(flow_dir):
     if not os.path.isfile(path):
         fail(f"{path} is missing")
     settings = dict(re.findall(r"^set\s+(\w+)\s+(.+?)\s*$", open(path).read(), re.M))
-    wanted = ["row_height", "pair_channel", "macro_halo", "target_util", "aspect_ratio",
-              "rev_b_share", "signal_layers", "clock_layers"]
+    wanted = ["row_height", "site_width", "core_margin", "pair_channel", "macro_halo", "target_util",
+              "util_window", "rev_b_util", "aspect_ratio", "scan_end_reach", "signal_layers", "clock_layers"]
     missing = [name for name in wanted if name not in settings]
     if missing:
         fail(f"{path} does not set {', '.join(missing)}")
     values = {name: settings[name] for name in wanted}
-    share = re.fullmatch(r"\[expr \{([\d.]+) / ([\d.]+)\}\]", values["rev_b_share"])
-    values["rev_b_share"] = float(share.group(1)) / float(share.group(2)) if share else float(values["rev_b_share"])
-    for name in ("row_height", "pair_channel", "macro_halo", "target_util", "aspect_ratio"):
+    for name in wanted[:-2]:
         values[name] = float(values[name])
     return values
 
 
+def planned_count(path):
+    """Revision A's grid-stage count: core size and utilization."""
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    text = open(path).read()
+    core = re.search(r"^core\s+([\d.]+) x ([\d.]+) um", text, re.M)
+    util = re.search(r"^utilization\s+([\d.]+) %", text, re.M)
+    if not core or not util:
+        fail(f"{path} has no core size or utilization")
+    return float(core.group(1)), float(core.group(2)), float(util.group(1)) / 100
+
+
+def die_goal(path):
+    try:
+        with open(path, "rb") as handle:
+            goals = tomllib.load(handle).get("goal", [])
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    for goal in goals:
+        if goal.get("figure") == "die_area_um2" and "min" in goal and "max" in goal:
+            return goal["min"], goal["max"]
+    fail(f"{path} has no die_area_um2 goal with a minimum and a maximum")
+
+
 class Checker:
-    def __init__(self, layout, settings, rev, top_layer):
+    def __init__(self, layout, settings, rev, top_layer, planned, goal):
         self.layout = layout
         self.settings = settings
         self.rev = rev
         self.top_layer = top_layer
+        self.planned = planned
+        self.goal = goal
         self.failures = []
         self.core = layout.core()
 
@@ -63,49 +84,70 @@ class Checker:
     # ----------------------------------------------------------------------
 
     def heights(self):
-        """Base (revision A) and this layout's core heights."""
-        height = self.core[3] - self.core[1]
-        if self.rev == "a":
-            return height, height
-        # Revision B keeps revision A's die less a strip of whole rows.
-        x0, y0, x1, y1 = self.layout.die
-        return FROZEN_DIE["a"][1] - ((y1 - y0) - height), height
+        """Revision A's and revision B's core heights, from the planned count."""
+        base_width, base_height, util = self.planned
+        row = self.settings["row_height"]
+        rev_b_rows = round(round(base_height / row) * util / self.settings["rev_b_util"])
+        return base_height, rev_b_rows * row
 
     def macros(self):
         return [c for c in self.layout.components.values() if self.layout.master(c).is_macro]
+
+    def planned_util(self):
+        """This revision's count over its own core."""
+        base_width, base_height, util = self.planned
+        x0, y0, x1, y1 = self.core
+        if self.rev == "a":
+            return util
+        return util * base_height / (y1 - y0)
 
     def utilization(self):
         x0, y0, x1, y1 = self.core
         used = sum(self.layout.master(c).area for c in self.layout.components.values()
                    if not self.layout.master(c).name.startswith(("FILLER", "DECAP")))
         util = used / ((x1 - x0) * (y1 - y0))
-        planned = self.settings["target_util"] / (self.settings["rev_b_share"] if self.rev == "b" else 1.0)
-        print(f"      utilization {100 * util:.2f}% against {100 * planned:.1f}% planned from synthesis")
+        planned = self.planned_util()
+        print(f"      utilization {100 * util:.2f}% against {100 * planned:.2f}% planned")
         # Scan flops, port buffers and repair add area after the core is sized.
         if not planned - 0.01 <= util <= planned + 0.10:
-            yield f"{100 * util:.2f}% is outside {100 * planned - 1:.0f}% to {100 * planned + 10:.0f}%"
+            yield f"{100 * util:.2f}% is outside {100 * planned - 1:.1f}% to {100 * planned + 10:.1f}%"
+
+    def plan(self):
+        target = self.settings["target_util"] if self.rev == "a" else self.settings["rev_b_util"]
+        window = self.settings["util_window"]
+        planned = self.planned_util()
+        print(f"      planned utilization {100 * planned:.2f}% against {100 * target:.1f}% +- {100 * window:.1f}")
+        if abs(planned - target) > window + 1e-9:
+            yield f"planned utilization {100 * planned:.2f}% lies outside {100 * (target - window):.1f}% to {100 * (target + window):.1f}%"
 
     def aspect(self):
-        x0, y0, x1, y1 = self.core
-        height = self.heights()[0]
-        ratio = (x1 - x0) / height
-        if abs(ratio - self.settings["aspect_ratio"]) > 0.01:
-            yield f"base core is {ratio:.3f} wide to 1 high, not {self.settings['aspect_ratio']}"
+        """The die is aspect_ratio times as wide as high, within one row."""
+        x0, y0, x1, y1 = self.layout.die
+        base_width, base_height, util = self.planned
+        margin = self.settings["core_margin"]
+        width = x1 - x0
+        height = base_height + 2 * margin
+        if abs(width - (base_width + 2 * margin)) > 0.001:
+            yield f"die is {width:.3f} um wide, the planned outline {base_width + 2 * margin:.3f} um"
+        off = abs(width / self.settings["aspect_ratio"] - height)
+        print(f"      outline {width:.3f} x {height:.3f} um, {width / height:.4f} to 1")
+        if off > self.settings["row_height"] + 1e-6:
+            yield f"outline {width:.3f} x {height:.3f} um is {width / height:.4f} to 1, {off / self.settings['row_height']:.1f} rows off {self.settings['aspect_ratio']}"
 
     def outline(self):
         x0, y0, x1, y1 = self.layout.die
-        width, height = FROZEN_DIE["a"]
-        if self.rev == "a":
-            if abs((x1 - x0) - width) > 0.001 or abs((y1 - y0) - height) > 0.001:
-                yield f"die is {x1 - x0:.3f} x {y1 - y0:.3f} um, frozen at {width:.3f} x {height:.3f} um"
-            return
-        strip = (height - (y1 - y0)) / self.settings["row_height"]
-        if abs((x1 - x0) - width) > 0.001:
-            yield f"die is {x1 - x0:.3f} um wide, revision A's {width:.3f} um"
-        if strip < 0.5 or abs(strip - round(strip)) > 0.001:
-            yield f"north strip is {strip:.3f} rows, not a whole number of rows above 0"
-        else:
-            print(f"      north strip of {round(strip)} rows")
+        area = (x1 - x0) * (y1 - y0)
+        low, high = self.goal
+        print(f"      die {x1 - x0:.3f} x {y1 - y0:.3f} um, {area:.1f} um2 against {low} to {high}")
+        if not low <= area <= high:
+            yield f"die area {area:.1f} um2 lies outside the goal of {low} to {high} um2"
+        if self.rev == "b":
+            base_width, base_height, util = self.planned
+            strip = (base_height - (self.core[3] - self.core[1])) / self.settings["row_height"]
+            if strip < 0.5 or abs(strip - round(strip)) > 0.001:
+                yield f"north strip is {strip:.3f} rows, not a whole number of rows above 0"
+            else:
+                print(f"      north strip of {round(strip)} rows")
 
     def bands(self):
         x0, y0, x1, y1 = self.core
@@ -330,6 +372,12 @@ class Checker:
             frontier = following
         return False
 
+    def end_distance(self, flop, pin_name):
+        component = self.layout.components[flop]
+        master = self.layout.master(component)
+        pin = self.layout.pins[pin_name]
+        return abs(component.x + master.width / 2 - pin.x) + abs(component.y + master.height / 2 - pin.y)
+
     def scan(self):
         self.connectivity()
         flops = {name for name, c in self.layout.components.items() if c.master.startswith("SDF")}
@@ -379,7 +427,14 @@ class Checker:
                 other = by_domain["clk_rpt" if wanted == "clk" else "clk"]
                 if self.crosses(order[-1], other):
                     yield f"chain {chain} ends on the synchronizer first stage {order[-1]}"
-            print(f"      chain {chain}: {len(order)} flops")
+            if order:
+                reach = self.settings["scan_end_reach"]
+                ends = [(order[0], f"scan_in[{chain}]"), (order[-1], f"scan_out[{chain}]")]
+                lengths = [self.end_distance(flop, pin) for flop, pin in ends]
+                for (flop, pin), length in zip(ends, lengths):
+                    if length > reach:
+                        yield f"{flop} lies {length:.1f} um from {pin}, over {reach:g} um"
+                print(f"      chain {chain}: {len(order)} flops, ends {lengths[0]:.1f} and {lengths[1]:.1f} um from their pins")
         missing = flops - chained
         if missing:
             yield f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}"
@@ -409,6 +464,8 @@ def main():
     parser.add_argument("--rev", choices=["a", "b"], required=True)
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
     parser.add_argument("--limits", default="signoff/tortona_csi.limits.toml")
+    parser.add_argument("--config", required=True, help="the revision's sign-off configuration, for its die goal")
+    parser.add_argument("--planned", required=True, help="utilization of revision A's grid stage")
     parser.add_argument("--lef", action="append")
     args = parser.parse_args()
 
@@ -423,10 +480,11 @@ def main():
     except LayoutError as error:
         fail(error)
 
-    checker = Checker(layout, settings, args.rev, top_layer)
+    checker = Checker(layout, settings, args.rev, top_layer, planned_count(args.planned), die_goal(args.config))
+    checker.check("planned utilization", checker.plan())
     checker.check("utilization", checker.utilization())
     checker.check("aspect ratio", checker.aspect())
-    checker.check("frozen outline", checker.outline())
+    checker.check("die goal", checker.outline())
     checker.check("macro bands and orientation", checker.bands())
     checker.check("keep-outs", checker.keepouts())
     checker.check("pin sides", checker.pins())

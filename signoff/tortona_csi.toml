@@ -12,6 +12,20 @@ def   = "build/a/final/tortona_csi.def"
 gds   = "build/a/final/tortona_csi.gds"
 
 # ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The synthesized cells of commit dc1a652, their taps and the macros cover
+# 29,203.1 um2 on the grid stage (scripts/utilization.py). A die 1.6 times
+# as wide as high, with 1.08 um core margins, plans them at 57.1% for
+# 52,153 um2 and at 56.9% for 52,335 um2. The floorplan stage gives 661
+# rows by 5,312 sites, 289.008 x 180.630 um (52,203.5 um2, 57.04%).
+[[goal]]
+figure = "die_area_um2"
+min    = 52153
+max    = 52335
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
@@ -40,31 +54,25 @@ model = ["models/fakeram7_64x28.sv"]
 # ----------------------------------------------------------------------------
 
 # Bumps 50 um apart in one row centred on each macro band, each taken as the
-# M9 strap points under its 16 um pad. Copied from the grid stage's report
-# (build/a/reports/power_sources.toml) for the frozen outline and grid.
+# M9 strap points under its 16 um pad. The lists are generated from the grid
+# stage's report by scripts/power_sources.py (make power-sources).
 [power]
 sources.VDD = [
-  ["M9", 10.480, 14.080],
-  ["M9", 10.480, 22.080],
-  ["M9", 10.480, 30.080],
   ["M9", 16.080, 14.080],
   ["M9", 16.080, 22.080],
   ["M9", 16.080, 30.080],
   ["M9", 21.680, 14.080],
   ["M9", 21.680, 22.080],
   ["M9", 21.680, 30.080],
-  ["M9", 60.880, 14.080],
-  ["M9", 60.880, 22.080],
-  ["M9", 60.880, 30.080],
+  ["M9", 27.280, 14.080],
+  ["M9", 27.280, 22.080],
+  ["M9", 27.280, 30.080],
   ["M9", 66.480, 14.080],
   ["M9", 66.480, 22.080],
   ["M9", 66.480, 30.080],
   ["M9", 72.080, 14.080],
   ["M9", 72.080, 22.080],
   ["M9", 72.080, 30.080],
-  ["M9", 111.280, 14.080],
-  ["M9", 111.280, 22.080],
-  ["M9", 111.280, 30.080],
   ["M9", 116.880, 14.080],
   ["M9", 116.880, 22.080],
   ["M9", 116.880, 30.080],
@@ -98,83 +106,71 @@ sources.VDD = [
   ["M9", 273.680, 14.080],
   ["M9", 273.680, 22.080],
   ["M9", 273.680, 30.080],
-  ["M9", 10.480, 147.040],
-  ["M9", 10.480, 155.040],
-  ["M9", 10.480, 163.040],
-  ["M9", 16.080, 147.040],
-  ["M9", 16.080, 155.040],
-  ["M9", 16.080, 163.040],
-  ["M9", 21.680, 147.040],
-  ["M9", 21.680, 155.040],
-  ["M9", 21.680, 163.040],
-  ["M9", 60.880, 147.040],
-  ["M9", 60.880, 155.040],
-  ["M9", 60.880, 163.040],
-  ["M9", 66.480, 147.040],
-  ["M9", 66.480, 155.040],
-  ["M9", 66.480, 163.040],
-  ["M9", 72.080, 147.040],
-  ["M9", 72.080, 155.040],
-  ["M9", 72.080, 163.040],
-  ["M9", 111.280, 147.040],
-  ["M9", 111.280, 155.040],
-  ["M9", 111.280, 163.040],
-  ["M9", 116.880, 147.040],
-  ["M9", 116.880, 155.040],
-  ["M9", 116.880, 163.040],
-  ["M9", 122.480, 147.040],
-  ["M9", 122.480, 155.040],
-  ["M9", 122.480, 163.040],
-  ["M9", 161.680, 147.040],
-  ["M9", 161.680, 155.040],
-  ["M9", 161.680, 163.040],
-  ["M9", 167.280, 147.040],
-  ["M9", 167.280, 155.040],
-  ["M9", 167.280, 163.040],
-  ["M9", 172.880, 147.040],
-  ["M9", 172.880, 155.040],
-  ["M9", 172.880, 163.040],
-  ["M9", 212.080, 147.040],
-  ["M9", 212.080, 155.040],
-  ["M9", 212.080, 163.040],
-  ["M9", 217.680, 147.040],
-  ["M9", 217.680, 155.040],
-  ["M9", 217.680, 163.040],
-  ["M9", 223.280, 147.040],
-  ["M9", 223.280, 155.040],
-  ["M9", 223.280, 163.040],
-  ["M9", 262.480, 147.040],
-  ["M9", 262.480, 155.040],
-  ["M9", 262.480, 163.040],
-  ["M9", 268.080, 147.040],
-  ["M9", 268.080, 155.040],
-  ["M9", 268.080, 163.040],
-  ["M9", 273.680, 147.040],
-  ["M9", 273.680, 155.040],
-  ["M9", 273.680, 163.040]
+  ["M9", 16.080, 150.550],
+  ["M9", 16.080, 158.550],
+  ["M9", 16.080, 166.550],
+  ["M9", 21.680, 150.550],
+  ["M9", 21.680, 158.550],
+  ["M9", 21.680, 166.550],
+  ["M9", 27.280, 150.550],
+  ["M9", 27.280, 158.550],
+  ["M9", 27.280, 166.550],
+  ["M9", 66.480, 150.550],
+  ["M9", 66.480, 158.550],
+  ["M9", 66.480, 166.550],
+  ["M9", 72.080, 150.550],
+  ["M9", 72.080, 158.550],
+  ["M9", 72.080, 166.550],
+  ["M9", 116.880, 150.550],
+  ["M9", 116.880, 158.550],
+  ["M9", 116.880, 166.550],
+  ["M9", 122.480, 150.550],
+  ["M9", 122.480, 158.550],
+  ["M9", 122.480, 166.550],
+  ["M9", 161.680, 150.550],
+  ["M9", 161.680, 158.550],
+  ["M9", 161.680, 166.550],
+  ["M9", 167.280, 150.550],
+  ["M9", 167.280, 158.550],
+  ["M9", 167.280, 166.550],
+  ["M9", 172.880, 150.550],
+  ["M9", 172.880, 158.550],
+  ["M9", 172.880, 166.550],
+  ["M9", 212.080, 150.550],
+  ["M9", 212.080, 158.550],
+  ["M9", 212.080, 166.550],
+  ["M9", 217.680, 150.550],
+  ["M9", 217.680, 158.550],
+  ["M9", 217.680, 166.550],
+  ["M9", 223.280, 150.550],
+  ["M9", 223.280, 158.550],
+  ["M9", 223.280, 166.550],
+  ["M9", 262.480, 150.550],
+  ["M9", 262.480, 158.550],
+  ["M9", 262.480, 166.550],
+  ["M9", 268.080, 150.550],
+  ["M9", 268.080, 158.550],
+  ["M9", 268.080, 166.550],
+  ["M9", 273.680, 150.550],
+  ["M9", 273.680, 158.550],
+  ["M9", 273.680, 166.550]
 ]
 sources.VSS = [
-  ["M9", 35.680, 14.080],
-  ["M9", 35.680, 22.080],
-  ["M9", 35.680, 30.080],
   ["M9", 41.280, 14.080],
   ["M9", 41.280, 22.080],
   ["M9", 41.280, 30.080],
   ["M9", 46.880, 14.080],
   ["M9", 46.880, 22.080],
   ["M9", 46.880, 30.080],
-  ["M9", 86.080, 14.080],
-  ["M9", 86.080, 22.080],
-  ["M9", 86.080, 30.080],
+  ["M9", 52.480, 14.080],
+  ["M9", 52.480, 22.080],
+  ["M9", 52.480, 30.080],
   ["M9", 91.680, 14.080],
   ["M9", 91.680, 22.080],
   ["M9", 91.680, 30.080],
   ["M9", 97.280, 14.080],
   ["M9", 97.280, 22.080],
   ["M9", 97.280, 30.080],
-  ["M9", 136.480, 14.080],
-  ["M9", 136.480, 22.080],
-  ["M9", 136.480, 30.080],
   ["M9", 142.080, 14.080],
   ["M9", 142.080, 22.080],
   ["M9", 142.080, 30.080],
@@ -199,51 +195,45 @@ sources.VSS = [
   ["M9", 248.480, 14.080],
   ["M9", 248.480, 22.080],
   ["M9", 248.480, 30.080],
-  ["M9", 35.680, 147.040],
-  ["M9", 35.680, 155.040],
-  ["M9", 35.680, 163.040],
-  ["M9", 41.280, 147.040],
-  ["M9", 41.280, 155.040],
-  ["M9", 41.280, 163.040],
-  ["M9", 46.880, 147.040],
-  ["M9", 46.880, 155.040],
-  ["M9", 46.880, 163.040],
-  ["M9", 86.080, 147.040],
-  ["M9", 86.080, 155.040],
-  ["M9", 86.080, 163.040],
-  ["M9", 91.680, 147.040],
-  ["M9", 91.680, 155.040],
-  ["M9", 91.680, 163.040],
-  ["M9", 97.280, 147.040],
-  ["M9", 97.280, 155.040],
-  ["M9", 97.280, 163.040],
-  ["M9", 136.480, 147.040],
-  ["M9", 136.480, 155.040],
-  ["M9", 136.480, 163.040],
-  ["M9", 142.080, 147.040],
-  ["M9", 142.080, 155.040],
-  ["M9", 142.080, 163.040],
-  ["M9", 147.680, 147.040],
-  ["M9", 147.680, 155.040],
-  ["M9", 147.680, 163.040],
-  ["M9", 186.880, 147.040],
-  ["M9", 186.880, 155.040],
-  ["M9", 186.880, 163.040],
-  ["M9", 192.480, 147.040],
-  ["M9", 192.480, 155.040],
-  ["M9", 192.480, 163.040],
-  ["M9", 198.080, 147.040],
-  ["M9", 198.080, 155.040],
-  ["M9", 198.080, 163.040],
-  ["M9", 237.280, 147.040],
-  ["M9", 237.280, 155.040],
-  ["M9", 237.280, 163.040],
-  ["M9", 242.880, 147.040],
-  ["M9", 242.880, 155.040],
-  ["M9", 242.880, 163.040],
-  ["M9", 248.480, 147.040],
-  ["M9", 248.480, 155.040],
-  ["M9", 248.480, 163.040]
+  ["M9", 41.280, 150.550],
+  ["M9", 41.280, 158.550],
+  ["M9", 41.280, 166.550],
+  ["M9", 46.880, 150.550],
+  ["M9", 46.880, 158.550],
+  ["M9", 46.880, 166.550],
+  ["M9", 52.480, 150.550],
+  ["M9", 52.480, 158.550],
+  ["M9", 52.480, 166.550],
+  ["M9", 91.680, 150.550],
+  ["M9", 91.680, 158.550],
+  ["M9", 91.680, 166.550],
+  ["M9", 97.280, 150.550],
+  ["M9", 97.280, 158.550],
+  ["M9", 97.280, 166.550],
+  ["M9", 142.080, 150.550],
+  ["M9", 142.080, 158.550],
+  ["M9", 142.080, 166.550],
+  ["M9", 147.680, 150.550],
+  ["M9", 147.680, 158.550],
+  ["M9", 147.680, 166.550],
+  ["M9", 186.880, 150.550],
+  ["M9", 186.880, 158.550],
+  ["M9", 186.880, 166.550],
+  ["M9", 192.480, 150.550],
+  ["M9", 192.480, 158.550],
+  ["M9", 192.480, 166.550],
+  ["M9", 198.080, 150.550],
+  ["M9", 198.080, 158.550],
+  ["M9", 198.080, 166.550],
+  ["M9", 237.280, 150.550],
+  ["M9", 237.280, 158.550],
+  ["M9", 237.280, 166.550],
+  ["M9", 242.880, 150.550],
+  ["M9", 242.880, 158.550],
+  ["M9", 242.880, 166.550],
+  ["M9", 248.480, 150.550],
+  ["M9", 248.480, 158.550],
+  ["M9", 248.480, 166.550]
 ]
 
 # ----------------------------------------------------------------------------

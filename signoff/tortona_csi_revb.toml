@@ -25,15 +25,15 @@ keep  = ["ports", "logic"]
 # Outline
 # ----------------------------------------------------------------------------
 
-# Revision A's die less the north strip that brings the frozen netlist, its
-# taps and macros to 64% of the core (scripts/utilization.py on revision
-# A's grid stage of commit dc1a652, 59.56%, so 603 of 648 rows), within one
-# row: 282.312 x 164.970 um. The strip follows revision A's figure, so these
-# bounds are set again whenever revision A's netlist or outline changes.
+# Revision A's die less the north strip that brings revision A's count
+# (29,203.1 um2 of synthesized cells, taps and macros on its grid stage)
+# to 64% of the core at revision A's 286.848 um core width. A core of 63.9%
+# to 64.1% gives a die of 46,670 to 46,526 um2; 589 of 661 rows give
+# 289.008 x 161.190 um (46,585.2 um2, 64.02%).
 [[goal]]
 figure = "die_area_um2"
-min    = 46496
-max    = 46650
+min    = 46526
+max    = 46670
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -64,9 +64,9 @@ model = ["models/fakeram7_64x28.sv"]
 # ----------------------------------------------------------------------------
 
 # Bumps 50 um apart in one row centred on each macro band, each taken as the
-# M9 strap points under its 16 um pad. Copied from revision B's grid stage
-# report (build/b/reports/power_sources.toml, run B6): the north row follows the
-# north band down by the strip.
+# M9 strap points under its 16 um pad; the north row follows the north band
+# down by the strip. The lists are generated from revision B's grid stage
+# report by scripts/power_sources.py (make revb-power-sources).
 [power]
 sources.VDD = [
   ["M9", 10.480, 14.080],
