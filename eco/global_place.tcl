@@ -29,8 +29,11 @@ set region_density $place_density
 # --------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow regions.tcl]
+source [file join [file dirname [info script]] .. flow scan_ends.tcl]
 
-global_placement -density $place_density -skip_routability
+set scan_ends [fence_scan_ends]
+
+global_placement -density $place_density -overflow $region_overflow -skip_routability
 
 # --------------------------------------------------------------------------
 # scan_en tree
@@ -115,14 +118,20 @@ global_connect
 # Placement for timing and routes
 # --------------------------------------------------------------------------
 
-global_placement -skip_initial_place -density $place_density -timing_driven -routability_driven
+global_placement -skip_initial_place -density $place_density -overflow $region_overflow \
+  -timing_driven -routability_driven
 
 estimate_parasitics -placement
-repair_design
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_vt_swap
 
 set_opt_config -keep_sizing_vt 0
 repair_timing -setup -sequence vt_swap
+
+release_scan_ends $scan_ends
+
+join_region_cells
 
 set stage 6_global
 source [file join [file dirname [info script]] .. flow timing.tcl]

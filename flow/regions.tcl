@@ -24,6 +24,12 @@ if {![info exists region_density]} {
   error "regions.tcl needs region_density"
 }
 
+# Every global placement that sees these regions stops at 2% overflow. The
+# placer keeps other cells out of a region only by counting it as full, so
+# at its default of 10% cells pulled in by their nets stay inside, and
+# legalization moves them out to the region's edge.
+set region_overflow 0.02
+
 # --------------------------------------------------------------------------
 # Members and their area
 # --------------------------------------------------------------------------
@@ -117,6 +123,59 @@ proc region_cells {units} {
     }
   }
   return $members
+}
+
+# Free cells that repair puts inside a region join it when every cell they
+# connect to is a member or another such cell. Legalization would otherwise
+# move them out to the region's edge.
+proc join_region_cells {} {
+  global block
+  set joined 0
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set inside [dict create]
+    foreach inst [$block getInsts] {
+      if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [$inst isDoNotTouch]
+          || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set cell [$inst getBBox]
+      set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+      set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        dict set inside $inst 1
+      }
+    }
+    set changed 1
+    while {$changed} {
+      set changed 0
+      dict for {inst flag} $inside {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+            continue
+          }
+          set open [llength [$net getBTerms]]
+          foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour ne $inst && [$neighbour getRegion] ne $region && ![dict exists $inside $neighbour]} {
+              incr open
+            }
+          }
+          if {$open} {
+            dict unset inside $inst
+            set changed 1
+            break
+          }
+        }
+      }
+    }
+    dict for {inst flag} $inside {
+      $region addInst $inst
+      incr joined
+    }
+  }
+  puts "join_region_cells: $joined free cells joined the region around them"
 }
 
 # Boxes snap outward to sites and rows, inside the core.

@@ -145,71 +145,117 @@ puts "synchronizer first stages: [dict size $first_stage]"
 # Chain order
 # --------------------------------------------------------------------------
 
-# A chain runs as a serpentine through bands this high, turning at each
-# band, so that every hop is short.
+# A chain is a loop of serpentines through bands this high, north up the
+# west half of its flops and back south down the east half, turning at each
+# band so that every hop is short. Both halves run west along their lowest
+# band, so the loop closes there, between the halves.
 set band_step 5.0
 
-proc serpentine {insts downward} {
+proc serpentine_rows {insts} {
   global band_step
   set rows [dict create]
   foreach inst $insts {
     lassign [centre $inst] x y
     dict lappend rows [expr {int(floor($y / $band_step))}] [list $x $inst]
   }
-  set keys [lsort -integer [dict keys $rows]]
-  if {$downward} {
-    set keys [lreverse $keys]
-  }
   set order {}
-  set eastward 1
-  foreach key $keys {
-    set row [lsort -real -index 0 [dict get $rows $key]]
-    if {!$eastward} {
-      set row [lreverse $row]
-    }
-    foreach item $row {
-      lappend order [lindex $item 1]
-    }
-    set eastward [expr {!$eastward}]
+  foreach key [lsort -integer [dict keys $rows]] {
+    set row [lmap item [lsort -real -index 0 [dict get $rows $key]] { lindex $item 1 }]
+    lappend order [expr {[llength $order] % 2 ? $row : [lreverse $row]}]
   }
   return $order
 }
 
-# The last flop of a chain drives scan_out, so a first stage there is
-# moved back behind the last flop that is not one.
-proc settle_tail {order} {
-  global first_stage
-  set index [expr {[llength $order] - 1}]
-  while {$index >= 0 && [dict exists $first_stage [lindex $order $index]]} {
-    incr index -1
-  }
-  if {$index < 0} {
-    error "a chain holds only synchronizer first stages"
-  }
-  set item [lindex $order $index]
-  return [concat [lreplace $order $index $index] [list $item]]
+proc pin_centre {name} {
+  global block dbu
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# Each chain is walked north up the west half of its flops and back south
-# down the east half, since both of its pins lie on the south edge.
-proc chain_order {insts} {
+proc distance {inst point} {
+  lassign [centre $inst] x y
+  expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}
+}
+
+# The ends of a chain are the flops nearest its scan_in and scan_out pins,
+# taken before the strips are cut, so that a pin over a neighbouring strip
+# still gets a near end. Neither end may be a synchronizer first stage.
+proc nearest {insts point} {
+  global first_stage ends
+  set best ""
+  foreach inst $insts {
+    if {[dict exists $first_stage $inst] || [dict exists $ends $inst]} {
+      continue
+    }
+    set length [distance $inst $point]
+    if {$best eq "" || $length < $best} {
+      set best $length
+      set found $inst
+    }
+  }
+  if {$best eq ""} {
+    error "no flop is left for a chain end near $point"
+  }
+  dict set ends $found 1
+  return $found
+}
+
+# The loop through the rest of a chain is opened where it passes nearest
+# the two ends.
+proc chain_order {head insts tail} {
   set flops [lsort -real -index 0 [lmap inst $insts { list [lindex [centre $inst] 0] $inst }]]
   set flops [lmap item $flops { lindex $item 1 }]
   set half [expr {[llength $flops] / 2}]
-  settle_tail [concat [serpentine [lrange $flops 0 [expr {$half - 1}]] 0] [serpentine [lrange $flops $half end] 1]]
+  set loop [concat {*}[serpentine_rows [lrange $flops 0 [expr {$half - 1}]]] \
+    {*}[lreverse [serpentine_rows [lrange $flops $half end]]]]
+
+  set head_point [centre $head]
+  set tail_point [centre $tail]
+  set count [llength $loop]
+  set best ""
+  for {set index 0} {$index < $count} {incr index} {
+    set first [lindex $loop $index]
+    set last  [lindex $loop [expr {($index + $count - 1) % $count}]]
+    set cost [expr {[distance $first $head_point] + [distance $last $tail_point]}]
+    if {$best eq "" || $cost < $best} {
+      set best $cost
+      set cut $index
+    }
+  }
+  concat [list $head] [lrange $loop $cut end] [lrange $loop 0 [expr {$cut - 1}]] [list $tail]
 }
 
-# Core chains take equal shares of the core flops in strips from west to
-# east. The report chain holds every report-domain flop.
-set core_flops [lsort -real -index 0 [lmap inst [dict get $domain clk] { list [lindex [centre $inst] 0] $inst }]]
+# Core chains take equal shares of the core flops, their ends first and the
+# rest in strips from west to east, so that no two chain lengths differ by
+# more than six flops. The report chain holds every report-domain flop.
 set core_chains 7
-set share [expr {int(ceil([llength $core_flops] / double($core_chains)))}]
-set chains {}
+set ends [dict create]
+set chain_ends {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set strip [lmap item [lrange $core_flops [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]] { lindex $item 1 }]
-  lappend chains $chain [chain_order $strip]
+  set head [nearest [dict get $domain clk] [pin_centre scan_in\[$chain\]]]
+  lappend chain_ends $head [nearest [dict get $domain clk] [pin_centre scan_out\[$chain\]]]
 }
-lappend chains 7 [chain_order [dict get $domain clk_rpt]]
+
+set core_flops {}
+foreach inst [dict get $domain clk] {
+  if {![dict exists $ends $inst]} {
+    lappend core_flops [list [lindex [centre $inst] 0] $inst]
+  }
+}
+set core_flops [lmap item [lsort -real -index 0 $core_flops] { lindex $item 1 }]
+set share [expr {int(ceil([llength [dict get $domain clk]] / double($core_chains))) - 2}]
+
+set chains {}
+foreach {head tail} $chain_ends {
+  set chain [expr {[llength $chains] / 2}]
+  set strip [lrange $core_flops [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]]
+  lappend chains $chain [chain_order $head $strip $tail]
+}
+
+set head [nearest [dict get $domain clk_rpt] [pin_centre scan_in\[7\]]]
+set tail [nearest [dict get $domain clk_rpt] [pin_centre scan_out\[7\]]]
+set strip [lmap inst [dict get $domain clk_rpt] { if {[dict exists $ends $inst]} continue; set inst }]
+lappend chains 7 [chain_order $head $strip $tail]
 
 # --------------------------------------------------------------------------
 # Stitching
