@@ -35,13 +35,10 @@ puts [format "shift, routed: setup %.1f ps, hold %.1f ps" $setup_slack $hold_sla
 write_slack_report $reports/shift_eco_slack_before.txt
 file delete -force $reports/shift_eco_drc.rpt
 
-# The flow's extraction reads slews about 4% under sign-off's at the slow
-# corner and 8% under at the fast one. Run B8 passed the cells' 320 ps
-# limit here at 315.7 ps on scan_en_upper_9_net, a scan_en trunk net
-# across a 96 um tile to 13 buffers, which sign-off read at 328.6 and
-# 340.3 ps. Nets are repaired with 10% of the limit kept in hand.
-set slew_margin 10
-set slew_aim [expr {320.0 * (100 - $slew_margin) / 100.0}]
+# Run B8 passed the cells' 320 ps limit here at 315.7 ps on
+# scan_en_upper_9_net, a scan_en trunk net across a 96 um tile to 13
+# buffers, which sign-off read at 328.6 and 340.3 ps. Nets are repaired to
+# the flow's aim (flow/repair_targets.tcl).
 set slew_misses [sta::max_slew_violation_count]
 puts "slew misses at the limit: $slew_misses"
 
@@ -54,7 +51,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Scan enable tree
 # Its buffers and nets are fixed, so repair_design leaves them. A net

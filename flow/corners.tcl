@@ -9,6 +9,7 @@ set reports  $::env(REPORTS_DIR)
 file mkdir $results $reports
 
 set_thread_count $::env(NUM_THREADS)
+source [file join [file dirname [info script]] repair_targets.tcl]
 
 # --------------------------------------------------------------------------
 # Liberty by corner, LVT and SLVT, macros last

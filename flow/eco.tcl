@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_figures.tcl]
+source [file join [file dirname [info script]] late_clocks.tcl]
 
 read_db $results/10_route.odb
 set ::clock_tree_built 1
@@ -20,6 +21,10 @@ set_thread_count 8
 # Violations left by the route
 # --------------------------------------------------------------------------
 
+# Slews count, and are repaired, against the flow's aim inside the cells'
+# limit.
+set_max_transition $slew_aim [current_design]
+set_max_fanout $max_fanout [current_design]
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
 set slew_misses [sta::max_slew_violation_count]
@@ -56,7 +61,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
   # Long nets that placement's estimates passed, such as the scan_en trunk,
   # can miss the slew limit once routed and extracted.
   if {$slew_misses > 0} {
-    repair_design
+    repair_design -cap_margin $cap_margin
   }
   # The last paths are long control cones that already run on SLVT, where
   # repair stopped at -8 ps because each step cost more area than the
@@ -67,42 +72,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
     repair_timing -setup -setup_margin 6
   }
 
-  # A register that still misses setup takes its clock through one more
-  # buffer, where its own outputs have time to spare and its inputs hold
-  # with room, unless it is a port register. On A5 the sequencer's
-  # counters were clocked 57 ps after the counters that feed them, and
-  # their outputs had 40 ps to spare.
-  set late_clocks {}
-  set seen {}
-
-  # Port registers keep the tree's balanced leaves for the port-skew bar
-  foreach {group clock} $port_clocks {
-    foreach pin [port_register_pins $group] {
-      dict set seen [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0.0] {
-    set cell [get_cells -of_objects [get_property $path_end endpoint]]
-    set name [get_full_name $cell]
-    if {[dict exists $seen $name] || ![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
-      continue
-    }
-    set outputs [get_pins -of_objects $cell -filter "direction == output"]
-    set inputs  [get_pins -of_objects $cell -filter "direction == input"]
-    set spare_setup [tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin slack_max }]]
-    set spare_hold  [tcl::mathfunc::min {*}[lmap pin $inputs { get_property $pin slack_min }]]
-    if {$spare_setup > 25.0 && $spare_hold > 15.0} {
-      set clock_pin [get_pins -of_objects $cell -filter "is_clock"]
-      dict lappend late_clocks [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
-    }
-    dict set seen $name 1
-  }
-  set index 0
-  dict for {net pins} $late_clocks {
-    insert_buffer -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_L \
-      -buffer_name eco_skew_$index -net_name eco_skew_${index}_net
-    incr index
-  }
+  set index [late_capture_clocks eco_skew_]
   puts "late capture clocks: $index buffers"
   if {$index > 0 && [worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 6
