@@ -12,10 +12,10 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # Parasitics of the last routed stage, for the clock and path reports
 CLOCK_SPEF ?= $(PNR_DIR)/11_eco.spef
 
-BACKEND_COMMON := flow/corners.tcl flow/clock_figures.tcl
+BACKEND_COMMON := flow/corners.tcl flow/clock_figures.tcl flow/late_clocks.tcl flow/repair_targets.tcl
 VIEW_CORNERS   := slow typical fast
 
-.PHONY: cts shift grt route eco final routed-picture views compare-pins worst-paths cell-breakdown clock-tree
+.PHONY: cts shift grt route eco final routed-picture views compare-pins worst-paths cell-breakdown clock-tree clock-groups
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -163,6 +163,14 @@ clock-tree: $(REPORTS_DIR)/clock_tree.txt
 $(REPORTS_DIR)/clock_tree_%.txt: $(FINAL_DIR)/tortona_csi.odb $(CLOCK_SPEF) $(SDC_FILES) scripts/clock_tree.tcl
 	CLOCK_DB=$< CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$* CLOCK_FILE=$@ \
 	  $(call RUN_STAGE,scripts/clock_tree.tcl,$(LOGS)/clock_tree_$*.log)
+
+# Insertion and skew of each sink group of the clock plan, one corner a
+# session
+clock-groups: $(foreach corner,$(VIEW_CORNERS),$(REPORTS_DIR)/clock_groups_$(corner).txt)
+
+$(REPORTS_DIR)/clock_groups_%.txt: $(FINAL_DIR)/tortona_csi.odb $(CLOCK_SPEF) $(SDC_FILES) scripts/clock_groups.tcl
+	CLOCK_DB=$< CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$* CLOCK_FILE=$@ \
+	  $(call RUN_STAGE,scripts/clock_groups.tcl,$(LOGS)/clock_groups_$*.log)
 
 $(REPORTS_DIR)/clock_tree.txt: $(foreach corner,$(VIEW_CORNERS),$(REPORTS_DIR)/clock_tree_$(corner).txt)
 	{ echo "Clock trees of $(FINAL_DIR)/tortona_csi.odb, function mode, derates off"; \

@@ -153,13 +153,18 @@ puts "bank clock pins taken off the tree: [llength $bank_clocks]"
 # Trees
 # --------------------------------------------------------------------------
 
-# Leaves drive at most 24 registers within 30 um. Options of the tree
-# builder's own, such as a bound on skew, come from CTS_ARGS.
+# Leaves drive at most 24 registers within 30 um. BUFx4 is left out
+# because on A9 it drove branches of nine or ten buffers at 60 to 70 ps a
+# stage, which made the late tail of the array and the search. Without the
+# 40 ps bound the tree comes about 30 ps earlier, but no feed is then early
+# enough to put the banks ahead of the registers. Further options of the
+# tree builder come from CTS_ARGS.
 set tree_args {
   -root_buf                     BUFx24_ASAP7_75t_L
-  -buf_list                     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  -buf_list                     {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
   -sink_clustering_size         24
   -sink_clustering_max_diameter 30
+  -max_skew                     40
 }
 if {[info exists ::env(CTS_ARGS)]} {
   lappend tree_args {*}$::env(CTS_ARGS)
@@ -305,12 +310,22 @@ proc leaf_sinks {leaf} {
   return $pins
 }
 
+# The parent net and up to feed_depth nets above it. A bank lies behind
+# its gate and runs 25 ps ahead of the registers, so its leaf is fed two
+# or three levels above the register leaves.
+set feed_depth 4
+
 proc feed_nets {leaf} {
-  set parent [[$leaf findITerm A] getNet]
-  set feeds [list $parent]
-  set driver [driver_of $parent]
-  if {$driver ne "" && [is_buffer $driver]} {
-    lappend feeds [[$driver findITerm A] getNet]
+  global feed_depth
+  set net [[$leaf findITerm A] getNet]
+  set feeds [list $net]
+  for {set level 0} {$level < $feed_depth} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer $driver]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    lappend feeds $net
   }
   return $feeds
 }
@@ -323,16 +338,20 @@ proc mean_latency {pins clock corner} {
   expr {$sum / [llength $pins]}
 }
 
-# Distance from the aim at the worst corner; slews over the limit count
-# as far off.
-proc leaf_miss {pins clock aim} {
+# Distance from the aim at the worst corner; slews over the limit at the
+# leaf's own loads count as far off. The macro pin behind a bank's gate is
+# not judged, because the ICGx3 drives it at 60 to 70 ps at typical
+# whatever the leaf. Judged there, every bank leaf missed and the banks ran
+# up to 74 ps late on A9.
+proc leaf_miss {leaf pins clock aim} {
   global corner_names clock_means leaf_slew
   set miss 0.0
   foreach corner $corner_names {
     set offset [expr {[mean_latency $pins $clock $corner] - [dict get $clock_means $clock $corner] - $aim}]
     set miss [expr {max($miss, abs($offset))}]
   }
-  foreach pin $pins {
+  set loads [get_pins -of_objects [get_nets [[[$leaf findITerm Y] getNet] getName]] -filter "direction == input"]
+  foreach pin $loads {
     if {[largest_slew $pin typical] > $leaf_slew} {
       set miss [expr {$miss + 1000.0}]
     }
@@ -340,26 +359,42 @@ proc leaf_miss {pins clock aim} {
   return $miss
 }
 
+# A bank leaf is moved beside the driver of its feed, so that it drives
+# the long wire to its gate. Left at the macro, that wire hung on a trunk
+# net and made every register below the net later.
+proc attach {leaf feed follow} {
+  set input [$leaf findITerm A]
+  if {$feed ne [$input getNet]} {
+    $input disconnect
+    $input connect $feed
+  }
+  if {$follow} {
+    set driver [driver_of $feed]
+    if {$driver ne ""} {
+      $leaf setLocation {*}[$driver getLocation]
+    }
+  }
+  estimate_parasitics -placement
+}
+
 # Tries each size on each feed and keeps the best. A new feed changes the
 # wire of its net, so the estimate is made again before it is judged.
-proc tune_leaf {leaf clock aim feeds} {
+proc tune_leaf {leaf clock aim feeds follow} {
   global leaf_sizes
   set pins  [leaf_sinks $leaf]
   set input [$leaf findITerm A]
-  set best_miss [leaf_miss $pins $clock $aim]
-  set best [list [$input getNet] [[$leaf getMaster] getName]]
+  set best_miss Inf
+  set best {}
   foreach feed $feeds {
     if {$best_miss <= 3.0} {
       break
     }
-    if {$feed ne [$input getNet]} {
-      $input disconnect
-      $input connect $feed
-      estimate_parasitics -placement
+    if {$feed ne [$input getNet] || $follow} {
+      attach $leaf $feed $follow
     }
     foreach size $leaf_sizes {
       replace_cell [$leaf getName] ${size}_ASAP7_75t_L
-      set miss [leaf_miss $pins $clock $aim]
+      set miss [leaf_miss $leaf $pins $clock $aim]
       if {$miss < $best_miss} {
         set best_miss $miss
         set best [list $feed ${size}_ASAP7_75t_L]
@@ -367,25 +402,25 @@ proc tune_leaf {leaf clock aim feeds} {
     }
   }
   if {[lindex $best 0] ne [$input getNet]} {
-    $input disconnect
-    $input connect [lindex $best 0]
-    estimate_parasitics -placement
+    attach $leaf [lindex $best 0] $follow
   }
   replace_cell [$leaf getName] [lindex $best 1]
   puts [format "%-24s %-20s %-24s aim %6.1f, off by %6.1f ps" [$leaf getName] [lindex $best 1] [[lindex $best 0] getName] $aim $best_miss]
 }
 
+# Banks go first, because their leaves load the upper nets that the port
+# leaves hang below.
 set tuned_leaves {}
-foreach entry $port_leaves {
-  lappend tuned_leaves [concat $entry 0.0]
-}
 foreach leaf $bank_leaves {
-  lappend tuned_leaves [list $leaf clk [expr {-$bank_lead}]]
+  lappend tuned_leaves [list $leaf clk [expr {-$bank_lead}] 1]
+}
+foreach entry $port_leaves {
+  lappend tuned_leaves [concat $entry 0.0 0]
 }
 
 foreach entry $tuned_leaves {
-  lassign $entry leaf clock aim
-  tune_leaf $leaf $clock $aim [feed_nets $leaf]
+  lassign $entry leaf clock aim follow
+  tune_leaf $leaf $clock $aim [feed_nets $leaf] $follow
 }
 
 # Legalizing moves the leaves a little, so each size is checked again on
@@ -394,8 +429,8 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 foreach entry $tuned_leaves {
-  lassign $entry leaf clock aim
-  tune_leaf $leaf $clock $aim [list [[$leaf findITerm A] getNet]]
+  lassign $entry leaf clock aim follow
+  tune_leaf $leaf $clock $aim [list [[$leaf findITerm A] getNet]] 0
 }
 
 foreach entry $tuned_leaves {
@@ -424,8 +459,16 @@ write_clock_report $reports/cts_tree.txt
 # routed and extracted, so the 10 ps used before padded twice for a loss
 # that did not come. The shift stage uses the same margin, because the
 # scan hops are the same checks in both modes.
-repair_design
-repair_timing -setup -setup_margin 5
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Repair meets the tree with the clock gates' enables 180 ps short, on the
+# reset that holds every gate open. Its first sizing pass then left 4,400
+# ends failing, down from 500, and with the default price of area it
+# stopped near -40 ps (RSZ-9933). Cells are not made smaller here, and area
+# is priced as in the ECO.
+set_opt_config -area_per_period 20
+repair_timing -setup -setup_margin 5 -skip_size_down
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement

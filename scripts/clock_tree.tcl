@@ -29,7 +29,15 @@ unset_timing_derate
 proc tree_figures {clock} {
   global corner
   with_output_to_variable text [list report_clock_latency -clock [get_clocks $clock] -scenes $corner -digits 1]
-  if {![regexp {rise -> rise\s+min\s+max\s+(.*?)\n\s*-+\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n\s*([-0-9.]+) skew} $text -> body low high skew]} {
+  # Tcl gives a whole expression the greediness of its first quantifier,
+  # so the rising section is cut out before it is read.
+  set start [string first "rise -> rise" $text]
+  set end   [string first "fall -> fall" $text]
+  if {$start < 0 || $end < $start} {
+    error "no rising latency of $clock in:\n$text"
+  }
+  set rising [string range $text $start [expr {$end - 1}]]
+  if {![regexp {rise -> rise\s+min\s+max\s+(.*)\n\s*-+\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n\s*([-0-9.]+) skew} $rising -> body low high skew]} {
     error "no rising latency of $clock in:\n$text"
   }
   if {![regexp {([-0-9.]+)\s+network latency (\S+)} $body -> - early_pin]} {
