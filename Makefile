@@ -48,28 +48,28 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON := flow/common.tcl
+FLOW_COMMON := flow/common.tcl flow/repair_targets.tcl
 
 $(SYNTH_DIR)/synth.sum: FORCE
 	$(call stamp,$(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl)
 
 $(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$< $(SDC_FILES) flow/floorplan.tcl $(FLOW_COMMON))
+	$(call stamp,$< $(SDC_FILES) flow/floorplan.tcl flow/macro_field.tcl flow/taps.tcl $(FLOW_COMMON))
 
 $(STAMPS)/macros.sum: $(PNR_DIR)/1_floorplan.odb FORCE
-	$(call stamp,$< flow/macros.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/macros.tcl flow/macro_field.tcl $(FLOW_COMMON))
 
 $(STAMPS)/pins.sum: $(PNR_DIR)/2_macros.odb FORCE
 	$(call stamp,$< flow/pins.tcl $(FLOW_COMMON))
 
 $(STAMPS)/pdn.sum: $(PNR_DIR)/3_pins.odb FORCE
-	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/pdn.tcl flow/taps.tcl $(FLOW_COMMON))
 
 $(STAMPS)/scan.sum: $(PNR_DIR)/4_pdn.odb FORCE
 	$(call stamp,$< flow/scan_swap.tcl $(FLOW_COMMON))
 
 $(STAMPS)/global.sum: $(PNR_DIR)/5_scan.odb FORCE
-	$(call stamp,$< $(SDC_FILES) flow/global_place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/timing.tcl $(FLOW_COMMON))
+	$(call stamp,$< $(SDC_FILES) flow/global_place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/scan_ends.tcl flow/timing.tcl $(FLOW_COMMON))
 
 $(STAMPS)/detail.sum: $(PNR_DIR)/6_global.odb FORCE
 	$(call stamp,$< $(SDC_FILES) flow/detail_place.tcl flow/timing.tcl $(FLOW_COMMON))
@@ -144,22 +144,39 @@ signoff:
 
 signoff-a:
 	$(MAKE) REV=a final check-floorplan scan-shift reset-x
+	python3 scripts/power_sources.py --check --config signoff/tortona_csi.toml --sources build/a/reports/power_sources.toml
 	python3 scripts/utilization.py --def build/a/final/tortona_csi.def --max-slvt 28
 	signoff run signoff/tortona_csi.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/tortona_csi
 
 signoff-b:
 	$(MAKE) REV=a final
 	$(MAKE) revb revb-compare-pins revb-check-floorplan revb-scan-shift revb-reset-x
+	python3 scripts/power_sources.py --check --config signoff/tortona_csi_revb.toml --sources build/b/reports/power_sources.toml
 	signoff run signoff/tortona_csi_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/tortona_csi_revb
+
+# The configurations' bump sources are generated from the grid stage.
+.PHONY: power-sources
+power-sources: $(PNR_DIR)/4_pdn.odb
+	python3 scripts/power_sources.py --config signoff/tortona_csi.toml --sources $(REPORTS_DIR)/power_sources.toml
+
+# Planned utilization: the synthesized cells, taps and macros of the grid
+# stage over the core, the one count that sizes both revisions
+PLANNED_UTIL := $(REPORTS_DIR)/planned_utilization.txt
+
+$(PLANNED_UTIL): $(PNR_DIR)/4_pdn.odb scripts/utilization.py
+	BASE_DB=$< BASE_DEF=$(RUN_DIR)/reports/4_pdn.def $(call RUN_STAGE,eco/base_def.tcl,$(LOGS)/planned_def.log)
+	python3 scripts/utilization.py --def $(RUN_DIR)/reports/4_pdn.def --unplaced --max-util 100 > $@.new
+	mv $@.new $@
 
 # The check must fail on a copy of the layout with one scan pin moved to
 # the north edge.
-check-floorplan: $(PNR_DIR)/7_placed.def tests/pins/move_pin.py
-	python3 scripts/check_floorplan.py --def $< --rev $(REV) --flow flow
+check-floorplan: $(PNR_DIR)/7_placed.def $(PLANNED_UTIL) tests/pins/move_pin.py
+	python3 scripts/check_floorplan.py --def $< --rev $(REV) --flow flow --config signoff/tortona_csi.toml --planned $(PLANNED_UTIL)
 	python3 scripts/utilization.py --def $< --max-slvt 28
 	@mkdir -p $(CHECKS_DIR)
 	python3 tests/pins/move_pin.py --def $< --pin 'scan_in[0]' --mirror --out $(CHECKS_DIR)/north_scan_pin.def
 	! python3 scripts/check_floorplan.py --def $(CHECKS_DIR)/north_scan_pin.def --rev $(REV) --flow flow \
+	  --config signoff/tortona_csi.toml --planned $(PLANNED_UTIL) \
 	  > $(CHECKS_DIR)/north_scan_pin.txt 2>&1
 	grep -q 'scan_in\[0\] at .* is not on the south edge' $(CHECKS_DIR)/north_scan_pin.txt
 	@echo "check_floorplan fails on a scan pin moved to the north edge, as it must"

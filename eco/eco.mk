@@ -14,10 +14,10 @@ REVB_STAMPS  := $(REVB_DIR)/stamps
 REVB_LOGS    := $(REVB_DIR)/logs
 REVB_ENV     := REVA_DIR=$(REVA_DIR) RESULTS_DIR=$(REVB_PNR) REPORTS_DIR=$(REVB_REPORTS) FINAL_DIR=$(REVB_FINAL)
 
-ECO_COMMON := flow/common.tcl eco/keep_logic.tcl eco/threads.tcl
+ECO_COMMON := flow/common.tcl flow/repair_targets.tcl eco/keep_logic.tcl eco/threads.tcl
 
 .PHONY: revb-outline revb-place revb-cts revb-grt revb-route revb revb-compare-pins revb-check-pins revb-early revb-utilization \
-        revb-check-floorplan revb-scan-shift revb-reset-x revb-views revb-clock-tree revb-worst-paths
+        revb-check-floorplan revb-scan-shift revb-reset-x revb-views revb-clock-tree revb-clock-groups revb-worst-paths
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -36,10 +36,10 @@ $(REVB_STAMPS)/pins.sum: $(REVB_PNR)/2_macros.odb FORCE
 	$(call stamp,$< eco/pins.tcl $(ECO_COMMON))
 
 $(REVB_STAMPS)/pdn.sum: $(REVB_PNR)/3_pins.odb FORCE
-	$(call stamp,$< eco/pdn.tcl flow/pdn.tcl $(ECO_COMMON))
+	$(call stamp,$< eco/pdn.tcl flow/pdn.tcl flow/taps.tcl $(ECO_COMMON))
 
 $(REVB_STAMPS)/global.sum: $(REVB_PNR)/4_pdn.odb FORCE
-	$(call stamp,$< $(SDC_FILES) eco/global_place.tcl flow/regions.tcl flow/timing.tcl $(ECO_COMMON))
+	$(call stamp,$< $(SDC_FILES) eco/global_place.tcl flow/regions.tcl flow/scan_ends.tcl flow/timing.tcl $(ECO_COMMON))
 
 $(REVB_STAMPS)/detail.sum: $(REVB_PNR)/6_global.odb FORCE
 	$(call stamp,$< $(SDC_FILES) eco/detail_place.tcl flow/detail_place.tcl flow/timing.tcl $(ECO_COMMON))
@@ -77,6 +77,10 @@ $(REVB_REPORTS)/base_utilization.txt: $(REVB_STAMPS)/base.sum
 	  $(call RUN_STAGE,eco/base_def.tcl,$(REVB_LOGS)/0_base.log)
 	python3 scripts/utilization.py --def $(REVB_DIR)/base/4_pdn.def --unplaced --max-util 100 > $@.new
 	mv $@.new $@
+
+.PHONY: revb-power-sources
+revb-power-sources: $(REVB_PNR)/4_pdn.odb
+	python3 scripts/power_sources.py --config signoff/tortona_csi_revb.toml --sources $(REVB_REPORTS)/power_sources.toml
 
 revb-outline: $(REVB_PNR)/4_pdn.odb
 
@@ -196,8 +200,9 @@ revb-check-pins: $(REVB_LAYOUT) tests/pins/move_pin.py
 REVB_CHECKS := $(REVB_DIR)/checks
 REVB_NETLIST := $(REVB_FINAL)/tortona_csi.v
 
-revb-check-floorplan: $(REVB_PNR)/7_placed.def $(REVB_FINAL)/tortona_csi.def
-	python3 scripts/check_floorplan.py --def $< --rev b --flow flow
+revb-check-floorplan: $(REVB_PNR)/7_placed.def $(REVB_FINAL)/tortona_csi.def $(REVB_REPORTS)/base_utilization.txt
+	python3 scripts/check_floorplan.py --def $< --rev b --flow flow --config signoff/tortona_csi_revb.toml \
+	  --planned $(REVB_REPORTS)/base_utilization.txt
 	python3 scripts/utilization.py --def $(REVB_FINAL)/tortona_csi.def --max-slvt 28
 
 revb-scan-shift: $(REVB_NETLIST) $(SCAN_CHECK) $(GATE_MODELS)
@@ -224,6 +229,12 @@ $(REVB_REPORTS)/clock_tree_%.txt: $(REVB_FINAL)/tortona_csi.odb $(REVB_PNR)/11_s
 $(REVB_REPORTS)/clock_tree.txt: $(foreach corner,$(VIEW_CORNERS),$(REVB_REPORTS)/clock_tree_$(corner).txt)
 	{ echo "Clock trees of $(REVB_FINAL)/tortona_csi.odb, function mode, derates off"; \
 	  head -1 $<; for file in $^; do sed -n '2,3p' $$file; done; tail -1 $<; } > $@
+
+revb-clock-groups: $(foreach corner,$(VIEW_CORNERS),$(REVB_REPORTS)/clock_groups_$(corner).txt)
+
+$(REVB_REPORTS)/clock_groups_%.txt: $(REVB_FINAL)/tortona_csi.odb $(REVB_PNR)/11_shift.spef $(SDC_FILES) scripts/clock_groups.tcl
+	CLOCK_DB=$< CLOCK_SPEF=$(REVB_PNR)/11_shift.spef CLOCK_CORNER=$* CLOCK_FILE=$@ \
+	  $(REVB_ENV) $(call RUN_STAGE,scripts/clock_groups.tcl,$(REVB_LOGS)/clock_groups_$*.log)
 
 # --------------------------------------------------------------------------
 # Worst endpoints
