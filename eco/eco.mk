@@ -17,7 +17,7 @@ REVB_ENV     := REVA_DIR=$(REVA_DIR) RESULTS_DIR=$(REVB_PNR) REPORTS_DIR=$(REVB_
 ECO_COMMON := flow/common.tcl flow/repair_targets.tcl eco/keep_logic.tcl eco/threads.tcl
 
 .PHONY: revb-outline revb-place revb-cts revb-grt revb-route revb revb-compare-pins revb-check-pins revb-early revb-utilization \
-        revb-check-floorplan revb-scan-shift revb-reset-x revb-views revb-clock-tree revb-clock-groups revb-worst-paths
+        revb-check-floorplan revb-scan-shift revb-reset-x revb-views revb-clock-tree revb-clock-groups revb-port-paths revb-worst-paths
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -235,6 +235,12 @@ revb-clock-groups: $(foreach corner,$(VIEW_CORNERS),$(REVB_REPORTS)/clock_groups
 $(REVB_REPORTS)/clock_groups_%.txt: $(REVB_FINAL)/tortona_csi.odb $(REVB_PNR)/11_shift.spef $(SDC_FILES) scripts/clock_groups.tcl
 	CLOCK_DB=$< CLOCK_SPEF=$(REVB_PNR)/11_shift.spef CLOCK_CORNER=$* CLOCK_FILE=$@ \
 	  $(REVB_ENV) $(call RUN_STAGE,scripts/clock_groups.tcl,$(REVB_LOGS)/clock_groups_$*.log)
+
+revb-port-paths: $(REVB_REPORTS)/port_paths.txt
+
+$(REVB_REPORTS)/port_paths.txt: $(REVB_FINAL)/tortona_csi.odb $(REVB_PNR)/11_shift.spef $(SDC_FILES) scripts/port_paths.tcl
+	PATHS_DB=$< PATHS_SPEF=$(REVB_PNR)/11_shift.spef PATHS_PORTS='chn_data[*]' PATHS_FILE=$@ \
+	  $(REVB_ENV) $(call RUN_STAGE,scripts/port_paths.tcl,$(REVB_LOGS)/port_paths.log)
 
 # --------------------------------------------------------------------------
 # Worst endpoints

@@ -131,7 +131,7 @@ repair_timing -setup -sequence vt_swap
 
 release_scan_ends $scan_ends
 
-join_region_cells
+join_region_cells all
 
 set stage 6_global
 source [file join [file dirname [info script]] .. flow timing.tcl]

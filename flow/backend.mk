@@ -15,7 +15,7 @@ CLOCK_SPEF ?= $(PNR_DIR)/11_eco.spef
 BACKEND_COMMON := flow/corners.tcl flow/clock_figures.tcl flow/late_clocks.tcl flow/repair_targets.tcl
 VIEW_CORNERS   := slow typical fast
 
-.PHONY: cts shift grt route eco final routed-picture views compare-pins worst-paths cell-breakdown clock-tree clock-groups
+.PHONY: cts shift grt route eco final routed-picture views compare-pins worst-paths cell-breakdown clock-tree clock-groups port-paths
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -141,6 +141,14 @@ worst-paths: $(REPORTS_DIR)/worst_setup.txt $(REPORTS_DIR)/worst_hold.txt
 $(REPORTS_DIR)/worst_%.txt: $(FINAL_DIR)/tortona_csi.odb $(CLOCK_SPEF) $(SYNTH_NETLIST) $(SDC_FILES) scripts/worst_paths.tcl
 	PATHS_DB=$< PATHS_SPEF=$(CLOCK_SPEF) PATHS_SYNTH=$(SYNTH_NETLIST) PATHS_FILE=$@ PATHS_CHECK=$* \
 	  PATHS_COUNT=$(if $(filter setup,$*),20,10) $(call RUN_STAGE,scripts/worst_paths.tcl,$(LOGS)/worst_$*.log)
+
+# Every chn_data input path: setup at slow, hold at fast and the cells
+# between pin and register, by the step that added them
+port-paths: $(REPORTS_DIR)/port_paths.txt
+
+$(REPORTS_DIR)/port_paths.txt: $(FINAL_DIR)/tortona_csi.odb $(CLOCK_SPEF) $(SDC_FILES) scripts/port_paths.tcl
+	PATHS_DB=$< PATHS_SPEF=$(CLOCK_SPEF) PATHS_PORTS='chn_data[*]' PATHS_FILE=$@ \
+	  $(call RUN_STAGE,scripts/port_paths.tcl,$(LOGS)/port_paths.log)
 
 CELL_STAGES := 1_floorplan 4_pdn 5_scan 6_global 7_placed 8_cts 8_shift 9_grt 10_route 11_eco
 CELLS_DIR   := $(RUN_DIR)/cells

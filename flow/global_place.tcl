@@ -49,7 +49,7 @@ repair_timing -setup -sequence vt_swap
 
 release_scan_ends $scan_ends
 
-join_region_cells
+join_region_cells closed
 
 set stage 6_global
 source [file join [file dirname [info script]] timing.tcl]

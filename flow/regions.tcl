@@ -125,10 +125,15 @@ proc region_cells {units} {
   return $members
 }
 
-# Free cells that repair puts inside a region join it when every cell they
-# connect to is a member or another such cell. Legalization would otherwise
-# move them out to the region's edge.
-proc join_region_cells {} {
+# Free cells that placement and repair leave inside a region join it, so
+# that legalization keeps them where the placer put them. With reach
+# "closed" a cell joins only when every cell it connects to is a member or
+# another such cell, so that no cone is split across the region's edge.
+# With reach "all" every free cell inside joins: on revision B the closed
+# rule left free the search cells that also reach a cell outside, and
+# legalization moved them to the region's edge, which took placed setup from
+# -21.5 to -110.8 ps.
+proc join_region_cells {reach} {
   global block
   set joined 0
   foreach region [$block getRegions] {
@@ -146,7 +151,7 @@ proc join_region_cells {} {
         dict set inside $inst 1
       }
     }
-    set changed 1
+    set changed [expr {$reach eq "closed"}]
     while {$changed} {
       set changed 0
       dict for {inst flag} $inside {
