@@ -129,9 +129,17 @@ puts $summary [format "%-28s %6.1f" "setup slack slow, ps" $setup_slow]
 close $summary
 
 # The route stage reads these from the database before it starts.
+# Revision B starts from revision A's routed database, which holds them
+# already, so they are set anew.
 set block [ord::get_db_block]
-odb::dbIntProperty_create    $block grt_overflow $overflow
-odb::dbDoubleProperty_create $block grt_setup_ps $setup_slow
+foreach {kind name value} [list Int grt_overflow $overflow Double grt_setup_ps $setup_slow] {
+  set property [odb::db${kind}Property_find $block $name]
+  if {$property eq "NULL"} {
+    odb::db${kind}Property_create $block $name $value
+  } else {
+    $property setValue $value
+  }
+}
 
 # The ASAP7 technology LEF carries no antenna rules, so there is nothing
 # for an antenna repair to do.
