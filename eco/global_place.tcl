@@ -33,6 +33,37 @@ source [file join [file dirname [info script]] .. flow scan_ends.tcl]
 
 set scan_ends [fence_scan_ends]
 
+# --------------------------------------------------------------------------
+# Pair channels
+# --------------------------------------------------------------------------
+
+# Revision B's pair channels filled to 48%, against 27% to 32% in revision
+# A, and global routing then overflowed one track at the bank edges in them
+# (trial B11a), where the banks' M4 pins leave few tracks. Each channel is
+# held to 40% through global placement, and the rest of its logic goes to
+# the centre band. The blockages go before legalization, which would
+# otherwise fail on the taps under them.
+set channel_density 40
+set channel_blockages {}
+set pair_banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+    lappend pair_banks [$inst getBBox]
+  }
+}
+set channels 0
+foreach left $pair_banks {
+  foreach right $pair_banks {
+    set gap [expr {double([$right xMin] - [$left xMax]) / $dbu}]
+    if {[$left yMin] == [$right yMin] && abs($gap - $pair_channel) < 0.01} {
+      lappend channel_blockages [create_blockage -region [list [expr {double([$left xMax]) / $dbu}] [expr {double([$left yMin]) / $dbu}] \
+        [expr {double([$right xMin]) / $dbu}] [expr {double([$left yMax]) / $dbu}]] -max_density $channel_density]
+      incr channels
+    }
+  }
+}
+puts "pair channels held to $channel_density%: $channels"
+
 global_placement -density $place_density -overflow $region_overflow -skip_routability
 
 # --------------------------------------------------------------------------
@@ -132,6 +163,10 @@ repair_timing -setup -sequence vt_swap
 release_scan_ends $scan_ends
 
 join_region_cells all
+
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 set stage 6_global
 source [file join [file dirname [info script]] .. flow timing.tcl]
