@@ -69,27 +69,21 @@ model = ["models/fakeram7_64x28.sv"]
 # report by scripts/power_sources.py (make revb-power-sources).
 [power]
 sources.VDD = [
-  ["M9", 10.480, 14.080],
-  ["M9", 10.480, 22.080],
-  ["M9", 10.480, 30.080],
   ["M9", 16.080, 14.080],
   ["M9", 16.080, 22.080],
   ["M9", 16.080, 30.080],
   ["M9", 21.680, 14.080],
   ["M9", 21.680, 22.080],
   ["M9", 21.680, 30.080],
-  ["M9", 60.880, 14.080],
-  ["M9", 60.880, 22.080],
-  ["M9", 60.880, 30.080],
+  ["M9", 27.280, 14.080],
+  ["M9", 27.280, 22.080],
+  ["M9", 27.280, 30.080],
   ["M9", 66.480, 14.080],
   ["M9", 66.480, 22.080],
   ["M9", 66.480, 30.080],
   ["M9", 72.080, 14.080],
   ["M9", 72.080, 22.080],
   ["M9", 72.080, 30.080],
-  ["M9", 111.280, 14.080],
-  ["M9", 111.280, 22.080],
-  ["M9", 111.280, 30.080],
   ["M9", 116.880, 14.080],
   ["M9", 116.880, 22.080],
   ["M9", 116.880, 30.080],
@@ -123,83 +117,71 @@ sources.VDD = [
   ["M9", 273.680, 14.080],
   ["M9", 273.680, 22.080],
   ["M9", 273.680, 30.080],
-  ["M9", 10.480, 134.890],
-  ["M9", 10.480, 142.890],
-  ["M9", 10.480, 150.890],
-  ["M9", 16.080, 134.890],
-  ["M9", 16.080, 142.890],
-  ["M9", 16.080, 150.890],
-  ["M9", 21.680, 134.890],
-  ["M9", 21.680, 142.890],
-  ["M9", 21.680, 150.890],
-  ["M9", 60.880, 134.890],
-  ["M9", 60.880, 142.890],
-  ["M9", 60.880, 150.890],
-  ["M9", 66.480, 134.890],
-  ["M9", 66.480, 142.890],
-  ["M9", 66.480, 150.890],
-  ["M9", 72.080, 134.890],
-  ["M9", 72.080, 142.890],
-  ["M9", 72.080, 150.890],
-  ["M9", 111.280, 134.890],
-  ["M9", 111.280, 142.890],
-  ["M9", 111.280, 150.890],
-  ["M9", 116.880, 134.890],
-  ["M9", 116.880, 142.890],
-  ["M9", 116.880, 150.890],
-  ["M9", 122.480, 134.890],
-  ["M9", 122.480, 142.890],
-  ["M9", 122.480, 150.890],
-  ["M9", 161.680, 134.890],
-  ["M9", 161.680, 142.890],
-  ["M9", 161.680, 150.890],
-  ["M9", 167.280, 134.890],
-  ["M9", 167.280, 142.890],
-  ["M9", 167.280, 150.890],
-  ["M9", 172.880, 134.890],
-  ["M9", 172.880, 142.890],
-  ["M9", 172.880, 150.890],
-  ["M9", 212.080, 134.890],
-  ["M9", 212.080, 142.890],
-  ["M9", 212.080, 150.890],
-  ["M9", 217.680, 134.890],
-  ["M9", 217.680, 142.890],
-  ["M9", 217.680, 150.890],
-  ["M9", 223.280, 134.890],
-  ["M9", 223.280, 142.890],
-  ["M9", 223.280, 150.890],
-  ["M9", 262.480, 134.890],
-  ["M9", 262.480, 142.890],
-  ["M9", 262.480, 150.890],
-  ["M9", 268.080, 134.890],
-  ["M9", 268.080, 142.890],
-  ["M9", 268.080, 150.890],
-  ["M9", 273.680, 134.890],
-  ["M9", 273.680, 142.890],
-  ["M9", 273.680, 150.890]
+  ["M9", 16.080, 131.110],
+  ["M9", 16.080, 139.110],
+  ["M9", 16.080, 147.110],
+  ["M9", 21.680, 131.110],
+  ["M9", 21.680, 139.110],
+  ["M9", 21.680, 147.110],
+  ["M9", 27.280, 131.110],
+  ["M9", 27.280, 139.110],
+  ["M9", 27.280, 147.110],
+  ["M9", 66.480, 131.110],
+  ["M9", 66.480, 139.110],
+  ["M9", 66.480, 147.110],
+  ["M9", 72.080, 131.110],
+  ["M9", 72.080, 139.110],
+  ["M9", 72.080, 147.110],
+  ["M9", 116.880, 131.110],
+  ["M9", 116.880, 139.110],
+  ["M9", 116.880, 147.110],
+  ["M9", 122.480, 131.110],
+  ["M9", 122.480, 139.110],
+  ["M9", 122.480, 147.110],
+  ["M9", 161.680, 131.110],
+  ["M9", 161.680, 139.110],
+  ["M9", 161.680, 147.110],
+  ["M9", 167.280, 131.110],
+  ["M9", 167.280, 139.110],
+  ["M9", 167.280, 147.110],
+  ["M9", 172.880, 131.110],
+  ["M9", 172.880, 139.110],
+  ["M9", 172.880, 147.110],
+  ["M9", 212.080, 131.110],
+  ["M9", 212.080, 139.110],
+  ["M9", 212.080, 147.110],
+  ["M9", 217.680, 131.110],
+  ["M9", 217.680, 139.110],
+  ["M9", 217.680, 147.110],
+  ["M9", 223.280, 131.110],
+  ["M9", 223.280, 139.110],
+  ["M9", 223.280, 147.110],
+  ["M9", 262.480, 131.110],
+  ["M9", 262.480, 139.110],
+  ["M9", 262.480, 147.110],
+  ["M9", 268.080, 131.110],
+  ["M9", 268.080, 139.110],
+  ["M9", 268.080, 147.110],
+  ["M9", 273.680, 131.110],
+  ["M9", 273.680, 139.110],
+  ["M9", 273.680, 147.110]
 ]
 sources.VSS = [
-  ["M9", 35.680, 14.080],
-  ["M9", 35.680, 22.080],
-  ["M9", 35.680, 30.080],
   ["M9", 41.280, 14.080],
   ["M9", 41.280, 22.080],
   ["M9", 41.280, 30.080],
   ["M9", 46.880, 14.080],
   ["M9", 46.880, 22.080],
   ["M9", 46.880, 30.080],
-  ["M9", 86.080, 14.080],
-  ["M9", 86.080, 22.080],
-  ["M9", 86.080, 30.080],
+  ["M9", 52.480, 14.080],
+  ["M9", 52.480, 22.080],
+  ["M9", 52.480, 30.080],
   ["M9", 91.680, 14.080],
   ["M9", 91.680, 22.080],
   ["M9", 91.680, 30.080],
   ["M9", 97.280, 14.080],
   ["M9", 97.280, 22.080],
   ["M9", 97.280, 30.080],
-  ["M9", 136.480, 14.080],
-  ["M9", 136.480, 22.080],
-  ["M9", 136.480, 30.080],
   ["M9", 142.080, 14.080],
   ["M9", 142.080, 22.080],
   ["M9", 142.080, 30.080],
@@ -224,51 +206,45 @@ sources.VSS = [
   ["M9", 248.480, 14.080],
   ["M9", 248.480, 22.080],
   ["M9", 248.480, 30.080],
-  ["M9", 35.680, 134.890],
-  ["M9", 35.680, 142.890],
-  ["M9", 35.680, 150.890],
-  ["M9", 41.280, 134.890],
-  ["M9", 41.280, 142.890],
-  ["M9", 41.280, 150.890],
-  ["M9", 46.880, 134.890],
-  ["M9", 46.880, 142.890],
-  ["M9", 46.880, 150.890],
-  ["M9", 86.080, 134.890],
-  ["M9", 86.080, 142.890],
-  ["M9", 86.080, 150.890],
-  ["M9", 91.680, 134.890],
-  ["M9", 91.680, 142.890],
-  ["M9", 91.680, 150.890],
-  ["M9", 97.280, 134.890],
-  ["M9", 97.280, 142.890],
-  ["M9", 97.280, 150.890],
-  ["M9", 136.480, 134.890],
-  ["M9", 136.480, 142.890],
-  ["M9", 136.480, 150.890],
-  ["M9", 142.080, 134.890],
-  ["M9", 142.080, 142.890],
-  ["M9", 142.080, 150.890],
-  ["M9", 147.680, 134.890],
-  ["M9", 147.680, 142.890],
-  ["M9", 147.680, 150.890],
-  ["M9", 186.880, 134.890],
-  ["M9", 186.880, 142.890],
-  ["M9", 186.880, 150.890],
-  ["M9", 192.480, 134.890],
-  ["M9", 192.480, 142.890],
-  ["M9", 192.480, 150.890],
-  ["M9", 198.080, 134.890],
-  ["M9", 198.080, 142.890],
-  ["M9", 198.080, 150.890],
-  ["M9", 237.280, 134.890],
-  ["M9", 237.280, 142.890],
-  ["M9", 237.280, 150.890],
-  ["M9", 242.880, 134.890],
-  ["M9", 242.880, 142.890],
-  ["M9", 242.880, 150.890],
-  ["M9", 248.480, 134.890],
-  ["M9", 248.480, 142.890],
-  ["M9", 248.480, 150.890]
+  ["M9", 41.280, 131.110],
+  ["M9", 41.280, 139.110],
+  ["M9", 41.280, 147.110],
+  ["M9", 46.880, 131.110],
+  ["M9", 46.880, 139.110],
+  ["M9", 46.880, 147.110],
+  ["M9", 52.480, 131.110],
+  ["M9", 52.480, 139.110],
+  ["M9", 52.480, 147.110],
+  ["M9", 91.680, 131.110],
+  ["M9", 91.680, 139.110],
+  ["M9", 91.680, 147.110],
+  ["M9", 97.280, 131.110],
+  ["M9", 97.280, 139.110],
+  ["M9", 97.280, 147.110],
+  ["M9", 142.080, 131.110],
+  ["M9", 142.080, 139.110],
+  ["M9", 142.080, 147.110],
+  ["M9", 147.680, 131.110],
+  ["M9", 147.680, 139.110],
+  ["M9", 147.680, 147.110],
+  ["M9", 186.880, 131.110],
+  ["M9", 186.880, 139.110],
+  ["M9", 186.880, 147.110],
+  ["M9", 192.480, 131.110],
+  ["M9", 192.480, 139.110],
+  ["M9", 192.480, 147.110],
+  ["M9", 198.080, 131.110],
+  ["M9", 198.080, 139.110],
+  ["M9", 198.080, 147.110],
+  ["M9", 237.280, 131.110],
+  ["M9", 237.280, 139.110],
+  ["M9", 237.280, 147.110],
+  ["M9", 242.880, 131.110],
+  ["M9", 242.880, 139.110],
+  ["M9", 242.880, 147.110],
+  ["M9", 248.480, 131.110],
+  ["M9", 248.480, 139.110],
+  ["M9", 248.480, 147.110]
 ]
 
 # ----------------------------------------------------------------------------
