@@ -411,3 +411,132 @@ B's core, at least 18.4 um from the moved frequency-domain banks. Revision
 B differs from revision A only in the ten ``sb_*`` pins, which move down by
 the 12.15 um strip with their order and x kept, and no scan or reset pin
 lies on the north edge of either revision.
+
+4 Outline at the second freeze
+==============================
+
+The plan to fix the outline again for 57% at the second RTL freeze, with
+revision B's strip re-sized for 64%, was reviewed before the work by one
+reader, by hand and with no run (findings O1 to O5). The layouts built to
+it (A10 and B11) were then reviewed by a second reader who had no part in
+them, with the requirements, Specification 5 and the built databases. That
+reader worked the outline's utilization from the netlist, revision B's row
+count, an ingest beat from the west pins to its farthest bank, a
+``chn_data`` input path, a chain head's hold from its south pin, the
+clock tree's longest uncommon path at the slow corner and revision B's
+strip against the north macro band (findings R1 to R4). Runs are those of
+the run record "Runs A10 and B11: Outline at the Second Freeze".
+
+.. list-table:: Review findings of the outline at the second freeze
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - O1
+     - The outline rested on the floorplan stage's estimate (59.69%) while
+       revision B's strip rested on the grid-stage count (59.56%), so the
+       two revisions were sized from different counts.
+     - High
+     - One count, the project's utilization script on revision A's grid
+       stage, sizes both revisions and is used in every document. The
+       floorplan stage computes it itself, with each trial outline's macro
+       field and taps placed, so that it equals the grid stage's count
+       (57.04% on A10).
+     - ``build/a/reports/floorplan.txt`` against
+       ``build/a/reports/planned_utilization.txt`` (both 57.04%), and the
+       floorplan check of A10.
+   * - O2
+     - The floorplan stage made the core 1.6 to 1, not the die, which left
+       release 1.1's die at 1.594 to 1, and a typed-in ceiling held the
+       outline.
+     - High
+     - The die is 1.6 to 1 to the nearest site after the core margins, and
+       the ceiling is gone. A10 is 289.008 x 180.630 um, exactly 1.6 to 1.
+     - The floorplan check of A10 (aspect ratio), and the same check on
+       release 1.1's A9, which fails 2.5 rows off.
+   * - O3
+     - The locked die limit holds only a maximum, so an outline that is too
+       small passes it.
+     - High
+     - Revision A's configuration holds the die between 52,153 and
+       52,335 um2 (56.9% to 57.1%), and the floorplan check fails when the
+       planned utilization lies outside 56.9% to 57.1%. Revision B's goal
+       is 46,526 to 46,670 um2.
+     - The floorplan check fails on A9's outline (59.56%, 50,003.1 um2);
+       ``make check-floorplan`` passes on A10.
+   * - O4
+     - Revision B keeps revision A's chains but places every cell again,
+       so its chain ends landed up to 215 um from their pins on B10.
+     - Medium
+     - Revision A orders each chain from the flop nearest its ``scan_in``
+       pin to the flop nearest its ``scan_out`` pin. Both revisions fence
+       every first and last flop under its pins during global placement,
+       and the stage stops when one lies more than 10 um from its pin. The
+       floorplan check holds the placed layout to the same bound.
+     - A10's ends lie within 5.8 um and B11's within 5.2 um of their pins
+       (global placement logs), and the floorplan check fails on A9's
+       ends (up to 104.8 um).
+   * - O5
+     - The testbench is locked, so a needed bench change had no way to a
+       release, since a release run takes no open row.
+     - Medium
+     - Such an item is listed in ``signoff/pending`` and the release waits
+       on a new lock. No bench change was needed for this work.
+     - ``signoff/pending`` holds no row.
+   * - R1
+     - Revision B's sign-off bump points still came from the outline of
+       release 1.1: 198 points with the north row at 142.89 um, where
+       revision B's grid stage now gives 174 with the north row at
+       139.11 um.
+     - Medium
+     - The configurations' lists are written by ``make power-sources`` and
+       ``make revb-power-sources`` from the grid stages, and
+       ``make signoff`` fails when a configuration does not hold its grid
+       stage's list.
+     - ``scripts/power_sources.py --check`` in ``make signoff`` on A10,
+       and revision B's list written from B11's grid stage (174 points).
+   * - R2
+     - The banks miss the 25 ps lead of the clock plan. On A10 the channel
+       banks lie 54 ps ahead to 50 ps behind the register mean at the slow
+       corner, and 22 bank leaves end more than 30 ps off their aim, up to
+       92 ps, because no tree net near the north band is early enough.
+     - Medium
+     - Open. Specification 5.3 gives the plan's windows and what A10
+       reaches, and the hold of the late banks is repaired by buffers. A
+       branch of its own for each band is the fix, and it was not tried.
+     - ``make clock-groups`` on A10.
+   * - R3
+     - Specification 5 gave the 173 mW logic power budget of the first
+       outline's grid. The grid stage now leaves 162.2 mW on revision A
+       and 150.3 mW on revision B within the 3% limit.
+     - Medium
+     - Specification 5 and 5.1 give each revision's budget from its own
+       grid stage.
+     - ``build/a/reports/grid_drop.txt`` and
+       ``build/b/reports/grid_drop.txt``.
+   * - R4
+     - Specification 5.1 still described the outline of the first freeze
+       (603 of 648 rows, a 12.15 um strip, the north band at 121.872 um).
+     - Low
+     - Rewritten for 589 of 661 rows, the 19.44 um strip and the north
+       band at 118.080 um.
+     - Specification 5.1 against ``build/b/reports/outline.txt``.
+
+The second reader found no fault in the other cases. The planned
+utilization computes to 57.04% and only 661 rows fit revision A's goal.
+Revision B needs 589.16 rows for 64%, so 589 rows give 64.02%. An ingest
+beat reaches the farthest channel bank (``g_half[0].g_point[3].g_ant[3]``,
+281 um from the mean ``chn_data`` pin) in four register stages with
++21.8, +133.2 and +114.7 ps of setup at the slow corner and 344 ps to the
+macro pins. The worst ``chn_data`` input holds +20.7 ps of setup at slow
+and +13.0 ps of hold at fast. Every chain head holds by 29.4 to 43.0 ps in
+shift mode at the fast corner. The longest uncommon clock path at the slow
+corner runs from a sequencer register to the array's unit clock gate on
+the root net, 233 ps apart with 7.7 ps of pessimism removed, and keeps
++38.7 ps of slack. Revision B's strip is exactly 72 rows, its 18 north
+macros move down by exactly 19.44 um, and no pin moves on the west, east or
+south edge.

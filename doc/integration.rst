@@ -64,6 +64,45 @@ carries a scan-shift patch stage after the ECO (commit c5b7e1d), which
 grew one cell to repair a reset-bypass path in shift mode and added a
 twin driver to one scan_en trunk net for slew.
 
+2.1 Outline of release 2.0
+--------------------------
+
+Release 2.0 fixes the outline again at the second RTL freeze for 57%
+planned utilization, and revision B's strip for 64% (block specification,
+section 5). Revision A is built on it (layout A10), and revision B is not
+yet routed on it, so the rest of these notes still describe release 1.1.
+A top level that plans for release 2.0 should take the outlines below.
+
+=========================  ========================  ========================
+Figure                     Release 1.1               Release 2.0
+=========================  ========================  ========================
+Revision A die (um)        282.312 x 177.120         289.008 x 180.630
+Revision A die area (um2)  50,003                    52,204
+Revision A core (um)       280.152 x 174.960         286.848 x 178.470
+Revision A rows            648                       661
+Revision B die (um)        282.312 x 164.970         289.008 x 161.190
+Revision B die area (um2)  46,573                    46,585
+Revision B rows            603                       589
+=========================  ========================  ========================
+
+Every pin keeps its edge and layer. The pins of revision A move as listed
+below, from release 1.1's A9 to A10 (``make pin-table``), and the pin
+table of revision A (Tortona-CSI Pins, Revision A) is now A10's, while
+that of revision B is still B10's. Revision B's
+west, east and south pins will keep A10's positions, and its ``sb_*``
+pins A10's x positions on its north edge.
+
+=====================================================  ======  ================================  ================================
+Pins                                                   Edge    Release 1.1 (um)                  Release 2.0 (um)
+=====================================================  ======  ================================  ================================
+``chn_*``                                              west    y 54.012 to 103.932               y 55.644 to 105.564
+``sb_*``                                               north   x 235.644 to 242.576, y 177.12    x 235.644 to 242.576, y 180.63
+``clk_rpt``, ``rpt_*``                                 east    y 66.108 to 91.856                y 67.740 to 93.456
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``         south   x 138.876 to 143.484              x 142.188 to 146.796
+``scan_in[6:0]``, ``scan_out[6:0]``                    south   x 38.652 to 220.688               x 38.652 to 220.688
+``scan_in[7]``, ``rst_rpt_n``, ``scan_out[7]``         south   x 269.052 to 272.124              x 274.092 to 277.164
+=====================================================  ======  ================================  ================================
+
 3 Pins
 ======
 

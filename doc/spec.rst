@@ -436,12 +436,40 @@ and by lane slot.
 5 Floorplan
 ===========
 
-The outline is 1.6 times as wide as it is high and is sized at RTL freeze
-for 57% utilization (cells, taps and macros over the core). At RTL freeze
-the die is 282.312 x 177.120 um and the core 280.152 x 174.960 um, and both
-are fixed from then on. The first
-estimate, from about 15,000 um2 of cells and 12,991 um2 of macros, is a core
-of about 280 x 175 um.
+The outline is the die, 1.6 times as wide as it is high, and it is fixed
+at the second RTL freeze (commit dc1a652) for 57% planned utilization.
+Planned utilization is one count, used for both revisions and in every
+document: the project's utilization script on revision A's grid stage, which
+holds the synthesized cells before the scan swap, the taps and the macros,
+over the core. It is the basis because it holds the taps that the macro
+field really leaves, and any later run can measure it again on the same
+stage. The floorplan stage of release 1.1 estimated the taps instead and
+overcounted them by 61 um2, which gave its 59.69% where this count gives
+59.56%.
+
+The count for the frozen netlist is 15,934.1 um2 of cells, 12,991.4 um2 of
+macros and 277.6 um2 of taps (9,520 at 661 rows), 29,203.1 um2 in all. The
+floorplan stage tries one outline a row, each with its macro field and taps,
+with the die 1.6 times its height to the nearest site after the 1.08 um core
+margins, and keeps the outline nearest 57.0%. It takes no outline as a
+ceiling. The outlines of the two releases are given below.
+
+=========================  ========================  ========================
+Figure                     Release 1.1               Release 2.0
+=========================  ========================  ========================
+Rows x sites               648 x 5,188               661 x 5,312
+Core (um)                  280.152 x 174.960         286.848 x 178.470
+Die (um)                   282.312 x 177.120         289.008 x 180.630
+Die area (um2)             50,003.1                  52,203.5
+Die aspect                 1.594                     1.600
+Planned utilization        59.56%                    57.04%
+=========================  ========================  ========================
+
+Revision A's sign-off configuration holds the die between 52,153 and
+52,335 um2, the areas of a 1.6 to 1 die that plans the count at 57.1% and
+56.9%. The floorplan check fails when the planned utilization lies outside
+56.9% to 57.1% or the die is more than one row off 1.6 to 1, and it fails on
+release 1.1's outline on all three counts.
 
 * The north band holds the 16 half-0 channel banks and the south band the 16
   half-1 banks, flush with the north and south core edges and starting at the
@@ -469,20 +497,24 @@ of about 280 x 175 um.
   is. Each core chain's ``scan_in`` and ``scan_out`` share one pair channel
   (chains 0 to 3 over channels 1 to 4, chains 4 to 6 over channels 6 to 8),
   and ``scan_in[7]``, ``rst_rpt_n`` and ``scan_out[7]`` lie east of the
-  south band, below the report region.
+  south band, below the report region. The first and last flops of every
+  chain are placed within 10 um of its ``scan_in`` and ``scan_out`` pins
+  (Manhattan distance from cell centre to pin centre).
 
 Signals route on M1 to M7, and M8 and M9 carry power. The grid has rails on
 M1 and M2, straps on M5 to M7 and wide M8 and M9 straps, fed from bumps
 50 um apart in one row centred on each macro band. Each bump feeds the M9
 straps of its net that pass under its 16 um pad.
 
-The centre band lies 60 to 70 um from either bump row, so the drop is set by
+The centre band lies far from both bump rows, so the drop is set by
 how well the grid carries current north and south. The grid in the table
 below meets the 3% limit with the macros at their planned powers (1.5 mW
 for each ``fakeram7_256x32`` and 0.5 mW for each ``fakeram7_64x28``, 56 mW
-in all) and up to 173 mW of further power spread over the core. That 173 mW is the
-logic power budget, and it also covers the macros' own clock and access
-power beyond the planned figures. Every macro clock is gated by its chip
+in all) and up to 162.2 mW of further power spread over the core (VSS; VDD
+carries 207.3 mW), by the grid stage's drop analysis on the outline above.
+That 162 mW is the logic power budget, and it also covers the macros' own
+clock and access power beyond the planned figures. On the outline of the
+first freeze the same grid carried 173 mW. Every macro clock is gated by its chip
 enable, so an idle macro draws no clock power.
 
 =====  ===========  ============  ======================================
@@ -500,26 +532,27 @@ M9     1.800        5.6           vertical straps, power only
 5.1 Revision B
 --------------
 
-Revision B takes a full-width strip off the north edge, so that the frozen
-netlist, its taps and its macros fill 64% of the core. The strip is whole
-rows and follows revision A's utilization as the project's utilization
-script measures it on revision A's grid stage. The netlist of commit
-dc1a652 fills 59.56% of revision A's core, which gives 603 of 648 rows, a
-core of 280.152 x 162.810 um and a die of 282.312 x 164.970 um
-(46,573 um2). The trials B3 to B5 were made on layout A7, whose 56.92%
-gave 576 rows and a die of 282.312 x 157.680 um. Revision B keeps revision A's netlist, scan chains
-and port registers and changes only buffers and cell sizes. The west, east
+Revision B takes a full-width strip off the north edge, so that the same
+count as revision A's (29,203.1 um2 of cells, taps and macros on revision
+A's grid stage) fills 64% of the core. The strip is whole rows: 589 of 661
+rows stay, 72 rows (19.44 um) come off, and the core is 286.848 x
+159.030 um in a die of 289.008 x 161.190 um (46,585.2 um2, 64.02%).
+Revision B's configuration holds its die between 46,526 and 46,670 um2,
+the dies at revision A's width that plan the count at 64.1% and 63.9%.
+Revision B keeps revision A's netlist, scan chains and port registers and
+changes only buffers and cell sizes. The west, east
 and south pins keep their exact coordinates, and the north pins keep their
 order and x positions on the new edge.
 
 Both macro bands keep their width and stay flush with the north and south
 core edges, because the west and south pins and the sideband pins east of
 the north band are fixed. The strip
-therefore comes out of the centre band alone, which falls from 90.9 um to
-78.8 um (13%) while the core loses 6.9%. When revision B was first placed with
+therefore comes out of the centre band alone, which falls from 94.4 um to
+75.0 um (21%) while the core loses 10.9%. When revision B was first placed with
 revision A's floorplan compressed, the centre band held 60.0% cell density
 and the regions east of the bands 60 to 65%, against 56.7% and 29 to 58% in
-revision A, while the pair channels were 41% full. The first routed trial missed setup by 24 ps and
+revision A, while the pair channels were 41% full (on the outline of the
+first freeze). The first routed trial missed setup by 24 ps and
 overflowed 1,774 global-route edges.
 
 The frequency-domain banks are therefore taken out of the centre band.
@@ -540,21 +573,25 @@ The macro positions are given below, as lower left corners.
 ========================  ======  ==================  =======  ======
 Macros                    Points  x (um)              y (um)   Orient
 ========================  ======  ==================  =======  ======
-North band, half 0        0 to 3  1.080 by pairs      121.872  MY, R0
+North band, half 0        0 to 3  1.080 by pairs      118.080  MY, R0
 South band, half 1        0 to 3  1.080 by pairs      1.104    MY, R0
-Beam-domain, north        0, 1    206.840             121.872  MY, R0
+Beam-domain, north        0, 1    206.840             118.080  MY, R0
 Beam-domain, south        2, 3    206.840             1.104    MY, R0
-Frequency-domain, north   0, 1    173.826, 199.530    115.872  R0
+Frequency-domain, north   0, 1    173.826, 199.530    112.080  R0
 Frequency-domain, south   2, 3    173.826, 199.530    44.208   R0
 ========================  ======  ==================  =======  ======
 
 The band pairs step by 25.72 um from the west core edge, as in revision A.
-The y positions are those of the 603-row core (layout B8).
+The y positions are those of the 589-row core.
 
 Revision A's clock tree, scan_en tree, hold and repair buffers are removed
 at the new outline, and all cells are placed again with a target density of
 0.62, against 0.65 in revision A, so that the logic spreads into the pair
-channels and the east corners before the centre band fills. The clock tree,
+channels and the east corners before the centre band fills. On the outline
+of the second freeze that filled the pair channels to 48%, against 27% to
+32% in revision A, and global routing overflowed at the bank edges in them,
+so global placement holds each pair channel to 40% by a partial blockage,
+removed before legalization. The clock tree,
 the scan_en tree and the repairs are then built again as in revision A.
 Revision A padded every scan shift path to 25 ps of hold, which put a hold
 buffer on nearly every scan hop. Revision B pads shift paths to the 10 ps of
@@ -562,8 +599,11 @@ function mode and keeps 25 ps at the chain heads alone, which take
 ``scan_in`` from the pins.
 
 The grid is that of revision A. Its bump rows stay centred on the two macro
-bands, so the north row moves down with the north band by the 12.15 um
-strip, to a centre at 142.89 um (straps at 134.89, 142.89 and 150.89 um).
+bands, so the north row moves down with the north band by the 19.44 um
+strip, to a centre at 139.11 um (points at 131.11, 139.11 and 147.11 um).
+The grid-stage drop analysis leaves 150.3 mW of logic power within the 3%
+limit on revision B (VSS, against 162.2 mW on revision A), which is
+revision B's logic power budget.
 
 5.2 Unit placement
 ------------------
@@ -601,14 +641,30 @@ die to the packer. The search result is register to register. The reply
 starts at the ingest's address register and passes the register file's
 read multiplexer, about eight levels of logic, on its way across.
 
-Global placement holds each of these units in a region of its own, which
-no other cell may enter. Each region is sized to hold its cells at the
+Global placement holds each of these units in a region of its own. Each
+region is sized to hold its cells at the
 revision's placement target (0.65 in revision A, 0.62 in revision B), so
 that the placer meets its target inside the region and the rest of the
 core keeps its own density. Each is derived from the floorplan in both
 revisions. Logic at the top level joins a region only when every cell it
 connects to lies in that region, and the frequency-domain bank wrappers
 stay free, by their banks.
+
+The placer keeps other cells out of a region only by counting the region as
+full, so cells that their nets pull in stay there until the placement's
+density overflow falls. At the placer's default end of 10% overflow, 391
+free cells of A9 lay inside the regions and legalization moved them up to
+25.7 um, which cost 60 ps of setup. Both placements of each revision
+therefore run to 2% overflow, and the free cells that placement and repair
+leave inside a region then join it. In revision A a cell joins only when
+all that it connects to lies in the region too, so that no cone is split
+across the edge. In revision B every free cell inside joins, because the
+narrower rule left free the search cells that also reach a cell outside,
+and legalization moved them to the edge (placed setup -110.8 ps against
+-22.8 ps). Revision A keeps the narrower rule because its layout closed with
+it, while with every cell joined its tree stage ended at -84.2 ps against
+-26.9 ps from the same placed slack (+14.2 and +14.1 ps), a spread that
+comes from repair and not from placement.
 
 =========  ==============================================  ==========================================
 Region     Members                                         Box
@@ -619,3 +675,87 @@ quantize   ``u_quantizer``                                 west half of that str
 search     ``u_search``                                    centre band, from 16 um east of the west
                                                            core edge
 =========  ==============================================  ==========================================
+
+5.3 Clock trees
+---------------
+
+The ``clk`` tree is rooted at the ``clk`` pin on the south edge, over pair
+channel 5, and drives the 23,046 register clock pins and the clock gates of
+the 40 banks. The ``clk_rpt`` tree is rooted at its pin on the east edge and
+drives the 95 registers of the report domain. Both are built in the clock
+tree stage from the placed database. Insertion below is taken midway
+between the early and the late arrival of a rising edge with the derates
+off, which is how the tree stage aims its leaves.
+
+The pin drives one wire north through pair channel 5 to the root buffer
+(BUFx24), which the tree builder places at the centroid of the sinks in the
+centre band. The root splits the tree into west and east halves, which
+branch along the centre band and turn north and south into the pair
+channels and east into the report region. The tree is built from BUFx8,
+BUFx12 and BUFx16f. BUFx4 is not used, because on A9 a BUFx4 branch that
+drove nine or ten buffers cost 55 to 70 ps a stage and made the late tail
+of the array and the search. A leaf drives at most 24 registers within
+30 um, and most registers lie behind one unit or slot clock gate. The tree
+builder is given a skew bound of 40 ps, which it meets by delaying the early
+branches.
+
+Two kinds of sink are skewed on purpose, and no other sink is tuned.
+
+* Each bank is aimed 25 ps ahead of the mean of the registers. The banks
+  hold their inputs 50 ps past the clock and their write paths have
+  hundreds of picoseconds to spare, so the lead saves hold buffers on about
+  1,600 bank inputs and helps the read paths. A bank's clock gate leaves the
+  tree and gets a leaf of its own beside the buffer that feeds it. The feed
+  (the parent net of the nearest register leaf or one of the four nets above
+  it) and the leaf size are those that bring the macro clock pin nearest its
+  aim at every corner. On A9 the leaves were judged by the slew behind the
+  bank's gate, which no leaf could change, so every bank ran 21 to 74 ps late
+  and the tree stage added 14,110 hold buffers.
+* The port registers of each interface get leaves of their own, at most 16
+  registers within 20 um, tuned in the same way to their clock's mean, which
+  the port budgets count from.
+
+A register that still misses setup after repair at global route or in the
+ECO takes its clock through one more buffer when its outputs have 25 ps to
+spare and its inputs 15 ps of hold. Port registers never do.
+
+The sink groups, the plan's window for each about the mean of its clock's
+registers and its skew bound at the slow and fast corners are listed
+below, with what layout A10 reaches (``make clock-groups``, extracted
+parasitics, derates off). The windows come from the tree-stage trials on
+A9's placement. The register means of A10 are 274.7 ps at slow and
+167.5 ps at fast for ``clk``, and 129.9 ps and 77.5 ps for ``clk_rpt``.
+
+=============================  ======  =================  ===========  =================  ===========
+Group                          Sinks   Plan, SS (ps)      A10, SS      Plan, FF (ps)      A10, FF
+=============================  ======  =================  ===========  =================  ===========
+``clk`` registers              23,046  skew 45            57.5         skew 35            40.1
+``chn_*`` port registers       131     -15 to +15         -12 to +2    -10 to +10         -10 to +2
+``sb_*`` port registers        10      -10 to +10         -3 to +1     -10 to +10         -5 to -3
+Channel banks                  32      -35 to -10         -54 to +50   -30 to -10         -35 to +24
+Frequency-domain banks         4       -35 to -10         -32 to -29   -30 to -10         -30 to -26
+Beam-domain banks              4       -15 to +25         -29 to +58   -15 to +15         -25 to +29
+MAC array                      13,647  -15 to +35         -15 to +33   -15 to +25         -9 to +16
+Search                         3,599   -15 to +35         -15 to +43   -15 to +25         -9 to +30
+Channel store                  3,086   -15 to +35         -8 to +24    -15 to +25         -8 to +17
+Quantizer, packer, FIFO        2,098   -15 to +35         -10 to +27   -15 to +25         -9 to +18
+``clk_rpt`` registers          95      skew 15            13.8         skew 12            8.3
+``rpt_*`` port registers       73      -10 to +10         -3 to +3     -8 to +8           -2 to +2
+=============================  ======  =================  ===========  =================  ===========
+
+The port registers, the array, the channel store, the report units, the
+frequency-domain banks and the report clock meet the plan. Three groups
+miss it on A10. The channel and beam-domain banks spread from 54 ps ahead
+to 58 ps behind the mean, because the bank leaves of the north band and
+the pair channels find no tree net near them early enough, and 22 of them
+end more than 30 ps off their aim. The late banks' inputs are then held by
+buffers. The search reaches 43 ps behind the mean at slow, against 35, and
+with it the register skew is 57.5 ps against 45. A branch of its own for
+each band would give the banks their lead, and it was not tried.
+
+The mean insertion stays near 300 ps at the slow corner, 45% of the period.
+The branches are placed at the centroids of their sinks, and a register's
+clock path is 1.4 to 1.9 times the distance from the pin. Without the skew
+bound the tree reaches the registers about 30 ps sooner, but then no feed
+is early enough to put the banks ahead of the registers. A shorter tree
+needs a trunk placed along the centre band and the pair channels.

@@ -42,6 +42,14 @@ B10b-b1  -        global route  -87.6     -        +7.9     94        -     -
 B10c-b1  9e13771  routed        -86.1     -        +5.0     375       -     -
 A9-b1    5cccea9  routed, ECO   +5.2      0        +6.8     130       0     144,375 cells, 69.39%
 B10-b1   5cccea9  shift patch   +3.8      0        +7.3     341       0     144,830 cells, 74.24%
+A10a-b1  -        global route  -7.5      -        +7.3     181       -     -
+A10b-b1  -        global route  -30.2     -        +6.9     49        -     -
+A10c-b1  -        global route  -33.8     -        +7.5     57        -     -
+A10d-b1  -        global route  -24.1     -        +3.5     6         -     -
+A10f-b1  -        global route  -30.9     -        +6.2     0         -     route stage stopped
+A10-b1   8bce0a7  routed, ECO   +6.1      0        +6.6     0         0     142,004 cells, 66.28%
+B11b-b1  -        routed, ECO   +6.0      0        -        6         0     entered routing by a fault
+B11c-b1  19e04c6  global route  -13.0     -        -        5         -     route stage stopped
 =======  =======  ============  ========  =======  =======  ========  ====  ==========================
 
 A3 was built again from commit 89d05dc with the same figures. A4 gated
@@ -71,7 +79,10 @@ layout of revision B's release.
 A9a to A9 and B10a to B10 moved the scan pins and ``rst_rpt_n`` to the
 south edge and fenced the search, the quantizer and the report logic in
 placement regions. They differ in which top-level logic joins a region
-and in the regions' density. A9 and B10 are the layouts of release 1.1.
+and in the regions' density. A9 and B10 are the layouts of release 1.1. A10a to A10 and
+B11a to B11c are the trials on the outline of the second freeze (run
+record "Runs A10 and B11: Outline at the Second Freeze"). A10 is revision
+A's layout on it; revision B stops at the route stage's entry check.
 The run records are "Run A1: Trial Synthesis and BEAMS", "Run B1:
 Revision B Placement", "Runs B3 to B9: Revision B ECO", "Runs S1 to S5:
 Full Sign-off of the Routed Revision A" (sign-off runs on A3 to A7) and
