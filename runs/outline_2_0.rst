@@ -169,8 +169,8 @@ Every repair now aims 10% inside Liberty's slew and capacitance limits,
 because the flow's extraction read slews up to 4% under sign-off's at the
 slow corner and 8% at the fast one. The ECO counts and repairs slews
 against the same aim. B10's worst slew was 316.8 ps against 320 ps at a
-scan enable pin (S14). A10's worst is given in sign-off run S17's
-excerpt.
+scan enable pin (S14). A10's worst is 272.4 ps, also at a scan enable
+buffer (``scan_en_mid_40/A``, sign-off run S17), 15% inside the limit.
 
 7 Cells left inside regions
 ===========================

@@ -1,19 +1,19 @@
 name,figure,value
 tortona_csi,bench_report_cycles,64926
 tortona_csi,bench_report_interval,26000
-tortona_csi,cell_area_um2,20753.9
-tortona_csi,core_area_um2,49015.4
-tortona_csi,die_area_um2,50003.1
+tortona_csi,cell_area_um2,20661.2
+tortona_csi,core_area_um2,51193.8
+tortona_csi,die_area_um2,52203.5
 tortona_csi,excepted_endpoints,3908
 tortona_csi,exceptions,11
-tortona_csi,hold_slack_ns,0.006581
+tortona_csi,hold_slack_ns,0.006113
 tortona_csi,max_delays_ns,0.667
 tortona_csi,period_ns,0.667
-tortona_csi,power_mw,140.021
-tortona_csi,setup_slack_ns,0.00382
+tortona_csi,power_mw,142.98
+tortona_csi,setup_slack_ns,0.009196
 tortona_csi,synth_cells,112569
 tortona_csi,timed_endpoints,96098
-tortona_csi,wire_length_um,1.13371e+06
+tortona_csi,wire_length_um,1.10088e+06
 tortona_csi_revb,bench_report_cycles,64926
 tortona_csi_revb,bench_report_interval,26000
 tortona_csi_revb,cell_area_um2,20612.9

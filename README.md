@@ -10,11 +10,23 @@ stream in the report clock domain. It is one flat ASAP7 block with 36
 revisions: A on the frozen outline, and B with a full-width north strip
 given to the neighbouring block.
 
-![Macros, units, placement regions and pin groups of revision A (layout A9)](runs/tortona_csi_a_units.png)
+![Macros, units, placement regions and pin groups of revision A (layout A10)](runs/tortona_csi_a_units.png)
 
 ## Status
 
-Both revisions are signed off. Release 1.1 is commit 6b39ba6, on which
+Release 1.1 (commit 6b39ba6) is the signed-off release, and it stays
+buildable at its commit. Release 2.0, which fixes the outline again at the
+second RTL freeze for 57% planned utilization and re-sizes revision B's
+strip for 64%, is not made. Revision A is built on the new outline
+(layout A10, 289.008 x 180.630 um, 57.04% planned) and recorded by the
+sign-off run S17. Revision B (589 of 661 rows, 64.02% planned) does not
+pass the route stage's entry check: its global route leaves five edges one
+track over after repair (trial B11c), so it has no routed layout on the
+new outline, and release 2.0 waits on it. The run record "Runs A10 and
+B11: Outline at the Second Freeze" gives the trials, and Specification 5
+the outline, the regions and the clock plan.
+
+Release 1.1 signs off both revisions. It is commit 6b39ba6, on which
 the release runs S15 and S16 gave SIGNOFF PASS from a clean checkout, and
 the commits after it change only documents, run records and pin tables.
 Its RTL is that of the second freeze (commit dc1a652), and its layouts are A9
@@ -49,10 +61,32 @@ both hand-off sets there (manifests in `runs/handoff_a.txt` and
 | S14 | B, B10 | e3f8cc0 | the same run, revision B | SIGNOFF PASS, 29 passed, 5 not applicable (`runs/signoff_s14.txt`) |
 | S15 | A, A9 | 6b39ba6 | `make signoff SIGNOFF_ARGS=--release`, clean checkout | SIGNOFF PASS, 29 passed with `record`, 5 not applicable (`runs/signoff_s15.txt`) |
 | S16 | B, B10 | 6b39ba6 | the same run, revision B | SIGNOFF PASS, 30 passed with `record`, 4 not applicable (`runs/signoff_s16.txt`) |
+| S17 | A, A10 | 8bce0a7 | `make signoff-a SIGNOFF_ARGS=--record`, outline of the second freeze | SIGNOFF PASS, 28 passed, 6 not applicable (`runs/signoff_s17.txt`) |
 
 `signoff/pending` is empty.
 
 ## Targets and results
+
+Revision A on the outline of the second freeze (layout A10) is recorded by
+run S17, whose figures are given below against the targets of the
+requirements. Revision B has no routed layout on that outline, so release
+2.0 has no figures of its own.
+
+| Target | Limit | Revision A, A10 (S17) |
+|---|---|---|
+| Core clock at SS 0.63 V 100 C, 5% OCV | 667 ps, setup slack >= 0 | +9.2 ps |
+| Hold at FF, function and shift modes | slack >= 0 | +6.1 ps |
+| Scan shift, reset-bypass bound | 667 ps | +74.1 ps |
+| Port register skew, `clk` at SS | at most 33.4 ps | 12.1 ps |
+| Slew and load | 320 ps, Liberty load | met (worst 272.4 ps) |
+| SLVT share | at most 28% of instances | 2.94% (4,178 of 142,004) |
+| Static IR drop per rail | at most 3% | 1.58% VDD, 1.76% VSS |
+| Power, `workload` at TT (estimate) | - | 143.0 mW |
+| Die | 1.6 to 1, at most 52,450 um2 | 289.008 x 180.630 um, 52,204 um2, 1.600 to 1 |
+| Utilization (cells, taps, macros over core) | 57% planned | 57.04% planned, 66.28% final |
+| Report latency, line and branch coverage, mutants | as for release 1.1 | 64,926 cycles; 97.9%, 95.1%; 28 of 30, 18 of 20 |
+
+The rest of this section gives release 1.1's figures.
 
 The table below gives each target of the requirements against the
 figures of the recorded runs S13 (revision A, layout A9) and S14
@@ -89,9 +123,12 @@ Integration Notes, section 4.1).
 
 What stays open, with nothing in `signoff/pending`:
 
-* Revision A's utilization is 59.69% against the 57% of the requirements.
-  The outline was fixed at the first RTL freeze for 57%, and the netlist
-  of the second freeze fills 59.69% of it (section "RTL freeze").
+* Release 1.1's outline plans 59.56% by the grid-stage count (59.69% by
+  its floorplan stage's estimate) against the 57% of the requirements.
+  The outline of the second freeze (release 2.0) plans 57.04%, but
+  release 2.0 waits on revision B, whose global route on it leaves five
+  edges one track over (run record "Runs A10 and B11: Outline at the
+  Second Freeze").
 * Four mutants survive (run record "Runs S1 to S5: Full Sign-off of the Routed Revision A", section 7).
   Three have a full argument that no legal input shows them. The `DROPS`
   saturation mutant needs more than 10^9 cycles of legal input, and the
@@ -100,13 +137,20 @@ What stays open, with nothing in `signoff/pending`:
   are closed by sizing and buffering, not in the RTL. The register read
   reply crosses the die through the register file's read multiplexer in
   one cycle, and the search result crosses it register to register.
-* The legalizer moves free cells that global placement leaves inside a
-  placement region out to its edge, which costs 60 to 90 ps at placement
-  that the clock tree, route and ECO repairs recover. B10 entered detailed
-  routing at -84.7 ps with 341 overflowed edges, and its ECO closed it.
-* A core chain's flops are an equal share of the core flops by x, so a
-  chain's head or tail can lie far from its pins on the south edge (up to
-  147 um on revision B). Shift timing meets.
+* In release 1.1, the legalizer moves free cells that global placement
+  leaves inside a placement region out to its edge (60 to 90 ps at
+  placement, recovered later), B10 entered detailed routing at -84.7 ps
+  with 341 overflowed edges, and a chain's head or tail can lie up to
+  215 um from its pin. The flow of the second freeze fixes all three (run
+  record "Runs A10 and B11"), but only A10 is built with it.
+* The clock plan (Specification 5.3) is missed on A10 by the channel and
+  beam-domain banks, which spread from 54 ps ahead to 58 ps behind the
+  register mean instead of leading it by 25 ps, and by the search, which
+  reaches 43 ps behind the mean against 35. The mean insertion is still
+  275 ps at the slow corner.
+* The setup repair of the tree stage varies widely with small changes of
+  placement: the same placed slack ended at -26.9 ps on A10 and at
+  -84.2 ps on trial A10f.
 * The array's ports `xw_ant[3]` and `xw_data[127:96]` are always 0.
 * The sign-off `rtl` check compares 1,763 (A9) and 1,773 (B10) of
   71,232 points by 20,000 random cycles rather than by proof, as its note
@@ -115,18 +159,17 @@ What stays open, with nothing in `signoff/pending`:
   so they may be tighter than the block's constraints, and the three SPEF
   files of a revision carry the same parasitics (one set of extraction
   rules).
-* Revision B's worst slew is 316.8 ps against the 320 ps limit, at a
-  scan enable pin (`u_mac_array.st_round[5][0]`, run S14).
+* Release 1.1's revision B has its worst slew at 316.8 ps against the
+  320 ps limit, at a scan enable pin (`u_mac_array.st_round[5][0]`, run
+  S14). Every repair of the new flow aims 10% inside the limits.
 * The GDS is not byte for byte reproducible, because it carries the time
   it was written in its headers.
 
 ## RTL freeze
 
-The RTL was first frozen at commit 7abdde8, and the outline that 57%
+The RTL was first frozen at commit 7abdde8, with an outline that 57%
 utilization gave, a die of 282.312 x 177.120 um (core 280.152 x 174.960
-um), is now a ceiling in the floorplan stage and a limit in
-`scripts/check_floorplan.py`. The RTL was reopened once, at commit dc1a652,
-for these reasons:
+um). The RTL was reopened once, at commit dc1a652, for these reasons:
 
 * The grid phase took 106,496 of 125,443 cycles at `BEAMS` = 1 (review
   finding G1, `workload` run), so the report latency goal was missed.
@@ -137,8 +180,10 @@ for these reasons:
   the serializer, the frequency-domain decode, the bank write data and the
   quantizer fold now have registered decisions or precomputed compares.
 
-The new netlist fills 59.69% of the frozen core as planned from synthesis,
-so the outline is kept. The RTL is frozen again at commit dc1a652, because
+Release 1.1 kept the first outline, which the new netlist fills to 59.56%
+by the grid-stage count. The flow of release 2.0 fixes the outline again
+from that count at 57.04% (Specification 5). The RTL is frozen again at
+commit dc1a652, because
 that netlist placed and globally routed on revision B's outline (run B6,
 603 of 648 rows) misses slow setup by 9.8 ps, within 2% of the period,
 with scan flops, clock gates, OCV and uncertainty in, and 120 gcell edges
@@ -188,7 +233,10 @@ Only a SIGNOFF PASS from it signs a revision off.
 | `make bench-beams` | bench at `BEAMS` = 2 and 3 |
 | `make equivalence` | synthesized netlist against the RTL |
 | `make equivalence-final` | final netlist against the RTL |
-| `make check-floorplan` | floorplan, pin, macro, scan and SLVT checks |
+| `make check-floorplan` | floorplan, pin, macro, scan and SLVT checks against the grid-stage count and the configuration's die goal |
+| `make power-sources`, `make revb-power-sources` | write each configuration's bump sources from its grid stage |
+| `make port-paths`, `make revb-port-paths` | every `chn_data` input path with its slack and the cells the flow added |
+| `make clock-groups`, `make revb-clock-groups` | insertion and skew of each sink group of the clock plan at each corner |
 | `make scan-shift` | scan shift simulation of every chain in the final netlist |
 | `make reset-x` | four-state simulation of both minimum resets on the final netlist |
 | `make unit-picture` | picture of macros, units, placement regions and pin groups in `build/a/reports/units.png` |
@@ -234,7 +282,8 @@ time flat.
 
 | Script | Checks |
 |---|---|
-| `scripts/check_floorplan.py` | frozen outline, utilization, aspect ratio, macro bands and orientation, keep-outs, every port on the edge that the requirements give it, scan chains and the scan enable tree, routing layers |
+| `scripts/check_floorplan.py` | planned utilization within 0.1 point of the target, the die 1.6 to 1 within one row and inside the configuration's goal, utilization, macro bands and orientation, keep-outs, every port on the edge that the requirements give it, scan chains with their ends within 10 um of their pins and the scan enable tree, routing layers |
+| `scripts/power_sources.py` | each configuration holds its grid stage's bump sources (`make signoff`) |
 | `scripts/utilization.py` | utilization and the SLVT share (at most 28% of instances) |
 | `scripts/compare_pins.py` | revision B pins against revision A |
 | `scripts/port_arcs.py` | port arcs of the timing views; each fast view's clock-to-output below the slow view's |
