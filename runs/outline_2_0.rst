@@ -58,6 +58,7 @@ A10f     A10 with every free cell joining its region             +14.2     -84.2
 B11a     revision B on A10, closed region joins                  -110.8    -         -            -
 B11b     every free cell joins its region                        -22.8     -33.0     -25.1, 6     +6.0
 B11c     pair channels held to 40% in global placement           +12.4     -23.8     -13.0, 5     stopped
+B11d     pair channels held to 45%                               -10.8     -44.6     -30.8, 2     stopped
 =======  ======================================================  ========  ========  ===========  ===========
 
 The global route column gives setup and the overflowed edges after
@@ -83,8 +84,13 @@ B11c holds revision B's pair channels to 40% in global placement. Its
 first global route had no overflow, but after repair five edges in one
 spot of the centre band lay one track over, so its route stage stopped
 too. A whole second global route in place of the incremental one left four
-edges and -21.7 ps, and was not kept. Revision B is therefore not routed
-on the new outline, and release 2.0 waits on it.
+edges and -21.7 ps, and was not kept. Holding the channels to 45% (B11d)
+left two edges over, and setup fell to -30.8 ps. Revision B is therefore
+not routed on the new outline, and release 2.0 waits on it. The edges that
+stay over lie in the MAC array in B11c, where the centre band is 68% full
+against 57% in A10, and at bank edges in B11b and B11d: in the pair
+channels, in the core margins beside them, and at the pin edge of a
+frequency-domain bank.
 
 3 Channel-stream inputs
 =======================

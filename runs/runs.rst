@@ -50,6 +50,7 @@ A10f-b1  -        global route  -30.9     -        +6.2     0         -     rout
 A10-b1   8bce0a7  routed, ECO   +6.1      0        +6.6     0         0     142,004 cells, 66.28%
 B11b-b1  -        routed, ECO   +6.0      0        -        6         0     entered routing by a fault
 B11c-b1  19e04c6  global route  -13.0     -        -        5         -     route stage stopped
+B11d-b1  -        global route  -30.8     -        -        2         -     route stage stopped
 =======  =======  ============  ========  =======  =======  ========  ====  ==========================
 
 A3 was built again from commit 89d05dc with the same figures. A4 gated
