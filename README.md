@@ -15,7 +15,8 @@ given to the neighbouring block.
 ## Status
 
 Release 1.1 (commit 6b39ba6) is the signed-off release, and it stays
-buildable at its commit. Release 2.0, which fixes the outline again at the
+buildable at its commit. The specification's limits file has changed
+since, so a sign-off run of that commit now fails the lock check. Release 2.0, which fixes the outline again at the
 second RTL freeze for 57% planned utilization and re-sizes revision B's
 strip for 64%, is not made. Revision A is built on the new outline
 (layout A10, 289.008 x 180.630 um, 57.04% planned) and recorded by the
@@ -28,7 +29,8 @@ the outline, the regions and the clock plan.
 
 Release 1.1 signs off both revisions. It is commit 6b39ba6, on which
 the release runs S15 and S16 gave SIGNOFF PASS from a clean checkout, and
-the commits after it change only documents, run records and pin tables.
+the commits after it up to c3d4ec6 change only documents, run records and
+pin tables.
 Its RTL is that of the second freeze (commit dc1a652), and its layouts are A9
 (revision A) and B10 (revision B, the ECO on A9's routed database). It
 moves the scan pins and `rst_rpt_n` to the south edge, so that the north
