@@ -590,11 +590,21 @@ at the new outline, and all cells are placed again with a target density of
 channels and the east corners before the centre band fills. On the outline
 of the second freeze that filled the pair channels to 48%, against 27% to
 32% in revision A, and global routing overflowed at the bank edges in them,
-so global placement holds each pair channel to 40% by a partial blockage,
-removed before legalization. The clock tree,
+so global placement puts a partial blockage of 55% over each pair channel,
+removed before legalization. The placer counts a blockage's density on top
+of its own target, which it raises to about 0.70 outside the regions, so
+the channels end 31% full, within revision A's range (a blockage of 40%
+left them 24% full). The centre band is then 65% full and the corners east
+of the bands 70%, against 57% and 36% in revision A. The clock tree,
 the scan_en tree and the repairs are then built again as in revision A.
-Revision A padded every scan shift path to 25 ps of hold, which put a hold
-buffer on nearly every scan hop. Revision B pads shift paths to the 10 ps of
+
+The tree and the repairs after placement add about 9% to the placed cells'
+area, and with placement filling the routes to capacity they left single
+gcell edges a track over at global route. Revision B's placement therefore
+aims its routes at 90% of capacity. Its repair at global route keeps only
+buffering and sizing, and may spend twice the area of revision A's for the
+same share of the period. Revision A padded every scan shift path to 25 ps
+of hold, which put a hold buffer on nearly every scan hop. Revision B pads shift paths to the 10 ps of
 function mode and keeps 25 ps at the chain heads alone, which take
 ``scan_in`` from the pins.
 

@@ -39,11 +39,15 @@ set scan_ends [fence_scan_ends]
 
 # Revision B's pair channels filled to 48%, against 27% to 32% in revision
 # A, and global routing then overflowed one track at the bank edges in them
-# (trial B11a), where the banks' M4 pins leave few tracks. Each channel is
-# held to 40% through global placement, and the rest of its logic goes to
-# the centre band. The blockages go before legalization, which would
-# otherwise fail on the taps under them.
-set channel_density 40
+# (trials B11a and B11b), where the banks' M4 pins leave few tracks. Each
+# channel therefore gets a partial blockage through global placement, and
+# the rest of its logic goes to the centre band. The placer counts the
+# blockage's density on top of its own target, which it raises to about
+# 0.70 in the top level, so a blockage at 40% left the channels 24% full
+# (B11c). At 55% they are 31% full (B12d), within revision A's range. The
+# blockages go before legalization, which would otherwise fail on the taps
+# under them.
+set channel_density 55
 set channel_blockages {}
 set pair_banks {}
 foreach inst [$block getInsts] {
@@ -149,8 +153,16 @@ global_connect
 # Placement for timing and routes
 # --------------------------------------------------------------------------
 
+# The tree and the repairs that follow placement add about 9% to the
+# placed cells' area (B12d: 18,922 to 20,549 um2), mostly hold buffers and
+# larger drivers, and in revision B they left a few gcell edges a track
+# over at global route where placement had filled the routes to capacity
+# (B11c, B11d). The placer therefore swells cells until routes need at most
+# 90% of the capacity. The placed stage's trial route then found 3.3% and
+# 3.7% of the die above capacity (B12c, B12d), against 5.2% to 5.4% before
+# (B12a, B12b).
 global_placement -skip_initial_place -density $place_density -overflow $region_overflow \
-  -timing_driven -routability_driven
+  -timing_driven -routability_driven -routability_target_rc_metric 0.9
 
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]

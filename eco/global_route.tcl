@@ -3,6 +3,16 @@
 # ==========================================================================
 
 source [file join [file dirname [info script]] keep_logic.tcl]
+
+# At revision A's price of area the repair here stopped 3 to 11 ps short
+# of the route stage's bound on revision B, with free room of half the
+# cells' area left (RSZ-9933 in B11d and B12c). Revision B keeps only
+# buffering and sizing, so each step gains less, and its repair may spend
+# twice as much area for each share of the period. From the same tree
+# stages, that took trial B12d from -25.8 ps to -16.0 ps, and left B12c at
+# -24.0 ps (from -23.5 ps).
+set grt_area_per_period 40
+
 source [file join [file dirname [info script]] .. flow global_route.tcl]
 
 # The early sign-off run and the pictures read DEF.

@@ -52,7 +52,12 @@ write_slack_report $reports/grt_slack_before.txt
 global_route -start_incremental
 set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_opt_config -area_per_period 20
+# Area is priced as in the tree stage unless the revision's own stage sets
+# a price before it sources this one.
+if {![info exists grt_area_per_period]} {
+  set grt_area_per_period 20
+}
+set_opt_config -area_per_period $grt_area_per_period
 repair_timing -setup -setup_margin 0
 
 # Late capture clocks, as the ECO gives them, are given here already, so
