@@ -278,7 +278,9 @@ def main():
             canvas.text(labels, label, legend_x + 1.6 * swatch, y, text_size)
         widest = max(widest, len(label))
         y -= step
-    if y < die_y0 - mark:
+    # Where the lines are closed up to fit, the last one ends on the edge,
+    # give or take the rounding of the steps.
+    if y < die_y0 - mark - 1e-6 * room:
         fail("the legend is taller than the die")
 
     # Title
