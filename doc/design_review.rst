@@ -478,8 +478,8 @@ the run record "Runs A10 and B11: Outline at the Second Freeze".
        and the stage stops when one lies more than 10 um from its pin. The
        floorplan check holds the placed layout to the same bound.
      - A10's ends lie within 5.8 um and B11's within 5.2 um of their pins
-       (global placement logs), and the floorplan check fails on A9's
-       ends (up to 104.8 um).
+       (global placement logs), B12's within 5.1 um (floorplan check of
+       B12), and the floorplan check fails on A9's ends (up to 104.8 um).
    * - O5
      - The testbench is locked, so a needed bench change had no way to a
        release, since a release run takes no open row.
@@ -505,10 +505,12 @@ the run record "Runs A10 and B11: Outline at the Second Freeze".
        corner, and 22 bank leaves end more than 30 ps off their aim, up to
        92 ps, because no tree net near the north band is early enough.
      - Medium
-     - Open. Specification 5.3 gives the plan's windows and what A10
-       reaches, and the hold of the late banks is repaired by buffers. A
-       branch of its own for each band is the fix, and it was not tried.
-     - ``make clock-groups`` on A10.
+     - Open. Specification 5.3 gives the plan's windows and what A10 and
+       B12 reach, and the hold of the late banks is repaired by buffers.
+       On B12 every bank leads, but the channel banks lie 53 to 5 ps ahead
+       at slow, outside the window. A branch of its own for each band is
+       the fix, and it was not tried.
+     - ``make clock-groups`` on A10, ``make revb-clock-groups`` on B12.
    * - R3
      - Specification 5 gave the 173 mW logic power budget of the first
        outline's grid. The grid stage now leaves 162.2 mW on revision A

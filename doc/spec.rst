@@ -731,27 +731,29 @@ spare and its inputs 15 ps of hold. Port registers never do.
 
 The sink groups, the plan's window for each about the mean of its clock's
 registers and its skew bound at the slow and fast corners are listed
-below, with what layout A10 reaches (``make clock-groups``, extracted
-parasitics, derates off). The windows come from the tree-stage trials on
-A9's placement. The register means of A10 are 274.7 ps at slow and
-167.5 ps at fast for ``clk``, and 129.9 ps and 77.5 ps for ``clk_rpt``.
+below, with what layouts A10 and B12 reach (``make clock-groups``,
+``make revb-clock-groups``, extracted parasitics, derates off). The
+windows come from the tree-stage trials on A9's placement. The register
+means of A10 are 274.7 ps at slow and 167.5 ps at fast for ``clk``, and
+129.9 ps and 77.5 ps for ``clk_rpt``; those of B12 are 282.3, 170.7, 132.1
+and 78.7 ps.
 
-=============================  ======  =================  ===========  =================  ===========
-Group                          Sinks   Plan, SS (ps)      A10, SS      Plan, FF (ps)      A10, FF
-=============================  ======  =================  ===========  =================  ===========
-``clk`` registers              23,046  skew 45            57.5         skew 35            40.1
-``chn_*`` port registers       131     -15 to +15         -12 to +2    -10 to +10         -10 to +2
-``sb_*`` port registers        10      -10 to +10         -3 to +1     -10 to +10         -5 to -3
-Channel banks                  32      -35 to -10         -54 to +50   -30 to -10         -35 to +24
-Frequency-domain banks         4       -35 to -10         -32 to -29   -30 to -10         -30 to -26
-Beam-domain banks              4       -15 to +25         -29 to +58   -15 to +15         -25 to +29
-MAC array                      13,647  -15 to +35         -15 to +33   -15 to +25         -9 to +16
-Search                         3,599   -15 to +35         -15 to +43   -15 to +25         -9 to +30
-Channel store                  3,086   -15 to +35         -8 to +24    -15 to +25         -8 to +17
-Quantizer, packer, FIFO        2,098   -15 to +35         -10 to +27   -15 to +25         -9 to +18
-``clk_rpt`` registers          95      skew 15            13.8         skew 12            8.3
-``rpt_*`` port registers       73      -10 to +10         -3 to +3     -8 to +8           -2 to +2
-=============================  ======  =================  ===========  =================  ===========
+=============================  ======  =================  ===========  =================  ===========  ===========  ===========
+Group                          Sinks   Plan, SS (ps)      A10, SS      Plan, FF (ps)      A10, FF      B12, SS      B12, FF
+=============================  ======  =================  ===========  =================  ===========  ===========  ===========
+``clk`` registers              23,046  skew 45            57.5         skew 35            40.1         61.2         39.1
+``chn_*`` port registers       131     -15 to +15         -12 to +2    -10 to +10         -10 to +2    -7 to +3     -5 to +1
+``sb_*`` port registers        10      -10 to +10         -3 to +1     -10 to +10         -5 to -3     -6 to +2     -2 to +2
+Channel banks                  32      -35 to -10         -54 to +50   -30 to -10         -35 to +24   -53 to -5    -41 to -5
+Frequency-domain banks         4       -35 to -10         -32 to -29   -30 to -10         -30 to -26   -39 to -35   -33 to -29
+Beam-domain banks              4       -15 to +25         -29 to +58   -15 to +15         -25 to +29   -27 to -23   -20 to -19
+MAC array                      13,647  -15 to +35         -15 to +33   -15 to +25         -9 to +16    -15 to +33   -12 to +23
+Search                         3,599   -15 to +35         -15 to +43   -15 to +25         -9 to +30    -16 to +42   -12 to +24
+Channel store                  3,086   -15 to +35         -8 to +24    -15 to +25         -8 to +17    -14 to +31   -9 to +22
+Quantizer, packer, FIFO        2,098   -15 to +35         -10 to +27   -15 to +25         -9 to +18    -12 to +45   -5 to +27
+``clk_rpt`` registers          95      skew 15            13.8         skew 12            8.3          16.0         9.4
+``rpt_*`` port registers       73      -10 to +10         -3 to +3     -8 to +8           -2 to +2     -3 to +2     -2 to +1
+=============================  ======  =================  ===========  =================  ===========  ===========  ===========
 
 The port registers, the array, the channel store, the report units, the
 frequency-domain banks and the report clock meet the plan. Three groups
@@ -762,6 +764,15 @@ end more than 30 ps off their aim. The late banks' inputs are then held by
 buffers. The search reaches 43 ps behind the mean at slow, against 35, and
 with it the register skew is 57.5 ps against 45. A branch of its own for
 each band would give the banks their lead, and it was not tried.
+
+On B12 every bank leads the registers, but the channel banks spread from
+53 to 5 ps ahead at slow against 35 to 10, the frequency-domain banks lead
+by up to 4 ps more than the plan allows and the beam-domain banks by up to
+12 ps more. The search (+42 ps) and the report units (+45 ps at slow,
++27 ps at fast) end late, so the register skew is 61.2 ps at slow and
+39.1 ps at fast against 45 and 35, and ``clk_rpt`` reaches 16.0 ps against
+15 at slow. The port registers, the array and the channel store meet the
+plan.
 
 The mean insertion stays near 300 ps at the slow corner, 45% of the period.
 The branches are placed at the centroids of their sinks, and a register's

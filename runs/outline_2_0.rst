@@ -59,10 +59,20 @@ B11a     revision B on A10, closed region joins                  -110.8    -    
 B11b     every free cell joins its region                        -22.8     -33.0     -25.1, 6     +6.0
 B11c     pair channels held to 40% in global placement           +12.4     -23.8     -13.0, 5     stopped
 B11d     pair channels held to 45%                               -10.8     -44.6     -30.8, 2     stopped
+B12a     B11c with relief rounds at global route                 +12.4     -23.8     -12.9, 5     -
+B12b     channel blockages at 65%, relief rounds                 +1.0      -35.5     -24.9, 2     -
+B12c     routes aimed at 90% in placement, blockages at 40%,     +11.1     -29.8     -23.5, 1     -
+         relief rounds
+B12d     the same with blockages at 55%                          -14.8     -17.3     -25.8, 2     -
+B12e     B12d's tree stage, repair at global route at twice      -14.8     -17.3     -16.0, 0     -
+         the price of area
+B12f     B12c's tree stage, the same price                       +11.1     -29.8     -24.0, 2     -
+B12      B12e's settings without relief rounds, built by make    -14.8     -17.3     -16.0, 0     +6.3
 =======  ======================================================  ========  ========  ===========  ===========
 
 The global route column gives setup and the overflowed edges after
-repair. A10 routed with no router violation at -11.2 ps and its ECO
+repair; for trials with relief rounds the edges are those before the
+rounds and the setup that after them. A10 routed with no router violation at -11.2 ps and its ECO
 closed it to +6.1 ps with hold at +6.6 ps (``build/a/reports/eco_slack.txt``).
 Built again from the grid stage, A10's flow gave the same figures and
 the same final layout.
@@ -92,6 +102,51 @@ against 57% in A10, and at bank edges in B11b and B11d: in the pair
 channels, in the core margins beside them, and at the pin edge of a
 frequency-domain bank.
 
+Revision B on the new outline, B12
+----------------------------------
+
+The B12 trials were built in scratch folders from B11's grid stage, at 7
+or 8 threads. B12d at 7 threads and B12 at 8 threads gave byte-identical
+placements and the same figures through global route, and B12 is B12e
+built by ``make revb`` from committed scripts.
+
+* A relief round pads the placed cells within 2.5 um of each overflowed
+  edge by one site on either side, legalizes them and routes their nets
+  again, up to three rounds. On B12a (B11c's flow) it took the five edges
+  to two and then one, which stayed. With two sites and 3 um it did no
+  better (five, five, three and then two edges on B11c's tree stage, and
+  one edge left on B12b's). Legalization moved the padded cells 0.6 um and
+  0.9 um at most, because cells at 65% to 70% density mostly have a free
+  site beside them already. The rounds were not kept.
+* Hold repair at global route with no margin in place of 5 ps still
+  inserted 1,105 buffers and left three and two edges over (on the tree
+  stages of B12a and B12b), so the hold margin is not what overflows
+  them.
+* The channel blockage is counted by the placer on top of its own target,
+  which it raises to 0.70 outside the regions (GPL-0302, minimum feasible
+  density 0.69). A blockage at 40% left the channels 24% full (B11c), at
+  55% 31% and at 65% 35%; without one they were 48% (B11b). Revision A's
+  are 27% to 32%, and 55% is kept (Specification 5.1).
+* With routes aimed at 90% of capacity in placement, the placed stage's
+  trial route found 3.3% and 3.7% of the die above capacity (B12c, B12d)
+  against 5.2% and 5.4% (B12a, B12b), and the first global route had no
+  overflow in both.
+* The repair at global route stopped on the price of area (RSZ-9933) 3 to
+  11 ps short of the route stage's bound. At twice the price it gained
+  9.8 ps on B12d's tree stage (B12e) and none on B12c's (B12f).
+
+B12 passed the route stage's entry check::
+
+    global route: 0 overflowed edges, slow setup -16.0 ps, bound -20.0 ps
+
+It routed with no router violation at -7.9 ps and 4.9 ps of hold. The ECO
+closed it at +6.3 ps setup and +4.9 ps hold by resizing 98 cells (57 of
+them to SLVT), and the shift-mode patch grew three cells (shift setup from
+-19.7 ps), with no router violation after either (``build/b/reports``). Its
+final utilization is 74.09% with 7.31% SLVT cells, and its 232 pins keep
+revision A's positions but the north pins, which keep their x positions
+(``make revb-compare-pins``).
+
 3 Channel-stream inputs
 =======================
 
@@ -104,18 +159,19 @@ already met its 5 ps margin. Global route now leaves input repeater
 chains that meet the margin out of its hold repair. The figures are those
 of ``make port-paths`` (``scripts/port_paths.tcl``) over all 128 inputs.
 
-=============================  ================  ================  ================
-Figure                         A9                B10               A10
-=============================  ================  ================  ================
-Twenty worst, setup at SS      +1.9 to +4.6 ps   +3.4 to +10.2 ps  +20.8 to +24.0 ps
-Cells on those twenty          128               115               111
-of which hold buffers          108               95                91
-Cells on all 128 paths         770               721               596
-Worst hold at FF               +20.1 ps          +16.4 ps          +12.1 ps
-Block setup, flow              +5.2 ps           +6.9 ps           +6.1 ps
-=============================  ================  ================  ================
+=============================  ================  ================  ================  ================
+Figure                         A9                B10               A10               B12
+=============================  ================  ================  ================  ================
+Twenty worst, setup at SS      +1.9 to +4.6 ps   +3.4 to +10.2 ps  +20.8 to +24.0 ps +25.2 to +31.3 ps
+Cells on those twenty          128               115               111               88
+of which hold buffers          108               95                91                68
+Cells on all 128 paths         770               721               596               564
+Worst hold at FF               +20.1 ps          +16.4 ps          +12.1 ps          +11.7 ps
+Block setup, flow              +5.2 ps           +6.9 ps           +6.1 ps           +6.3 ps
+=============================  ================  ================  ================  ================
 
-No ``chn_data`` path is among A10's twenty worst setup endpoints.
+No ``chn_data`` path is among the twenty worst setup endpoints of A10 or
+B12.
 
 4 Clock trees
 =============
@@ -142,6 +198,18 @@ clk_rpt  fast      59.5, 63.8, 66.2, 6.7       72.1, 77.5, 80.3, 8.3
 
 The same figures of B10 at the slow corner are 284.4, 297.8, 343.9 and
 59.5 ps for ``clk`` and 133.8, 143.0, 148.4 and 14.6 ps for ``clk_rpt``.
+Those of B12, built by the same tree stage, are listed below.
+
+=======  ========  ==========================
+Clock    Corner    B12 min, mean, max, skew
+=======  ========  ==========================
+clk      slow      266.1, 282.3, 327.4, 61.2
+clk      typical   197.4, 210.9, 244.2, 46.8
+clk      fast      158.4, 170.7, 197.5, 39.1
+clk_rpt  slow      121.0, 132.1, 136.9, 16.0
+clk_rpt  typical   89.7, 98.0, 101.4, 11.7
+clk_rpt  fast      72.1, 78.7, 81.5, 9.4
+=======  ========  ==========================
 The skew bound applies to both trees, which made ``clk_rpt`` about 20 ps
 longer. ``scripts/clock_tree.tcl`` had read the falling-edge section as
 the rising one, so release 1.1's figures of 278 to 381 ps at the slow
@@ -158,12 +226,12 @@ nearest its ``scan_out`` pin, and both ends are fenced under their pins in
 global placement and checked against 10 um. The longest head and tail
 wires, pin centre to cell centre, are listed below.
 
-=====================  ========  ========  ========  ===================
-Figure                 A9        B10       A10       B11c (placed)
-=====================  ========  ========  ========  ===================
-Longest head, um       77.4      215.1     5.0       5.0
-Longest tail, um       104.8     195.5     5.9       5.0
-=====================  ========  ========  ========  ===================
+=====================  ========  ========  ========  ===================  ==============
+Figure                 A9        B10       A10       B11c (placed)        B12 (placed)
+=====================  ========  ========  ========  ===================  ==============
+Longest head, um       77.4      215.1     5.0       5.0                  5.1
+Longest tail, um       104.8     195.5     5.9       5.0                  5.0
+=====================  ========  ========  ========  ===================  ==============
 
 The core chains hold 3,293 flops each but chain 6 (3,288), and chain 7
 holds the 95 report-domain flops. ``make scan-shift`` passed on A10.
@@ -186,14 +254,22 @@ and its first placement stopped at 10% overflow with 391 free cells of A9
 inside the regions. Both placements now run to 2% overflow, and free cells
 inside a region join it as Specification 5.2 gives.
 
-=====================================  ===========  ===========  ===========  ===========
-Figure                                 A9           A10          B10          B11c
-=====================================  ===========  ===========  ===========  ===========
-Setup after global placement           +15.4 ps     +14.5 ps     +14.9 ps     +14.1 ps
-Setup after legalization               -46.7 ps     +14.1 ps     -74.2 ps     +12.4 ps
-Largest legalization move              25.7 um      24.0 um      24.9 um      11.6 um
-Free cells joined after repair         -            6            -            412
-=====================================  ===========  ===========  ===========  ===========
+=====================================  ===========  ===========  ===========  ===========  ===========
+Figure                                 A9           A10          B10          B11c         B12
+=====================================  ===========  ===========  ===========  ===========  ===========
+Setup after global placement           +15.4 ps     +14.5 ps     +14.9 ps     +14.1 ps     -12.3 ps
+Setup after legalization               -46.7 ps     +14.1 ps     -74.2 ps     +12.4 ps     -14.8 ps
+Largest legalization move              25.7 um      24.0 um      24.9 um      11.6 um      23.5 um
+Free cells joined after repair         -            6            -            412          451
+=====================================  ===========  ===========  ===========  ===========  ===========
+
+B12's placement misses setup by 12.3 ps before legalization, and
+legalization costs it 2.5 ps more. With routes aimed at 90% in both, the
+channels at 55% placed at -14.8 ps (B12d) and those at 40% at +11.1 ps
+(B12c), but B12d's tree stage then ended at -17.3 ps and B12c's at
+-29.8 ps, so the placed slack did not foretell the later stages. B12a,
+built again from B11c's scripts, joined 530 free cells, not 412; the
+figure of B11c in the table is as it was recorded.
 
 Cells that repair adds after placement still land in A10's regions and
 are moved up to 24.0 um, without a loss of slack.
