@@ -18,27 +18,31 @@ the report format are in the interface specification (Tortona-CSI
 Interface), and the behaviour and floorplan in the block specification
 (Tortona-CSI Specification).
 
-Both revisions are signed off: revision A by sign-off run S13 on layout
-A9 and revision B by run S14 on layout B10. Section 8 gives the run that
-each figure below rests on.
+These notes describe release 2.0, whose outline is fixed at the second
+RTL freeze for 57% planned utilization: layout A10 for revision A and
+layout B12 for revision B. Revision A is recorded by sign-off run S17 and
+revision B by run S18. Section 8 gives the run that each figure below
+rests on, and section 2.1 what moved since release 1.1 (layouts A9 and
+B10).
 
 2 Revisions
 ===========
 
 Revision B removes whole rows from the north edge, so that the frozen
 netlist, its taps and its macros fill 64% of the core. The netlist of
-commit dc1a652 fills 59.56% of revision A's core, which gives 603 of 648
+commit dc1a652 fills 57.04% of revision A's core, which gives 589 of 661
 rows. The two outlines are compared below.
 
 =========================  ========================  ========================
 Figure                     Revision A                Revision B
 =========================  ========================  ========================
-Die (um)                   282.312 x 177.120         282.312 x 164.970
-Die area (um2)             50,003                    46,573
-Core (um)                  280.152 x 174.960         280.152 x 162.810
-Rows                       648                       603
-North edge                 y 177.120                 y 164.970, 12.15 um lower
-North bump row centre      y 155.04                  y 142.89
+Die (um)                   289.008 x 180.630         289.008 x 161.190
+Die area (um2)             52,204                    46,585
+Core (um)                  286.848 x 178.470         286.848 x 159.030
+Rows                       661                       589
+North edge                 y 180.630                 y 161.190, 19.44 um lower
+North bump row centre      y 158.55                  y 139.11
+Planned utilization        57.04%                    64.02%
 =========================  ========================  ========================
 
 The strip is taken from the centre band alone, because both macro bands
@@ -52,7 +56,8 @@ Revision B also moves the four frequency-domain banks out of the centre
 band, where revision A stands them as one column at its east end. Points 0
 and 1 abut the north band from below and points 2 and 3 stand one halo
 (1.08 um) above the south band, each centred on the seam between two bank
-pairs (pairs 6 and 7, and pairs 7 and 8). The positions are listed in the block specification, section 5.1.
+pairs (pairs 6 and 7, and pairs 7 and 8). The positions are listed in the
+block specification, section 5.1.
 
 Revision B keeps revision A's netlist, scan chains and port registers.
 Its ECO removes revision A's clock tree, scan enable tree, hold buffers and
@@ -60,18 +65,15 @@ repair buffers, places the cells again and builds those again, so only
 buffers and cell sizes differ. ``make revb-equivalence`` compares revision
 B's final netlist with revision A's, register by register with scan free,
 and with the RTL in function mode. The final layout of revision B also
-carries a scan-shift patch stage after the ECO (commit c5b7e1d), which
-grew one cell to repair a reset-bypass path in shift mode and added a
-twin driver to one scan_en trunk net for slew.
+carries a scan-shift patch stage after the ECO, which on B12 grew three
+cells on shift-mode paths and added none.
 
-2.1 Outline of release 2.0
---------------------------
+2.1 Changes from release 1.1
+----------------------------
 
 Release 2.0 fixes the outline again at the second RTL freeze for 57%
 planned utilization, and revision B's strip for 64% (block specification,
-section 5). Revision A is built on it (layout A10), and revision B is not
-yet routed on it, so the rest of these notes still describe release 1.1.
-A top level that plans for release 2.0 should take the outlines below.
+section 5). The outlines of the two releases are compared below.
 
 =========================  ========================  ========================
 Figure                     Release 1.1               Release 2.0
@@ -83,14 +85,13 @@ Revision A rows            648                       661
 Revision B die (um)        282.312 x 164.970         289.008 x 161.190
 Revision B die area (um2)  46,573                    46,585
 Revision B rows            603                       589
+North bump rows, y (um)    155.04 (A), 142.89 (B)    158.55 (A), 139.11 (B)
 =========================  ========================  ========================
 
-Every pin keeps its edge and layer. The pins of revision A move as listed
-below, from release 1.1's A9 to A10 (``make pin-table``), and the pin
-table of revision A (Tortona-CSI Pins, Revision A) is now A10's, while
-that of revision B is still B10's. Revision B's
-west, east and south pins will keep A10's positions, and its ``sb_*``
-pins A10's x positions on its north edge.
+Every pin keeps its edge and layer. The pins move as listed below, from
+release 1.1's A9 to A10 (``make pin-table``); revision B's west, east and
+south pins take A10's positions and its ``sb_*`` pins A10's x positions on
+its north edge, at y 161.19 in place of B10's 164.97.
 
 =====================================================  ======  ================================  ================================
 Pins                                                   Edge    Release 1.1 (um)                  Release 2.0 (um)
@@ -116,13 +117,13 @@ the west and east edges and as x on the north and south edges.
 =====================================================  ======  =======  ======================
 Pins                                                   Edge    Layers   Position (um)
 =====================================================  ======  =======  ======================
-``chn_*``                                              west    M4, M6   y 54.012 to 103.932
+``chn_*``                                              west    M4, M6   y 55.644 to 105.564
 ``sb_*``                                               north   M5, M7   x 235.644 to 242.576
-``clk_rpt``, ``rpt_*``                                 east    M4, M6   y 66.108 to 91.856
-``clk``, ``rst_n``, ``scan_en``, ``test_mode``         south   M5       x 138.876 to 143.484
+``clk_rpt``, ``rpt_*``                                 east    M4, M6   y 67.740 to 93.456
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``         south   M5       x 142.188 to 146.796
 ``scan_in[6:0]``, ``scan_out[6:0]``                    south   M5, M7   x 38.652 to 220.688
-``scan_in[7]``, ``rst_rpt_n``, ``scan_out[7]``         south   M5, M7   x 269.052 to 272.124
-``VDD``, ``VSS``                                       area    M9       50 straps each
+``scan_in[7]``, ``rst_rpt_n``, ``scan_out[7]``         south   M5, M7   x 274.092 to 277.164
+``VDD``, ``VSS``                                       area    M9       51 and 52 straps
 =====================================================  ======  =======  ======================
 
 The north edge holds the ``sb_*`` sideband alone. Clock, resets and scan
@@ -171,28 +172,30 @@ Each clock has one tree in each revision, rooted at its pin. The
 insertion delay from the pin to the clock pins of the registers and banks
 and the skew between them are given below in ps, without the derates of
 the block's constraints. They were measured by ``make clock-tree`` and
-``make revb-clock-tree`` on layouts A9 and B10, one corner a session,
+``make revb-clock-tree`` on layouts A10 and B12, one corner a session,
 over 23,086 ``clk`` and 95 ``clk_rpt`` registers and the 40 banks.
 
 =======  ========  ===========  ===========  ======  ===========  ===========  ======
 Clock    Corner    A minimum    A maximum    A skew  B minimum    B maximum    B skew
 =======  ========  ===========  ===========  ======  ===========  ===========  ======
-clk      slow      278.1        381.3        103.2   286.2        369.7        83.6
-clk      typical   203.8        281.7        77.9    210.3        273.2        63.0
-clk      fast      162.0        231.9        69.9    165.4        218.7        53.3
-clk_rpt  slow      105.3        121.9        16.6    145.9        170.5        24.7
-clk_rpt  typical   75.5         86.3         10.8    103.0        118.0        15.0
-clk_rpt  fast      59.3         68.9         9.6     80.2         90.9         10.8
+clk      slow      217.7        339.7        122.0   226.4        338.4        112.0
+clk      typical   162.2        250.7        88.5    163.5        252.0        88.4
+clk      fast      130.3        203.0        72.7    128.0        203.5        75.5
+clk_rpt  slow      118.9        138.3        19.4    118.5        139.8        21.3
+clk_rpt  typical   88.1         102.6        14.5    88.0         103.9        15.9
+clk_rpt  fast      70.7         82.1         11.4    70.8         83.5         12.7
 =======  ========  ===========  ===========  ======  ===========  ===========  ======
 
-The ``clk`` skew is wide because the tree builder lets registers of
-paths with slack to spare be clocked early or late, and the banks' clocks
-lead their registers by design. The port registers of each interface are
-balanced among themselves (section 8). The ECO of neither revision added
-a late capture clock. Since the ``clk_rpt`` tree now serves only the
-report logic at the east edge, its insertion delay is less than half that
-of layouts A8 and B9 (250.3 to 263.4 ps and 215.7 to 231.8 ps at the slow
-corner).
+The earliest sinks are banks, whose clocks lead the registers by design.
+Global route put one more clock buffer ahead of registers whose inputs
+missed setup and whose outputs had time to spare (33 buffers on A10 and
+43 on B12), and the ECO of neither revision added one. Over the registers
+alone, ``clk`` reaches 259.9 to 317.4 ps at the
+slow corner on A10 and 266.1 to 327.4 ps on B12, and the port registers of
+each interface lie within 15 ps of their clock's register mean (block
+specification, section 5.3). The tree builder was given a 40 ps skew
+bound, which also holds ``clk_rpt`` about 20 ps later than in release 1.1
+(105.3 to 121.9 ps at the slow corner on A9).
 
 5 Port timing
 =============
@@ -225,18 +228,20 @@ is 20 ps for setup and 8 ps for hold, with 5% derates for variation and
 The grid has rails on M1 and M2, straps on M5 to M7, and straps 1.8 um wide
 at a 5.6 um pitch for each net on M8 and M9. The block's supply pins are
 its M9 straps. Static drop is analysed with one bump row centred on each
-macro band, each bump taken as a 3 by 3 set of points on the M9 straps
-under its 16 um pad. The bump rows are given below.
+macro band, each bump taken as points on the M9 straps under its 16 um
+pad. VDD and VSS bumps alternate at 25 um, so each net's bumps are 50 um
+apart. The bump rows are given below.
 
 =======  ========================  =================  ========================
 Net      Pad centres, x (um)       South row, y (um)  North row, y (um)
 =======  ========================  =================  ========================
-``VDD``  16.08 + 50.4 k, k = 0..5  22.08              155.04 (A), 142.89 (B)
-``VSS``  41.28 + 50.4 k, k = 0..4  22.08              155.04 (A), 142.89 (B)
+``VDD``  19.504 + 50 k, k = 0..5   22.08              158.55 (A), 139.11 (B)
+``VSS``  44.504 + 50 k, k = 0..4   22.08              158.55 (A), 139.11 (B)
 =======  ========================  =================  ========================
 
-Each pad takes the three straps of its net at its centre and 5.6 um either
-side, at its centre row and 8 um above and below. Revision B's north row
+Each pad takes the M9 straps of its net that pass under it, at its centre
+row and 8 um above and below; the grid stage writes these points and both
+sign-off configurations hold them. Revision B's north row
 follows the north band down by the strip. The top level must place its
 bumps on these rows, and its own drop adds to the block's within the 3%
 budget. Every macro clock is gated by the macro's chip enable, so the
@@ -292,34 +297,38 @@ outputs at the smallest load of the table (5.23 fF). Of an arc's rise and
 fall tables the larger value is given, so setup and hold are the tighter
 of the two and the clock-to-output is the late one. ``make port-arcs``
 writes the table with ``scripts/port_arcs.py`` from the views that ``make
-views`` and ``make revb-views`` wrote on layouts A9 and B10 (section 8),
+views`` and ``make revb-views`` wrote on layouts A10 and B12 (section 8),
 and fails unless each fast view's clock-to-output is shorter than the slow
 view's, which a view written with both corners loaded would not be. It
 was seen to fail with the slow view given as the fast one.
 
-==============================  ========  ========  ========  ========
-Arc                             A, slow   A, fast   B, slow   B, fast
-==============================  ========  ========  ========  ========
-``chn_data[0]`` setup           -84.0 ps  -63.8 ps  -96.1 ps  -75.5 ps
-``chn_data[0]`` hold            167.3 ps  109.7 ps  178.3 ps  120.0 ps
-``rpt_ready`` setup             225.9 ps  117.9 ps  234.2 ps  120.1 ps
-``rpt_ready`` hold              40.3 ps   32.2 ps   68.5 ps   46.4 ps
-``chn_ready`` from ``clk``      425.6 ps  251.2 ps  431.4 ps  253.5 ps
-``rpt_valid`` from ``clk_rpt``  234.0 ps  128.6 ps  292.2 ps  161.3 ps
-==============================  ========  ========  ========  ========
+==============================  =========  ========  =========  ========
+Arc                             A, slow    A, fast   B, slow    B, fast
+==============================  =========  ========  =========  ========
+``chn_data[0]`` setup           -106.0 ps  -73.7 ps  -126.1 ps  -88.0 ps
+``chn_data[0]`` hold            178.7 ps   119.9 ps  200.1 ps   131.4 ps
+``rpt_ready`` setup             227.6 ps   118.1 ps  232.7 ps   117.6 ps
+``rpt_ready`` hold              57.3 ps    42.6 ps   32.9 ps    32.1 ps
+``chn_ready`` from ``clk``      411.8 ps   242.6 ps  412.5 ps   245.6 ps
+``rpt_valid`` from ``clk_rpt``  251.6 ps   140.7 ps  251.2 ps   141.9 ps
+==============================  =========  ========  =========  ========
 
-The ``rpt_*`` outputs leave 338 ps (A) and 272 ps (B) sooner than on
-layouts A8 and B9 (572.3 ps and 563.8 ps from ``clk_rpt`` at the slow
-corner), because their registers now lie at the east edge on a short
-report clock tree.
+Against release 1.1 (layouts A9 and B10), ``chn_data[0]`` needs 22 ps (A)
+and 30 ps (B) less setup at the slow corner and 11 ps and 22 ps more hold,
+because the hold repair at global route no longer pads the input repeater
+chains (run record "Runs A10 and B11: Outline at the Second Freeze",
+section 3), and ``rpt_valid`` leaves 17.6 ps later
+on A and 41.0 ps sooner on B at the slow corner, with the report clock tree
+built under the same skew bound in both revisions.
 
 The timing model leaves out the exceptions between the two clocks, so
 paths that cross between them inside the model are timed tighter than
 the block's constraints time them. The SPEF is extracted with one set of
 rules, so the three corners' files carry the same net capacitances.
 
-The block closes hold at the fast corner with little to spare (+6.6 ps on
-revision A and +6.9 ps on revision B, section 8), and the views carry no
+The block closes hold at the fast corner with little to spare (+6.1 ps on
+revision A and +2.8 ps on revision B, the latter at the ``chn_valid``
+input, section 8), and the views carry no
 margin beyond it. A top that reads the block through the Liberty views
 sees only its port arcs; the port registers' hold against the top's own
 clock tree is best timed flat, with the block's netlist and SPEF, once the
@@ -337,26 +346,26 @@ are those of the run table (Tortona-CSI Runs).
 ===================================  ==========================================  =========================================
 Figure                               Value                                       Source
 ===================================  ==========================================  =========================================
-Outline of revision A                die 282.312 x 177.120 um                    frozen at commit 7abdde8, block
-                                                                                 specification, section 5
-Outline of revision B                603 of 648 rows, die 282.312 x 164.970 um   runs B6 to B10, sign-off goal on
-                                                                                 ``die_area_um2`` in run S14
-Revision A setup and hold            +3.8 ps and +6.6 ps, estimates              sign-off run S13 on layout A9
-Revision B setup and hold            +6.9 ps and +6.9 ps, estimates              sign-off run S14 on layout B10
-Shift-mode setup                     +108.8 ps (A), +52.8 ps (B), estimates      runs S13 and S14, reset bypass
-Port register skew, clk at SS        17.5 ps (A), 9.2 ps (B)                     runs S13 and S14, ``clocks``
+Outline of revision A                die 289.008 x 180.630 um                    block specification, section 5;
+                                                                                 sign-off goal on ``die_area_um2`` in run
+                                                                                 S17
+Outline of revision B                589 of 661 rows, die 289.008 x 161.190 um   block specification, section 5.1;
+                                                                                 sign-off goal in run S18
+Revision A setup and hold            +9.2 ps and +6.1 ps, estimates              sign-off run S17 on layout A10
+Revision B setup and hold            +8.3 ps and +2.8 ps, estimates              sign-off run S18 on layout B12
+Shift-mode setup                     +74.1 ps (A), +31.9 ps (B), estimates       runs S17 and S18, reset bypass
+Port register skew, clk at SS        12.1 ps (A), 5.7 ps (B)                     runs S17 and S18, ``clocks``
 Clock insertion delay and skew       section 4.1                                 ``make clock-tree`` and
-                                                                                 ``make revb-clock-tree`` on A9 and B10
-Pins kept by revision B              232 of 232                                  ``make revb-compare-pins`` on layout B10
-Revision B logic and ports frozen    passed                                      run S14, ``frozen``
-Revision B equal to A and the RTL    equivalent                                  ``make revb-equivalence`` on layout B10
-Static drop                          1.73% VDD, 1.63% VSS (A); 1.22% VDD,        runs S13 and S14, ``ir``, estimates
-                                     1.29% VSS (B)
-Power, workload at TT                140.0 mW (A), 141.4 mW (B)                  runs S13 and S14, ``power``, estimates
-Bump rows                            section 6                                   sign-off configurations, copied from the
-                                                                                 grid stage of revision A's frozen outline
-                                                                                 and of run B6
-Port arcs of the views               section 7                                   ``make port-arcs`` on the views of layouts
-                                                                                 A9 and B10
+                                                                                 ``make revb-clock-tree`` on A10 and B12
+Pins kept by revision B              232 of 232                                  ``make revb-compare-pins`` on layout B12
+Revision B logic and ports frozen    passed                                      run S18, ``frozen``
+Revision B equal to A and the RTL    equivalent                                  ``make revb-equivalence`` on layout B12
+Static drop                          1.58% VDD, 1.76% VSS (A); 1.57% VDD, 1.49%  runs S17 and S18, ``ir``, estimates
+                                     VSS (B)
+Power, workload at TT                143.0 mW (A), 142.1 mW (B)                  runs S17 and S18, ``power``, estimates
+Bump rows                            section 6                                   sign-off configurations, written from the
+                                                                                 grid stages of A10 and B12
+Port arcs of the views               section 7                                   ``make port-arcs`` on the views of
+                                                                                 layouts A10 and B12
 ===================================  ==========================================  =========================================
 

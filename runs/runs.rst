@@ -51,6 +51,13 @@ A10-b1   8bce0a7  routed, ECO   +6.1      0        +6.6     0         0     142,
 B11b-b1  -        routed, ECO   +6.0      0        -        6         0     entered routing by a fault
 B11c-b1  19e04c6  global route  -13.0     -        -        5         -     route stage stopped
 B11d-b1  -        global route  -30.8     -        -        2         -     route stage stopped
+B12a-b1  -        global route  -12.9     -        -        5         -     relief rounds: 1 left
+B12b-b1  -        global route  -24.9     -        -        2         -     relief rounds: 1 left
+B12c-b1  -        global route  -23.5     -        -        1         -     relief rounds: 1 left
+B12d-b1  -        global route  -25.8     -        -        2         -     relief rounds: 1 left
+B12e-b1  -        global route  -16.0     -        -        0         -     -
+B12f-b1  -        global route  -24.0     -        -        2         -     relief rounds: 2 left
+B12-b1   3714b47  routed, ECO   +6.3      0        +4.9     0         0     141,832 cells, 74.09%
 =======  =======  ============  ========  =======  =======  ========  ====  ==========================
 
 A3 was built again from commit 89d05dc with the same figures. A4 gated
@@ -81,9 +88,10 @@ A9a to A9 and B10a to B10 moved the scan pins and ``rst_rpt_n`` to the
 south edge and fenced the search, the quantizer and the report logic in
 placement regions. They differ in which top-level logic joins a region
 and in the regions' density. A9 and B10 are the layouts of release 1.1. A10a to A10 and
-B11a to B11c are the trials on the outline of the second freeze (run
-record "Runs A10 and B11: Outline at the Second Freeze"). A10 is revision
-A's layout on it; revision B stops at the route stage's entry check.
+B11a to B12f are the trials on the outline of the second freeze (run
+record "Runs A10 and B11: Outline at the Second Freeze"). A10 and B12 are
+the layouts of release 2.0; B11a to B11d stopped at the route stage's
+entry check, and B12 passes it.
 The run records are "Run A1: Trial Synthesis and BEAMS", "Run B1:
 Revision B Placement", "Runs B3 to B9: Revision B ECO", "Runs S1 to S5:
 Full Sign-off of the Routed Revision A" (sign-off runs on A3 to A7) and

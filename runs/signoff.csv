@@ -16,16 +16,16 @@ tortona_csi,timed_endpoints,96098
 tortona_csi,wire_length_um,1.10088e+06
 tortona_csi_revb,bench_report_cycles,64926
 tortona_csi_revb,bench_report_interval,26000
-tortona_csi_revb,cell_area_um2,20612.9
-tortona_csi_revb,core_area_um2,45611.5
-tortona_csi_revb,die_area_um2,46573
+tortona_csi_revb,cell_area_um2,20547.7
+tortona_csi_revb,core_area_um2,45617.4
+tortona_csi_revb,die_area_um2,46585.2
 tortona_csi_revb,excepted_endpoints,3908
 tortona_csi_revb,exceptions,11
-tortona_csi_revb,hold_slack_ns,0.0069
+tortona_csi_revb,hold_slack_ns,0.002808
 tortona_csi_revb,max_delays_ns,0.667
 tortona_csi_revb,period_ns,0.667
-tortona_csi_revb,power_mw,141.445
-tortona_csi_revb,setup_slack_ns,0.00692
+tortona_csi_revb,power_mw,142.111
+tortona_csi_revb,setup_slack_ns,0.008341
 tortona_csi_revb,synth_cells,112569
 tortona_csi_revb,timed_endpoints,96098
-tortona_csi_revb,wire_length_um,1.23736e+06
+tortona_csi_revb,wire_length_um,1.19558e+06
