@@ -274,12 +274,22 @@ figure of B11c in the table is as it was recorded.
 Cells that repair adds after placement still land in A10's regions and
 are moved up to 24.0 um, without a loss of slack.
 
-8 Not done
+8 Sign-off
 ==========
 
-* Revision B did not pass the route stage's entry check on the new
-  outline (B11c), so it has no routed layout, no sign-off run and no
-  hand-off set, and release 2.0 was not made.
+Sign-off run S17 recorded A10 (commit 8bce0a7) and run S18 recorded B12
+(``make signoff-b SIGNOFF_ARGS=--record``, commit 3714b47): SIGNOFF PASS
+with 28 and 29 checks passed. B12 holds setup at +8.3 ps, hold at +2.8 ps
+(the ``chn_valid`` input), shift setup at +31.9 ps, port skew at 5.7 ps,
+the worst slew at 299.8 ps at the fast corner, IR drop at 1.57% and
+1.49%, and 142.1 mW (``runs/signoff_s18.txt``). The release runs S19 and
+S20 are given in the README.
+
+9 Not done
+==========
+
 * The banks' lead and the search's window of the clock plan are missed on
-  A10.
-* No run checked revision B's clock groups, chn_data paths or slews.
+  A10 and B12 (Specification 5.3, review row R2).
+* Revision B passes the route stage's entry check by 4.0 ps of setup, and
+  repair at global route leaves single edges a track over on most trials;
+  the relief rounds tried on B12a to B12f did not clear them.
