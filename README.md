@@ -14,18 +14,32 @@ given to the neighbouring block.
 
 ## Status
 
-Release 1.1 (commit 6b39ba6) is the signed-off release, and it stays
-buildable at its commit. The specification's limits file has changed
-since, so a sign-off run of that commit now fails the lock check. Release 2.0, which fixes the outline again at the
-second RTL freeze for 57% planned utilization and re-sizes revision B's
-strip for 64%, is not made. Revision A is built on the new outline
-(layout A10, 289.008 x 180.630 um, 57.04% planned) and recorded by the
-sign-off run S17. Revision B (589 of 661 rows, 64.02% planned) does not
-pass the route stage's entry check: its global route leaves five edges one
-track over after repair (trial B11c), so it has no routed layout on the
-new outline, and release 2.0 waits on it. The run record "Runs A10 and
-B11: Outline at the Second Freeze" gives the trials, and Specification 5
-the outline, the regions and the clock plan.
+Release 2.0 is commit 5d098fa. It fixes the outline again at the second
+RTL freeze for 57% planned utilization and re-sizes revision B's strip for
+64%: layout A10 (revision A, 289.008 x 180.630 um, 57.04% planned) and
+layout B12 (revision B, 589 of 661 rows, 289.008 x 161.190 um, 64.02%
+planned). The recorded runs are S17 (A10) and S18 (B12). The release run
+(S19 for revision A, S20 for revision B) was started as
+`make signoff SIGNOFF_ARGS=--release` in a clean worktree of commit ce34ddb
+with an empty build folder, so it built every stage from committed files,
+synthesis included. ce34ddb did not yet hold S18's figures in
+`runs/signoff.csv`, against which the release run's `record` check compares
+revision B, so after S19 had passed and before revision B's sign-off began
+the worktree was moved to 5d098fa, which adds only documents, run records
+and those figures (`git diff --stat ce34ddb 5d098fa`); no input of any
+stage differs. Both gave SIGNOFF PASS with the `record` check, revision A
+with 29 checks passed and revision B with 30. The rebuilt A10 and B12 have
+the final DEF files of S17 and S18 byte for byte. The commits after 5d098fa change only documents, run
+records and hand-off manifests (`runs/handoff_a.txt`, `runs/handoff_b.txt`,
+made by `make handoff` and `make revb-handoff` in the release worktree).
+The run record
+"Runs A10 and B11: Outline at the Second Freeze" gives the trials of both
+revisions (A10a to A10f, B11a to B12), and Specification 5 the outline,
+the regions and the clock plan.
+
+Release 1.1 (commit 6b39ba6) stays buildable at its commit. The
+specification's limits file has changed since, so a sign-off run of that
+commit now fails the lock check.
 
 Release 1.1 signs off both revisions. It is commit 6b39ba6, on which
 the release runs S15 and S16 gave SIGNOFF PASS from a clean checkout, and
@@ -41,9 +55,10 @@ B10: South Scan Pins and Report Path Regions"). Release 1.0 was commit
 c8bfa80, on layouts A8 and B9.
 
 The whole sign-off runs are listed below. The run records "Runs S6 to
-S12: Sign-off of Revisions A and B" and "Runs S13 to S16: Sign-off of
-Release 1.1" give their causes and figures, and excerpts of all are in
-`runs/`. The release runs were made in a clean worktree of 6b39ba6 whose
+S12: Sign-off of Revisions A and B", "Runs S13 to S16: Sign-off of
+Release 1.1" and "Runs A10 and B11: Outline at the Second Freeze" (S17 to
+S20) give their causes and figures, and excerpts of all are in `runs/`.
+Release 1.1's release runs were made in a clean worktree of 6b39ba6 whose
 flow stages had been built beforehand from the same flow inputs, so
 `make signoff` built no stage again, and the final DEF files have the
 checksums of S13 and S14. `make handoff` and `make revb-handoff` built
@@ -64,29 +79,49 @@ both hand-off sets there (manifests in `runs/handoff_a.txt` and
 | S15 | A, A9 | 6b39ba6 | `make signoff SIGNOFF_ARGS=--release`, clean checkout | SIGNOFF PASS, 29 passed with `record`, 5 not applicable (`runs/signoff_s15.txt`) |
 | S16 | B, B10 | 6b39ba6 | the same run, revision B | SIGNOFF PASS, 30 passed with `record`, 4 not applicable (`runs/signoff_s16.txt`) |
 | S17 | A, A10 | 8bce0a7 | `make signoff-a SIGNOFF_ARGS=--record`, outline of the second freeze | SIGNOFF PASS, 28 passed, 6 not applicable (`runs/signoff_s17.txt`) |
+| S18 | B, B12 | 3714b47 | `make signoff-b SIGNOFF_ARGS=--record`, outline of the second freeze | SIGNOFF PASS, 29 passed, 5 not applicable (`runs/signoff_s18.txt`) |
+| S19 | A, A10 | ce34ddb | `make signoff SIGNOFF_ARGS=--release`, clean checkout, empty build folder | SIGNOFF PASS, 29 passed with `record`, 5 not applicable (`runs/signoff_s19.txt`) |
+| S20 | B, B12 | 5d098fa | the same run, revision B, after the worktree moved to 5d098fa | SIGNOFF PASS, 30 passed with `record`, 4 not applicable (`runs/signoff_s20.txt`) |
 
 `signoff/pending` is empty.
 
 ## Targets and results
 
-Revision A on the outline of the second freeze (layout A10) is recorded by
-run S17, whose figures are given below against the targets of the
-requirements. Revision B has no routed layout on that outline, so release
-2.0 has no figures of its own.
+The table below gives each target of the requirements against the
+figures of release 2.0's recorded runs S17 (revision A, layout A10, commit
+8bce0a7) and S18 (revision B, layout B12, commit 3714b47). The release
+runs S19 and S20 rebuilt both layouts from committed files (the same final DEF files, byte for byte) with the same figures.
 
-| Target | Limit | Revision A, A10 (S17) |
-|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 667 ps, setup slack >= 0 | +9.2 ps |
-| Hold at FF, function and shift modes | slack >= 0 | +6.1 ps |
-| Scan shift, reset-bypass bound | 667 ps | +74.1 ps |
-| Port register skew, `clk` at SS | at most 33.4 ps | 12.1 ps |
-| Slew and load | 320 ps, Liberty load | met (worst 272.4 ps) |
-| SLVT share | at most 28% of instances | 2.94% (4,178 of 142,004) |
-| Static IR drop per rail | at most 3% | 1.58% VDD, 1.76% VSS |
-| Power, `workload` at TT (estimate) | - | 143.0 mW |
-| Die | 1.6 to 1, at most 52,450 um2 | 289.008 x 180.630 um, 52,204 um2, 1.600 to 1 |
-| Utilization (cells, taps, macros over core) | 57% planned | 57.04% planned, 66.28% final |
-| Report latency, line and branch coverage, mutants | as for release 1.1 | 64,926 cycles; 97.9%, 95.1%; 28 of 30, 18 of 20 |
+| Target | Limit | Revision A, A10 (S17) | Revision B, B12 (S18) |
+|---|---|---|---|
+| Core clock at SS 0.63 V 100 C, 5% OCV | 667 ps, setup slack >= 0 | +9.2 ps | +8.3 ps |
+| Hold at FF, function and shift modes | slack >= 0 | +6.1 ps | +2.8 ps (`chn_valid` input) |
+| Scan shift, reset-bypass bound | 667 ps | +74.1 ps | +31.9 ps |
+| Report clock and port budgets (west, north, east) | 2.034 ns; 433, 300, 814 ps | met | met |
+| Port register skew, `clk` at SS | at most 33.4 ps | 12.1 ps | 5.7 ps |
+| Slew and load | 320 ps, Liberty load | met (worst 272.4 ps SS, 285.3 ps FF) | met (worst 286.7 ps SS, 299.8 ps FF) |
+| SLVT share | at most 28% of instances | 2.94% (4,178 of 142,004) | 7.31% (10,374 of 141,832) |
+| Static IR drop per rail | at most 3% | 1.58% VDD, 1.76% VSS | 1.57% VDD, 1.49% VSS |
+| Power, `workload` at TT (estimate) | - | 143.0 mW | 142.1 mW |
+| Signal layers, router DRC, opens | M1 to M7, none | met, 0, 0 | met, 0, 0 |
+| Pin edges | clock, reset, scan south; sideband north; stream west; report east | met (`make check-floorplan`) | met (`make revb-check-floorplan`) |
+| Die | 1.6 to 1, at most 52,450 um2; goals A 52,153 to 52,335, B 46,526 to 46,670 um2 | 289.008 x 180.630 um, 52,204 um2, 1.600 to 1 | 289.008 x 161.190 um, 46,585 um2 |
+| Utilization (cells, taps, macros over core) | 57% planned (A), 64% (B) | 57.04% planned, 66.28% final | 64.02% planned, 74.09% final |
+| Report latency, full four-point report | 65,000 cycles | 64,926 | 64,926 |
+| Line and branch coverage | 90% | 97.9%, 95.1% | 97.9%, 95.1% |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Revision B pins | west, east, south kept; north order and x kept | - | 232 of 232 kept (`make revb-compare-pins`) |
+| Revision B ports and logic | equal to revision A and the RTL | - | `frozen` passed; `make revb-equivalence` equivalent on B12 |
+
+Planned utilization is the grid-stage count of revision A over each
+revision's core (Specification 5); revision B's own grid stage counts
+64.01%. Final utilization and the SLVT share come from
+`scripts/utilization.py` on the final DEF. Power, IR drop and the paths
+through the macros rest on the macros' typical-only views and are
+estimates. The figures of S17 and S18 are in `runs/signoff.csv`, the worst
+endpoints of both layouts in `runs/worst_a10.txt` and `runs/worst_b12.txt`,
+and their clock figures in `runs/clocks_2_0.txt` and the integration notes
+(Tortona-CSI Integration Notes, section 4.1).
 
 The rest of this section gives release 1.1's figures.
 
@@ -125,12 +160,15 @@ Integration Notes, section 4.1).
 
 What stays open, with nothing in `signoff/pending`:
 
-* Release 1.1's outline plans 59.56% by the grid-stage count (59.69% by
-  its floorplan stage's estimate) against the 57% of the requirements.
-  The outline of the second freeze (release 2.0) plans 57.04%, but
-  release 2.0 waits on revision B, whose global route on it leaves five
-  edges one track over (run record "Runs A10 and B11: Outline at the
-  Second Freeze").
+* Revision B meets the route stage's entry check with little to spare:
+  its global route on B12 has no overflowed edge and -16.0 ps of setup
+  against the -20.0 ps bound, and of the B12 trials only B12e, whose
+  settings B12 took, met both. Repair at global route still leaves single
+  edges a track over on most trials, and relief rounds that spread the
+  cells around them did not clear them (run record "Runs A10 and B11:
+  Outline at the Second Freeze").
+* B12's hold slack at sign-off is +2.8 ps, at the `chn_valid` input (run
+  S18), against +6.1 ps on A10.
 * Four mutants survive (run record "Runs S1 to S5: Full Sign-off of the Routed Revision A", section 7).
   Three have a full argument that no legal input shows them. The `DROPS`
   saturation mutant needs more than 10^9 cycles of legal input, and the
@@ -139,31 +177,35 @@ What stays open, with nothing in `signoff/pending`:
   are closed by sizing and buffering, not in the RTL. The register read
   reply crosses the die through the register file's read multiplexer in
   one cycle, and the search result crosses it register to register.
-* In release 1.1, the legalizer moves free cells that global placement
-  leaves inside a placement region out to its edge (60 to 90 ps at
-  placement, recovered later), B10 entered detailed routing at -84.7 ps
-  with 341 overflowed edges, and a chain's head or tail can lie up to
-  215 um from its pin. The flow of the second freeze fixes all three (run
-  record "Runs A10 and B11"), but only A10 is built with it.
+* Release 1.1 (A9, B10) keeps its own weaknesses: the legalizer moved
+  free cells out of the placement regions, B10 entered detailed routing at
+  -84.7 ps with 341 overflowed edges, and a chain's head or tail lay up to
+  215 um from its pin. Release 2.0 fixes all three (run record "Runs A10
+  and B11").
 * The clock plan (Specification 5.3) is missed on A10 by the channel and
   beam-domain banks, which spread from 54 ps ahead to 58 ps behind the
   register mean instead of leading it by 25 ps, and by the search, which
-  reaches 43 ps behind the mean against 35. The mean insertion is still
-  275 ps at the slow corner.
+  reaches 43 ps behind the mean against 35. On B12 every bank leads, but
+  the channel banks lie 53 to 5 ps ahead at slow, and the search and the
+  report units end 42 and 45 ps behind the mean, so the register skew is
+  61.2 ps against 45. The mean insertion is still 275 to 282 ps at the
+  slow corner. Review row R2 stays open.
 * The setup repair of the tree stage varies widely with small changes of
   placement: the same placed slack ended at -26.9 ps on A10 and at
   -84.2 ps on trial A10f.
 * The array's ports `xw_ant[3]` and `xw_data[127:96]` are always 0.
-* The sign-off `rtl` check compares 1,763 (A9) and 1,773 (B10) of
+* The sign-off `rtl` check compares 1,763 (A10) and 1,765 (B12) of
   71,232 points by 20,000 random cycles rather than by proof, as its note
   says.
 * The views' timing models leave out exceptions with `-through` or `-to`,
   so they may be tighter than the block's constraints, and the three SPEF
   files of a revision carry the same parasitics (one set of extraction
   rules).
-* Release 1.1's revision B has its worst slew at 316.8 ps against the
-  320 ps limit, at a scan enable pin (`u_mac_array.st_round[5][0]`, run
-  S14). Every repair of the new flow aims 10% inside the limits.
+* Every repair of release 2.0's flow aims 10% inside the slew and load
+  limits, but sign-off reads slews at the fast corner up to 299.8 ps on
+  B12 (6% inside the 320 ps limit, at `scan_en_mid_51/A`) and 285.3 ps on
+  A10, because the flow's extraction reads fast-corner slews lower than
+  sign-off's. Release 1.1's B10 had 316.8 ps (run S14).
 * The GDS is not byte for byte reproducible, because it carries the time
   it was written in its headers.
 
