@@ -9,6 +9,11 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 set out [open $::env(CELLS_FILE) w]
+
+# Core area heads the listing, for the utilization of the last stage
+set core [$block getCoreArea]
+puts $out [format "# core_um2 %.6f" [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]]
+
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
