@@ -29,7 +29,7 @@ endef
 # runs in the real folder with its inputs one level down.
 EQ_DIR  := $(SYNTH_DIR)/eqcheck
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-EQ_LIBS := $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+EQ_LIBS := $(foreach vt,LVT SLVT RVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
