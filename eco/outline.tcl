@@ -113,7 +113,7 @@ foreach net [$block getNets] {
 set removed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match BUF* [[$inst getMaster] getName]]} {
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
     continue
   }
   foreach pattern $buffer_names {
@@ -123,6 +123,17 @@ foreach inst [$block getInsts] {
       }
       break
     }
+  }
+}
+
+# Revision A's recovery stage set cells to RVT against its own paths.
+# Revision B starts again from LVT and recovers on its own routed database.
+set reverted 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L lvt]} {
+    $inst swapMaster [[ord::get_db] findMaster $lvt]
+    incr reverted
   }
 }
 
@@ -167,6 +178,7 @@ puts $report [format "%-24s %.3f"   die_height_um     $die_height]
 puts $report [format "%-24s %.1f"   die_area_um2      [expr {$die_urx * $die_height}]]
 puts $report [format "%-24s %.2f"   rev_b_util_pct    [expr {100.0 * $base_util * $base_rows / $rev_b_rows}]]
 puts $report [format "%-24s %d"     physical_removed  $removed_physical]
+puts $report [format "%-24s %d"     rvt_to_lvt        $reverted]
 dict for {pattern count} $removed {
   puts $report [format "%-24s %d"   "removed $pattern" $count]
 }

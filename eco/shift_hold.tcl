@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] .. flow clock_figures.tcl]
 source [file join [file dirname [info script]] keep_logic.tcl]
 
 read_db $results/8_cts.odb
+read_rvt_masters
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
 source $platform/setRC.tcl
@@ -46,9 +47,10 @@ estimate_parasitics -placement
 # Revision A padded every shift path to 25 ps of hold, which put a hold
 # buffer on nearly every scan hop, 30,000 in all and 5% of the core. Only
 # the chain heads, which take scan_in straight from the pins, lost time to
-# routing there (16 ps at one head). So every path is padded to the 10 ps
-# that function mode keeps, and the heads get 15 ps more by an earlier
-# minimum arrival on scan_in in this session alone.
+# routing there (16 ps at one head). So every path is padded to the 5 ps
+# that the tree stage keeps in function mode, as revision A's shift stage
+# does, and the heads get 15 ps more by an earlier minimum arrival on
+# scan_in in this session alone.
 set head_margin 15.0
 set core_clock   [at_mean_arrival clk]
 set report_clock [at_mean_arrival clk_rpt]
@@ -60,7 +62,7 @@ set_input_delay {*}$report_clock -min -$head_margin [get_ports {scan_in[7]}]
 write_slack_report $reports/shift_slack_before.txt
 repair_timing -setup -setup_margin 5 \
   -skip_buffer_removal -skip_size_down -skip_vt_swap -skip_last_gasp
-repair_timing -hold -hold_margin 10 -skip_size_down
+repair_hold -hold_margin 5 -skip_size_down
 detailed_placement
 check_placement
 estimate_parasitics -placement

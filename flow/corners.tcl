@@ -24,7 +24,7 @@ set corner_tags {slow SS typical TT fast FF}
 define_corners {*}$corner_names
 foreach corner $corner_names {
   set tag [dict get $corner_tags $corner]
-  foreach vt {LVT SLVT} {
+  foreach vt {LVT SLVT RVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
@@ -44,5 +44,23 @@ foreach corner $corner_names {
 # stays where synthesis left it. Scan flops come from the scan swap only.
 set_dont_use {
   DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF*
-  *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL
+  *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL *_ASAP7_75t_R
+}
+
+# RVT masters for hold cells and the recovery stage
+proc read_rvt_masters {} {
+  global platform
+  if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
+    read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  }
+}
+
+# Hold repair takes RVT delay cells, which give about three times the
+# delay of an LVT BUFx2 for the same area at a tenth of its leakage.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+proc repair_hold {args} {
+  global hold_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $hold_cells
 }

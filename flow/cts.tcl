@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_figures.tcl]
 
 read_db $results/7_placed.odb
+read_rvt_masters
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
@@ -454,11 +455,13 @@ write_clock_report $reports/cts_tree.txt
 # --------------------------------------------------------------------------
 
 # Every corner is loaded, so setup is repaired at slow and hold at fast.
-# Hold gets 5 ps of margin here and again at global route. On A7 the worst
-# fast hold rose from +4.0 ps on global-route estimates to +14.8 ps once
-# routed and extracted, so the 10 ps used before padded twice for a loss
-# that did not come. The shift stage uses the same margin, because the
-# scan hops are the same checks in both modes.
+# The SDC's 8 ps of hold uncertainty is the specification's margin, and
+# the flow's own margin covers only what its estimates read above
+# sign-off. At the 200 worst hold ends of A10 and B12 this stage read 4.5
+# and 3.6 ps more slack than sign-off at the 95th percentile, hence 5 ps.
+# The shift stage uses the same margin, because the scan hops are the same
+# checks in both modes.
+set tree_hold_margin 5.0
 set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
@@ -469,7 +472,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # is priced as in the ECO.
 set_opt_config -area_per_period 20
 repair_timing -setup -setup_margin 5 -skip_size_down
-repair_timing -hold -hold_margin 5
+repair_hold -hold_margin $tree_hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

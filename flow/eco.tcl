@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] clock_figures.tcl]
 source [file join [file dirname [info script]] late_clocks.tcl]
 
 read_db $results/10_route.odb
+read_rvt_masters
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
@@ -78,8 +79,11 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
     repair_timing -setup -setup_margin 6
   }
 
+  # Routed and extracted, the flow read at most 2.0 ps (A10) and 3.2 ps
+  # (B12) more hold slack than sign-off at the 200 worst hold ends.
+  set eco_hold_margin 3.5
   if {[worst_slack -min] < 0} {
-    repair_timing -hold -hold_margin 4
+    repair_hold -hold_margin $eco_hold_margin
   }
 
   # Repair may have removed some of the cells, so they are found by name.

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] clock_figures.tcl]
 source [file join [file dirname [info script]] late_clocks.tcl]
 
 read_db $results/8_shift.odb
+read_rvt_masters
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
@@ -71,8 +72,12 @@ if {[worst_slack -max] < 0} {
 }
 
 # Port repeater chains
+#
+# Global route read 4.0 ps (A10) and 5.4 ps (B12) more hold slack than
+# sign-off at the 95th percentile of the 200 worst hold ends, hence the
+# margin of its hold repair.
 set block       [ord::get_db_block]
-set hold_margin 5
+set hold_margin 5.5
 set held_chains {}
 foreach {group clock} $port_clocks {
   foreach port [get_ports ${group}_* -filter "direction == input"] {
@@ -113,7 +118,7 @@ foreach object $held_chains {
   $object setDoNotTouch 1
 }
 puts "port chain nets and buffers left out of hold repair: [llength $held_chains]"
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 foreach object $held_chains {
   $object setDoNotTouch 0
 }

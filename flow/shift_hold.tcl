@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_figures.tcl]
 
 read_db $results/8_cts.odb
+read_rvt_masters
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
 source $platform/setRC.tcl
@@ -72,7 +73,7 @@ set head_clocks [get_pins -of_objects $chain_heads -filter "is_clock"]
 set_clock_uncertainty -hold $head_hold_uncertainty $head_clocks
 puts "chain heads: [llength $head_clocks]"
 
-repair_timing -hold -hold_margin $hold_margin -skip_size_down
+repair_hold -hold_margin $hold_margin -skip_size_down
 detailed_placement
 check_placement
 estimate_parasitics -placement

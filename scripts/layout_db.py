@@ -16,6 +16,7 @@ def kit_lefs():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     lef_dir = os.environ.get("PLATFORM_DIR", os.path.join(flow_home, "platforms", "asap7"))
     names = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+             "asap7sc7p5t_28_R_1x_220121a.lef",
              "fakeram7_256x32.lef", "fakeram7_64x28.lef"]
     return [os.path.join(lef_dir, "lef", name) for name in names]
 

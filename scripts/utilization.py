@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# utilization.py  Core utilization and SLVT share of a layout
+# utilization.py  Core utilization and threshold shares of a layout
 # ==========================================================================
 
 import argparse
@@ -37,7 +37,7 @@ def main():
         elif master.name.startswith(("FILLER", "DECAP")):
             continue
         else:
-            kind = "slvt" if master.name.endswith("_SL") else "other"
+            kind = "slvt" if master.name.endswith("_SL") else "rvt" if master.name.endswith("_R") else "other"
         areas[kind] += master.area
         counts[kind] += 1
 
@@ -45,17 +45,19 @@ def main():
     core_area = (x1 - x0) * (y1 - y0)
     used = sum(areas.values())
     utilization = 100.0 * used / core_area
-    logic = counts["slvt"] + counts["other"]
+    logic = counts["slvt"] + counts["rvt"] + counts["other"]
     if logic == 0:
         fail("the layout has no standard cells")
     slvt_share = 100.0 * counts["slvt"] / logic
+    rvt_share = 100.0 * counts["rvt"] / logic
 
     print(f"{'core':<18} {x1 - x0:10.3f} x {y1 - y0:.3f} um  {core_area:12.1f} um2")
-    print(f"{'cells':<18} {logic:10d}  {areas['slvt'] + areas['other']:12.1f} um2")
+    print(f"{'cells':<18} {logic:10d}  {areas['slvt'] + areas['rvt'] + areas['other']:12.1f} um2")
     print(f"{'taps':<18} {counts['tap']:10d}  {areas['tap']:12.1f} um2")
     print(f"{'macros':<18} {counts['macro']:10d}  {areas['macro']:12.1f} um2")
     print(f"{'utilization':<18} {utilization:10.2f} %")
     print(f"{'SLVT share':<18} {slvt_share:10.2f} %  ({counts['slvt']} of {logic})")
+    print(f"{'RVT share':<18} {rvt_share:10.2f} %  ({counts['rvt']} of {logic})")
 
     if slvt_share > args.max_slvt:
         fail(f"SLVT share {slvt_share:.2f}% is over {args.max_slvt:g}%")
