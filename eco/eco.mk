@@ -14,10 +14,13 @@ REVB_STAMPS  := $(REVB_DIR)/stamps
 REVB_LOGS    := $(REVB_DIR)/logs
 REVB_ENV     := REVA_DIR=$(REVA_DIR) RESULTS_DIR=$(REVB_PNR) REPORTS_DIR=$(REVB_REPORTS) FINAL_DIR=$(REVB_FINAL)
 
+# Revision B recovers after its shift patch, and checks shift once more.
+REVB_RECOVERY_ENV := RECOVERY_IN=11_shift SHIFT_SPEF=11_shift
+
 ECO_COMMON := flow/common.tcl flow/repair_targets.tcl eco/keep_logic.tcl eco/threads.tcl
 
 .PHONY: revb-outline revb-place revb-cts revb-grt revb-route revb revb-compare-pins revb-check-pins revb-early revb-utilization \
-        revb-check-floorplan revb-scan-shift revb-reset-x revb-views revb-clock-tree revb-clock-groups revb-port-paths revb-worst-paths
+        revb-check-floorplan revb-cell-breakdown revb-scan-shift revb-reset-x revb-views revb-clock-tree revb-clock-groups revb-port-paths revb-worst-paths
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -62,7 +65,13 @@ $(REVB_STAMPS)/eco.sum: $(REVB_PNR)/10_route.odb $(REVB_PNR)/10_route.spef FORCE
 $(REVB_STAMPS)/shift_eco.sum: $(REVB_PNR)/11_eco.odb $(REVB_PNR)/11_eco.spef FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(SDC_FILES) eco/shift_eco.tcl $(BACKEND_COMMON) $(ECO_COMMON))
 
-$(REVB_STAMPS)/finish.sum: $(REVB_PNR)/11_shift.odb FORCE
+$(REVB_STAMPS)/recovery.sum: $(REVB_PNR)/11_shift.odb $(REVB_PNR)/11_shift.spef FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SDC_FILES) $(RECOVERY_FILES) $(BACKEND_COMMON))
+
+$(REVB_STAMPS)/shift_check.sum: $(REVB_PNR)/12_recovery.odb $(REVB_PNR)/12_recovery_swaps.txt FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SDC_FILES) flow/threshold.tcl flow/shift_eco.tcl $(BACKEND_COMMON))
+
+$(REVB_STAMPS)/finish.sum: $(REVB_PNR)/12_shift.odb FORCE
 	$(call stamp,$< eco/finish.tcl $(BACKEND_COMMON))
 
 # --------------------------------------------------------------------------
@@ -117,7 +126,7 @@ revb-cts: $(REVB_PNR)/8_shift.odb
 
 revb-grt: $(REVB_PNR)/9_grt.def
 
-revb-route: $(REVB_PNR)/11_shift.odb
+revb-route: $(REVB_PNR)/12_shift.odb
 
 $(REVB_PNR)/8_cts.odb: $(REVB_STAMPS)/cts.sum
 	$(REVB_ENV) $(call RUN_STAGE,eco/cts.tcl,$(REVB_LOGS)/8_cts.log)
@@ -136,6 +145,13 @@ $(REVB_PNR)/11_eco.odb $(REVB_PNR)/11_eco.spef &: $(REVB_STAMPS)/eco.sum
 
 $(REVB_PNR)/11_shift.odb $(REVB_PNR)/11_shift.spef &: $(REVB_STAMPS)/shift_eco.sum
 	$(REVB_ENV) $(call RUN_STAGE,eco/shift_eco.tcl,$(REVB_LOGS)/11_shift.log)
+
+$(REVB_PNR)/12_recovery.odb $(REVB_PNR)/12_recovery_swaps.txt &: $(REVB_STAMPS)/recovery.sum
+	$(REVB_ENV) $(REVB_RECOVERY_ENV) $(call RUN_STAGE,flow/recovery_shift.tcl,$(REVB_LOGS)/12_recovery_shift.log)
+	$(REVB_ENV) $(REVB_RECOVERY_ENV) $(call RUN_STAGE,flow/recovery.tcl,$(REVB_LOGS)/12_recovery.log)
+
+$(REVB_PNR)/12_shift.odb $(REVB_PNR)/12_shift.spef &: $(REVB_STAMPS)/shift_check.sum
+	$(REVB_ENV) $(REVB_RECOVERY_ENV) $(call RUN_STAGE,flow/shift_eco.tcl,$(REVB_LOGS)/12_shift.log)
 
 # --------------------------------------------------------------------------
 # Final layout
@@ -222,8 +238,8 @@ revb-reset-x: $(REVB_NETLIST) $(RESET_CHECK) $(GATE_MODELS)
 
 revb-clock-tree: $(REVB_REPORTS)/clock_tree.txt
 
-$(REVB_REPORTS)/clock_tree_%.txt: $(REVB_FINAL)/tortona_csi.odb $(REVB_PNR)/11_shift.spef $(SDC_FILES) scripts/clock_tree.tcl
-	CLOCK_DB=$< CLOCK_SPEF=$(REVB_PNR)/11_shift.spef CLOCK_CORNER=$* CLOCK_FILE=$@ \
+$(REVB_REPORTS)/clock_tree_%.txt: $(REVB_FINAL)/tortona_csi.odb $(REVB_PNR)/12_shift.spef $(SDC_FILES) scripts/clock_tree.tcl
+	CLOCK_DB=$< CLOCK_SPEF=$(REVB_PNR)/12_shift.spef CLOCK_CORNER=$* CLOCK_FILE=$@ \
 	  $(REVB_ENV) $(call RUN_STAGE,scripts/clock_tree.tcl,$(REVB_LOGS)/clock_tree_$*.log)
 
 $(REVB_REPORTS)/clock_tree.txt: $(foreach corner,$(VIEW_CORNERS),$(REVB_REPORTS)/clock_tree_$(corner).txt)
@@ -232,14 +248,14 @@ $(REVB_REPORTS)/clock_tree.txt: $(foreach corner,$(VIEW_CORNERS),$(REVB_REPORTS)
 
 revb-clock-groups: $(foreach corner,$(VIEW_CORNERS),$(REVB_REPORTS)/clock_groups_$(corner).txt)
 
-$(REVB_REPORTS)/clock_groups_%.txt: $(REVB_FINAL)/tortona_csi.odb $(REVB_PNR)/11_shift.spef $(SDC_FILES) scripts/clock_groups.tcl
-	CLOCK_DB=$< CLOCK_SPEF=$(REVB_PNR)/11_shift.spef CLOCK_CORNER=$* CLOCK_FILE=$@ \
+$(REVB_REPORTS)/clock_groups_%.txt: $(REVB_FINAL)/tortona_csi.odb $(REVB_PNR)/12_shift.spef $(SDC_FILES) scripts/clock_groups.tcl
+	CLOCK_DB=$< CLOCK_SPEF=$(REVB_PNR)/12_shift.spef CLOCK_CORNER=$* CLOCK_FILE=$@ \
 	  $(REVB_ENV) $(call RUN_STAGE,scripts/clock_groups.tcl,$(REVB_LOGS)/clock_groups_$*.log)
 
 revb-port-paths: $(REVB_REPORTS)/port_paths.txt
 
-$(REVB_REPORTS)/port_paths.txt: $(REVB_FINAL)/tortona_csi.odb $(REVB_PNR)/11_shift.spef $(SDC_FILES) scripts/port_paths.tcl
-	PATHS_DB=$< PATHS_SPEF=$(REVB_PNR)/11_shift.spef PATHS_PORTS='chn_data[*]' PATHS_FILE=$@ \
+$(REVB_REPORTS)/port_paths.txt: $(REVB_FINAL)/tortona_csi.odb $(REVB_PNR)/12_shift.spef $(SDC_FILES) scripts/port_paths.tcl
+	PATHS_DB=$< PATHS_SPEF=$(REVB_PNR)/12_shift.spef PATHS_PORTS='chn_data[*]' PATHS_FILE=$@ \
 	  $(REVB_ENV) $(call RUN_STAGE,scripts/port_paths.tcl,$(REVB_LOGS)/port_paths.log)
 
 # --------------------------------------------------------------------------
@@ -248,6 +264,25 @@ $(REVB_REPORTS)/port_paths.txt: $(REVB_FINAL)/tortona_csi.odb $(REVB_PNR)/11_shi
 
 revb-worst-paths: $(REVB_REPORTS)/worst_setup.txt $(REVB_REPORTS)/worst_hold.txt
 
-$(REVB_REPORTS)/worst_%.txt: $(REVB_FINAL)/tortona_csi.odb $(REVB_PNR)/11_shift.spef $(SYNTH_NETLIST) $(SDC_FILES) scripts/worst_paths.tcl
-	PATHS_DB=$< PATHS_SPEF=$(REVB_PNR)/11_shift.spef PATHS_SYNTH=$(SYNTH_NETLIST) PATHS_FILE=$@ PATHS_CHECK=$* \
+$(REVB_REPORTS)/worst_%.txt: $(REVB_FINAL)/tortona_csi.odb $(REVB_PNR)/12_shift.spef $(SYNTH_NETLIST) $(SDC_FILES) scripts/worst_paths.tcl
+	PATHS_DB=$< PATHS_SPEF=$(REVB_PNR)/12_shift.spef PATHS_SYNTH=$(SYNTH_NETLIST) PATHS_FILE=$@ PATHS_CHECK=$* \
 	  PATHS_COUNT=$(if $(filter setup,$*),20,10) $(REVB_ENV) $(call RUN_STAGE,scripts/worst_paths.tcl,$(REVB_LOGS)/worst_$*.log)
+
+# --------------------------------------------------------------------------
+# Added cells by kind and stage, against revision A's synthesized netlist
+# --------------------------------------------------------------------------
+
+REVB_CELL_STAGES := 1_floorplan 2_macros 3_pins 4_pdn 6_global 7_placed 8_cts 8_shift 9_grt 10_route 11_eco 11_shift 12_shift
+REVB_CELLS_DIR   := $(REVB_DIR)/cells
+comma := ,
+
+revb-cell-breakdown: $(REVB_REPORTS)/cell_breakdown.txt
+
+$(REVB_CELLS_DIR)/%.txt: $(REVB_PNR)/%.odb scripts/list_cells.tcl
+	@mkdir -p $(@D)
+	CELLS_DB=$< CELLS_FILE=$@ $(call RUN_STAGE,scripts/list_cells.tcl,$(REVB_CELLS_DIR)/$*.log)
+
+$(REVB_REPORTS)/cell_breakdown.txt: $(foreach stage,$(REVB_CELL_STAGES),$(REVB_CELLS_DIR)/$(stage).txt) \
+                                    $(foreach stage,$(CELL_STAGES),$(CELLS_DIR)/$(stage).txt) scripts/cell_breakdown.py
+	python3 scripts/cell_breakdown.py --cells $(REVB_CELLS_DIR) --stages $(subst $(eval) ,$(comma),$(REVB_CELL_STAGES)) \
+	  --reference $(CELLS_DIR)/1_floorplan.txt --origin $(CELLS_DIR) > $@

@@ -2,15 +2,15 @@
 # finish.tcl  Fill, supply pins, final database, DEF and netlist, revision B
 # ==========================================================================
 
-# As revision A's finish stage, but from the database of the scan shift
-# patch, the last stage of revision B.
+# As revision A's finish stage. Revision B's last stage is the same shift
+# check after the threshold recovery.
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set final   $::env(FINAL_DIR)
 file mkdir $final $reports
 
-read_db $results/11_shift.odb
+read_db $results/12_shift.odb
 
 # Plain fillers alone: decaps added after routing can break spacing to the
 # wires, and every row must be filled for the kit's deck.

@@ -10,12 +10,13 @@ export FINAL_DIR VIEWS_DIR SHIFT_SDC_FILE
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Parasitics of the last routed stage, for the clock and path reports
-CLOCK_SPEF ?= $(PNR_DIR)/11_eco.spef
+CLOCK_SPEF ?= $(PNR_DIR)/12_shift.spef
 
 BACKEND_COMMON := flow/corners.tcl flow/clock_figures.tcl flow/late_clocks.tcl flow/repair_targets.tcl
+RECOVERY_FILES := flow/threshold.tcl flow/recovery_shift.tcl flow/recovery.tcl
 VIEW_CORNERS   := slow typical fast
 
-.PHONY: cts shift grt route eco final routed-picture views compare-pins worst-paths cell-breakdown clock-tree clock-groups port-paths
+.PHONY: cts shift grt route eco recovery shift-check final routed-picture views compare-pins worst-paths cell-breakdown clock-tree clock-groups port-paths
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -36,7 +37,13 @@ $(STAMPS)/route.sum: $(PNR_DIR)/9_grt.odb FORCE
 $(STAMPS)/eco.sum: $(PNR_DIR)/10_route.odb $(PNR_DIR)/10_route.spef FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(SDC_FILES) flow/eco.tcl $(BACKEND_COMMON))
 
-$(STAMPS)/finish.sum: $(PNR_DIR)/11_eco.odb FORCE
+$(STAMPS)/recovery.sum: $(PNR_DIR)/11_eco.odb $(PNR_DIR)/11_eco.spef FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SDC_FILES) $(RECOVERY_FILES) $(BACKEND_COMMON))
+
+$(STAMPS)/shift_check.sum: $(PNR_DIR)/12_recovery.odb $(PNR_DIR)/12_recovery_swaps.txt FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SDC_FILES) flow/threshold.tcl flow/shift_eco.tcl $(BACKEND_COMMON))
+
+$(STAMPS)/finish.sum: $(PNR_DIR)/12_shift.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(BACKEND_COMMON))
 
 # The views take the final database as it stands, by a path that no rule
@@ -76,6 +83,24 @@ $(PNR_DIR)/11_eco.odb $(PNR_DIR)/11_eco.spef &: $(STAMPS)/eco.sum
 	$(call RUN_STAGE,flow/eco.tcl,$(LOGS)/11_eco.log)
 
 # --------------------------------------------------------------------------
+# Threshold recovery and the shift check after it
+# --------------------------------------------------------------------------
+
+# The first session leaves each cell's shift slack for the second, which
+# times function mode. Swaps keep every wire, so the recovery writes no
+# parasitics, and the shift check reads those of the ECO.
+recovery: $(PNR_DIR)/12_recovery.odb
+
+$(PNR_DIR)/12_recovery.odb $(PNR_DIR)/12_recovery_swaps.txt &: $(STAMPS)/recovery.sum
+	$(call RUN_STAGE,flow/recovery_shift.tcl,$(LOGS)/12_recovery_shift.log)
+	$(call RUN_STAGE,flow/recovery.tcl,$(LOGS)/12_recovery.log)
+
+shift-check: $(PNR_DIR)/12_shift.odb
+
+$(PNR_DIR)/12_shift.odb $(PNR_DIR)/12_shift.spef &: $(STAMPS)/shift_check.sum
+	$(call RUN_STAGE,flow/shift_eco.tcl,$(LOGS)/12_shift.log)
+
+# --------------------------------------------------------------------------
 # Final layout
 # --------------------------------------------------------------------------
 
@@ -87,10 +112,12 @@ $(FINAL_DIR)/tortona_csi.odb $(FINAL_DIR)/tortona_csi.def $(FINAL_DIR)/tortona_c
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
             $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
             $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 KIT_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
-            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 $(FINAL_DIR)/tortona_csi.gds: $(FINAL_DIR)/tortona_csi.def flow/stream_gds.py
 	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -150,7 +177,7 @@ $(REPORTS_DIR)/port_paths.txt: $(FINAL_DIR)/tortona_csi.odb $(CLOCK_SPEF) $(SDC_
 	PATHS_DB=$< PATHS_SPEF=$(CLOCK_SPEF) PATHS_PORTS='chn_data[*]' PATHS_FILE=$@ \
 	  $(call RUN_STAGE,scripts/port_paths.tcl,$(LOGS)/port_paths.log)
 
-CELL_STAGES := 1_floorplan 4_pdn 5_scan 6_global 7_placed 8_cts 8_shift 9_grt 10_route 11_eco
+CELL_STAGES := 1_floorplan 4_pdn 5_scan 6_global 7_placed 8_cts 8_shift 9_grt 10_route 11_eco 12_shift
 CELLS_DIR   := $(RUN_DIR)/cells
 
 cell-breakdown: $(REPORTS_DIR)/cell_breakdown.txt

@@ -7,7 +7,7 @@ set reports $::env(REPORTS_DIR)
 set final   $::env(FINAL_DIR)
 file mkdir $final $reports
 
-read_db $results/11_eco.odb
+read_db $results/12_shift.odb
 
 # --------------------------------------------------------------------------
 # Fill
