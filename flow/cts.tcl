@@ -470,7 +470,10 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # ends failing, down from 500, and with the default price of area it
 # stopped near -40 ps (RSZ-9933). Cells are not made smaller here, and area
 # is priced as in the ECO.
-set_opt_config -area_per_period 20
+if {![info exists tree_area_per_period]} {
+  set tree_area_per_period 20
+}
+set_opt_config -area_per_period $tree_area_per_period
 repair_timing -setup -setup_margin 5 -skip_size_down
 repair_hold -hold_margin $tree_hold_margin
 detailed_placement

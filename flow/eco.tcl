@@ -42,7 +42,11 @@ file delete -force $reports/eco_drc.rpt
 # cells move, and the touched nets are routed again from their old wires.
 # Setup is repaired 6 ps past zero, because a patch repaired to 2 ps came
 # back at -0.3 ps once it was routed and extracted.
-if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
+# Routed and extracted, the flow read at most 2.0 ps (A10) and 3.2 ps
+# (B12) more hold slack than sign-off at the 200 worst hold ends, so hold
+# is patched below that margin, not below 0.
+set eco_hold_margin 3.5
+if {$setup_slack < 0 || $hold_slack < $eco_hold_margin || $slew_misses > 0} {
   set block [ord::get_db_block]
   set masters {}
   foreach inst [$block getInsts] {
@@ -79,10 +83,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
     repair_timing -setup -setup_margin 6
   }
 
-  # Routed and extracted, the flow read at most 2.0 ps (A10) and 3.2 ps
-  # (B12) more hold slack than sign-off at the 200 worst hold ends.
-  set eco_hold_margin 3.5
-  if {[worst_slack -min] < 0} {
+  if {[worst_slack -min] < $eco_hold_margin} {
     repair_hold -hold_margin $eco_hold_margin
   }
 

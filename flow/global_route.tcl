@@ -49,7 +49,7 @@ write_slack_report $reports/grt_slack_before.txt
 # --------------------------------------------------------------------------
 
 # Estimates from global routes run some picoseconds behind extraction on
-# this kit, so setup gets no margin here and hold keeps the tree's 5 ps.
+# this kit, so setup gets no margin here, and hold takes the margin set below.
 global_route -start_incremental
 set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

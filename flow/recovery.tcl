@@ -30,14 +30,17 @@ unset_dont_use *_ASAP7_75t_*
 # --------------------------------------------------------------------------
 
 # In shift, rst_n reaches the registers through the bypass under 667 ps,
-# which this session does not time. An LVT to RVT step slows a cell by at
-# most 35% at SS, so a bypass path whose cells all swap keeps 10 ps when
-# each of them had 200 ps of shift slack.
+# which this session does not time. An LVT to RVT step slows a cell by up
+# to 43% at SS in the kit's tables, so a floor of 200 ps of shift slack
+# keeps all but the longest bypass paths met even where every cell swaps.
+# The shift check after this stage times shift in full and gives back
+# what misses.
 set shift_setup_floor 200.0
 
-# RVT registers need up to 13 ps more hold than LVT at FF. Function mode
-# times every scan hop as shift does, but not scan_in to the chain heads.
-set register_hold_guard 13.0
+# RVT registers need up to 24.5 ps more hold than LVT at FF in the kit's
+# tables. Function mode times every scan hop as shift does, but not
+# scan_in to the chain heads.
+set register_hold_guard 24.5
 
 # Swaps go in batches of falling setup headroom above the margin. Below
 # 5 ps no step fits: the smallest, INVx2 to RVT, adds 5.5 ps at SS.
@@ -92,6 +95,12 @@ foreach name $cells {
   }
   if {$shift_setup < $shift_setup_floor || $shift_hold < $hold_need} {
     incr held_by_shift
+    continue
+  }
+  # The kit's fast RVT view of XOR2 and XNOR2 has arcs that the slow view
+  # lacks, which a session of three corners drops (STA-1122), so their
+  # fast hold would read optimistic. They stay LVT.
+  if {$tag eq "L" && [regexp {^XN?OR2x} [get_property $cell ref_name]]} {
     continue
   }
   dict lappend candidates $tag $name

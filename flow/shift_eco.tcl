@@ -93,7 +93,8 @@ set block [ord::get_db_block]
 set grown 0
 set added 0
 file delete -force $reports/${stage_out}_drc.rpt
-if {$setup_slack < 0 || $slew_misses > 0} {
+set hold_slack  [worst_slack -min]
+if {$setup_slack < 0 || $slew_misses > 0 || $hold_slack < $hold_margin} {
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -104,6 +105,11 @@ if {$setup_slack < 0 || $slew_misses > 0} {
   }
   if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 4 -sequence size -skip_size_down
+  }
+  # A chain head takes scan_in straight from its pin, and no earlier
+  # routed stage times shift hold.
+  if {[worst_slack -min] < $hold_margin} {
+    repair_hold -hold_margin $hold_margin -skip_size_down
   }
 
   set locked {}

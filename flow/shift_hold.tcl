@@ -62,9 +62,10 @@ repair_timing -setup -setup_margin 5 \
 # mode repairs at the tree and again at global route, so they take the
 # same margin. A margin of 25 ps on every hop put 20,300 buffers into A7,
 # one on nearly every hop. The chain heads take scan_in straight from the
-# pins, and routing took 16 ps off one head at the fast corner, while no
-# later stage times shift. Their capture clocks keep the former 33 ps of
-# hold uncertainty and margin (a pin's value replaces the clock's 8 ps).
+# pins, and routing took 16 ps off one head at the fast corner before the
+# shift check after the recovery timed shift on routed parasitics. Their
+# capture clocks keep the former 33 ps of hold uncertainty and margin (a
+# pin's value replaces the clock's 8 ps).
 set hold_margin           5
 set head_hold_uncertainty 28
 

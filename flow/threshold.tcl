@@ -41,12 +41,20 @@ proc is_logic_master {master} {
 # cell's own paths does not show, and the trees were balanced to a plan.
 # A register is no clock cell for this, although its clock pin sits on a
 # clock net. dont_touch cells (the scan_en tree and its twins) were fixed
-# by the stage that built them, so they stay as they are too.
+# by the stage that built them, so they stay as they are too. The port
+# registers keep their flavour as well, because their setup, hold and
+# clock-to-output are the arcs handed to the top.
 #
 # Returns the database names, sorted, and fills sta_cell with the timing
 # object of each.
 proc recoverable_cells {} {
-  global sta_cell
+  global sta_cell port_clocks
+  set port_registers [dict create]
+  foreach {group clock} $port_clocks {
+    foreach pin [port_register_pins $group] {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
@@ -58,6 +66,9 @@ proc recoverable_cells {} {
       continue
     }
     set cell [sta::find_instance $name]
+    if {[dict exists $port_registers [get_full_name $cell]]} {
+      continue
+    }
     set sequential [get_property $cell is_sequential]
     set clocked 0
     foreach pin [get_pins -of_objects $cell] {
