@@ -68,6 +68,29 @@ foreach left $pair_banks {
 }
 puts "pair channels held to $channel_density%: $channels"
 
+# Frequency-domain pin faces
+#
+# A frequency-domain bank brings its signal pins onto M4 along its 6 um
+# west edge, which in revision B stands a micron from a pair channel's
+# mouth. Both trials on this release's netlist left one gcell edge over
+# there at the first global route (capacity 8, usage 9, south bank of
+# point 3). A strip in front of each bank's pin face is kept free of cells
+# through global placement, as the channels are held, so that its wires
+# can fan out.
+set pin_face_width 4.0
+set pin_faces 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x28"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set face_x [expr {double([$box xMin]) / $dbu}]
+  lappend channel_blockages [create_blockage -region [list [expr {$face_x - $pin_face_width}] \
+    [expr {double([$box yMin]) / $dbu}] $face_x [expr {double([$box yMax]) / $dbu}]]]
+  incr pin_faces
+}
+puts "frequency-domain pin faces kept free: $pin_faces"
+
 global_placement -density $place_density -overflow $region_overflow -skip_routability
 
 # --------------------------------------------------------------------------
