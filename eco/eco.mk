@@ -17,7 +17,7 @@ REVB_ENV     := REVA_DIR=$(REVA_DIR) RESULTS_DIR=$(REVB_PNR) REPORTS_DIR=$(REVB_
 # Revision B recovers after its shift patch, and checks shift once more.
 REVB_RECOVERY_ENV := RECOVERY_IN=11_shift SHIFT_SPEF=11_shift
 
-ECO_COMMON := flow/common.tcl flow/repair_targets.tcl eco/keep_logic.tcl eco/threads.tcl
+ECO_COMMON := flow/common.tcl flow/repair_targets.tcl eco/keep_logic.tcl eco/repair_slvt.tcl eco/threads.tcl
 
 .PHONY: revb-outline revb-place revb-cts revb-grt revb-route revb revb-compare-pins revb-check-pins revb-early revb-utilization \
         revb-check-floorplan revb-cell-breakdown revb-scan-shift revb-reset-x revb-views revb-clock-tree revb-clock-groups revb-port-paths revb-worst-paths
@@ -29,7 +29,7 @@ ECO_COMMON := flow/common.tcl flow/repair_targets.tcl eco/keep_logic.tcl eco/thr
 $(REVB_STAMPS)/base.sum: $(REVA_DIR)/pnr/4_pdn.odb FORCE
 	$(call stamp,$< eco/base_def.tcl scripts/utilization.py scripts/layout_db.py)
 
-$(REVB_STAMPS)/outline.sum: $(REVA_DIR)/final/tortona_csi.odb $(REVB_REPORTS)/base_utilization.txt FORCE
+$(REVB_STAMPS)/outline.sum: $(REVA_DIR)/final/tortona_csi.odb $(REVA_DIR)/pnr/12_shift_swaps.txt $(REVB_REPORTS)/base_utilization.txt FORCE
 	$(call stamp,$(filter-out FORCE,$^) eco/outline.tcl $(ECO_COMMON))
 
 $(REVB_STAMPS)/macros.sum: $(REVB_PNR)/1_floorplan.odb FORCE

@@ -72,11 +72,13 @@ puts "pair channels held to $channel_density%: $channels"
 #
 # A frequency-domain bank brings its signal pins onto M4 along its 6 um
 # west edge, which in revision B stands a micron from a pair channel's
-# mouth. Both trials on this release's netlist left one gcell edge over
-# there at the first global route (capacity 8, usage 9, south bank of
-# point 3). A strip in front of each bank's pin face is kept free of cells
-# through global placement, as the channels are held, so that its wires
-# can fan out.
+# mouth. Trials on this release's netlist left one gcell edge over at
+# the first global route in front of the south bank of point 3 (B13a,
+# B13b) and, with that face kept free, at its north-west corner, where
+# the routes that the bank blocks below M5 turn round it (B13e). A box of
+# 4 um on either side of each bank's pin face, reaching 4 um past both
+# ends, is kept free of cells through global placement, as the channels
+# are held.
 set pin_face_width 4.0
 set pin_faces 0
 foreach inst [$block getInsts] {
@@ -85,8 +87,9 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set face_x [expr {double([$box xMin]) / $dbu}]
-  lappend channel_blockages [create_blockage -region [list [expr {$face_x - $pin_face_width}] \
-    [expr {double([$box yMin]) / $dbu}] $face_x [expr {double([$box yMax]) / $dbu}]]]
+  lappend channel_blockages [create_blockage -region [list \
+    [expr {$face_x - $pin_face_width}] [expr {double([$box yMin]) / $dbu - $pin_face_width}] \
+    [expr {$face_x + $pin_face_width}] [expr {double([$box yMax]) / $dbu + $pin_face_width}]]]
   incr pin_faces
 }
 puts "frequency-domain pin faces kept free: $pin_faces"

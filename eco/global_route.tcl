@@ -12,6 +12,7 @@ source [file join [file dirname [info script]] keep_logic.tcl]
 # stages, that took trial B12d from -25.8 ps to -16.0 ps, and left B12c at
 # -24.0 ps (from -23.5 ps).
 set grt_area_per_period 40
+source [file join [file dirname [info script]] repair_slvt.tcl]
 
 source [file join [file dirname [info script]] .. flow global_route.tcl]
 

@@ -110,6 +110,24 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 
+# Revision A's recovery stage swapped cells against its own paths, SLVT
+# to LVT among them, and revision B's later repairs may not take SLVT. On
+# the netlist of release 2.1 starting from the swapped cells left revision
+# B's tree stage 42 ps short (trial B13d). Every swap is undone here, and
+# revision B recovers on its own routed database.
+set undone 0
+set swaps [open $::env(REVA_DIR)/pnr/12_shift_swaps.txt]
+while {[gets $swaps line] >= 0} {
+  lassign [split $line " "] name from to
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $to} {
+    error "recovery swap $name to $to is not in revision A's final database"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $from]
+  incr undone
+}
+close $swaps
+
 set removed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -126,8 +144,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Revision A's recovery stage set cells to RVT against its own paths.
-# Revision B starts again from LVT and recovers on its own routed database.
+# Hold repair's RVT cells that the buffer removal left, if any, go to LVT.
 set reverted 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -178,6 +195,7 @@ puts $report [format "%-24s %.3f"   die_height_um     $die_height]
 puts $report [format "%-24s %.1f"   die_area_um2      [expr {$die_urx * $die_height}]]
 puts $report [format "%-24s %.2f"   rev_b_util_pct    [expr {100.0 * $base_util * $base_rows / $rev_b_rows}]]
 puts $report [format "%-24s %d"     physical_removed  $removed_physical]
+puts $report [format "%-24s %d"     recovery_undone   $undone]
 puts $report [format "%-24s %d"     rvt_to_lvt        $reverted]
 dict for {pattern count} $removed {
   puts $report [format "%-24s %d"   "removed $pattern" $count]

@@ -161,7 +161,10 @@ if {$grown + $added > 0} {
     read_spef -corner $corner $results/$stage_out.spef
   }
 } else {
+  # A copy keeps the source's date, which would leave the make target
+  # older than its stamp.
   file copy -force $results/$parasitics.spef $results/$stage_out.spef
+  file mtime $results/$stage_out.spef [clock seconds]
 }
 
 write_figures $figures "shift mode, $stage_out"
