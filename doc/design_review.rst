@@ -542,3 +542,149 @@ the root net, 233 ps apart with 7.7 ps of pessimism removed, and keeps
 +38.7 ps of slack. Revision B's strip is exactly 72 rows, its 18 north
 macros move down by exactly 19.44 um, and no pin moves on the west, east or
 south edge.
+
+5 Power and area recovery
+=========================
+
+5.1 The plan
+------------
+
+The plan for release 2.1 (trunk, hold margins, threshold recovery, added
+cells) was read before any change by a reader who had no part in it,
+with the requirements and the records of release 2.0, and worked against
+the budgets, limits and mode changes. Its findings, and the run or test
+that shows how each stands, are given below.
+
+.. list-table:: Review findings of the recovery plan
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - W1
+     - Clock gates at the trunk's taps leave gated branches of very
+       different size unbalanced (a slot gate drives thousands of
+       registers, a port gate one leaf), and a gated net left off the
+       tree builder's list gets no tree.
+     - High
+     - The builder gets every gated net and each gate's feed point is
+       tuned. Open: the trunk was built and tuned in two rounds, and its
+       best skew was 60.2 ps at SS against the release tree's 45.0 ps on
+       the same placement, so the release tree is kept.
+     - Run record "Runs A11 and B13", section 5.1 (trials q1 to q6,
+       t1 to t6).
+   * - W2
+     - A shorter insertion changes the clock latency that a top level
+       balanced to release 2.0 sees.
+     - High
+     - Declared as a hand-off change, with each clock's insertion at every
+       corner for both releases in the integration notes. The tree is
+       release 2.0's, so the ``clk`` mean moves by 1.3 ps at SS (274.7 to
+       273.4 ps).
+     - ``make clock-tree`` and ``make port-arcs`` on A10, A11, B12 and
+       B13 (Tortona-CSI Integration Notes, section 4.1).
+   * - W3
+     - Threshold swaps after the function-mode ECO can reopen the shift
+       reset bypass.
+     - Medium
+     - The recovery holds cells with under 200 ps of shift slack, and a
+       shift check follows it on both revisions.
+     - ``rst_n`` bypass +32.70 ps before and after recovery on A11
+       (``reports/12_shift_summary.txt``).
+   * - W4
+     - A +5 ps hold target at sign-off counts the margin twice.
+     - Medium
+     - The target at sign-off is 0 or more. The flow's margins are the
+       measured difference to sign-off (Specification 5.4).
+     - Run record "Layouts A10 and B12: Added Cells, Power and the
+       Flow's Margins", section 5.
+   * - W5
+     - Looser slew and load aims would cross 320 ps at the fast corner.
+     - Low
+     - The aims stay 10% inside the limits.
+     - ``flow/repair_targets.tcl`` unchanged.
+
+5.2 The changes
+---------------
+
+The hold cells, the margins, the threshold recovery with its shift
+check, and revision B's tree-stage price and pin-face strips were read by
+a reader who had no part in them, with the requirements, Specification 5
+and the built databases. The reader worked a ``chn_data`` input and a
+``chn_ready`` output against the clock insertion, a bank's read and hold
+paths, the slot gate's enable against the port registers, a scan hop
+between two leaves, the shift reset bypass after recovery, the
+recovery's exclusions and margins, the margins against the measured
+flow-to-sign-off differences, and revision B's placement settings.
+
+.. list-table:: Review findings of the recovery changes
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - T1
+     - The ECO repaired hold only when the routed flow read below 0 ps,
+       while the routed flow reads up to 3.2 ps above sign-off (B12), so
+       a layout at 0 to 3.2 ps passed unchanged.
+     - Medium
+     - The ECO patches and repairs hold below its 3.5 ps margin.
+     - ``flow/eco.tcl``; sign-off hold of the recorded runs.
+   * - T2
+     - The margins come from A10 and B12, which had no RVT logic, and
+       shift mode was never compared with sign-off (B12 shift hold 4.9 ps
+       in the flow, 2.81 ps at sign-off).
+     - Medium
+     - Repeated in function mode on A11 (60% RVT): the routed flow reads
+       at most 1.12 ps above sign-off at the 200 worst hold ends, inside
+       the 3.5 ps margin. Open for shift mode and for B13.
+     - Run record "Runs A11 and B13", section 7 (S21 against A11's
+       routed flow).
+   * - T3
+     - The recovery turned 93 port registers to RVT, which changes the
+       port arcs handed to the top, and the integration notes did not
+       list the RVT views that a flat top needs.
+     - Medium
+     - Port registers keep their flavour. The integration notes name the
+       RVT Liberty, LEF and GDS.
+     - A11's recovery summary (136,863 cells recoverable, port registers
+       out); ``make port-arcs``.
+   * - T4
+     - In a session of three corners the fast RVT view of XOR2 and XNOR2
+       loses arcs that sign-off keeps, so the flow's fast hold through
+       them reads optimistic.
+     - Low
+     - XOR2 and XNOR2 stay LVT in the recovery.
+     - A11's recovery summary (116,527 LVT candidates against 121,117).
+   * - T5
+     - The shift floor rested on a 35% slowdown per cell and the register
+       guard on 13 ps, where the kit gives up to 43% and 24.5 ps.
+     - Low
+     - The guard is 24.5 ps, and the floor is stated as a pre-filter
+       with the shift check as the guard (Specification 5.5).
+     - ``flow/recovery.tcl``; A11's shift check.
+   * - T6
+     - The shift check repaired setup and slew but not hold.
+     - Low
+     - It repairs shift hold below 3.5 ps too.
+     - ``flow/shift_eco.tcl``.
+   * - T7
+     - Revision B's tree-stage price and pin-face strips had no
+       derivation and no named run.
+     - Low
+     - Derived in Specification 5.1 with the trials of the run record
+       "Runs A11 and B13", section 8.
+     - Revision B's trials B13a to B13f and layout B13.
+
+The reader found no fault in the other cases. On the recovered revision A
+the ``clk`` mean moved from 274.7 to 273.7 ps at the slow corner, and the
+``chn_*`` port registers lie at -9.8 to +3.2 ps of it. The slot gate's
+enable keeps +15.0 ps of setup against the gate's early clock. ``rst_n``
+keeps 32.70 ps in shift after recovery, and the worst fast hold is 6.17 ps
+whether the fast corner is timed alone or with the others.

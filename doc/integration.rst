@@ -18,12 +18,11 @@ the report format are in the interface specification (Tortona-CSI
 Interface), and the behaviour and floorplan in the block specification
 (Tortona-CSI Specification).
 
-These notes describe release 2.0, whose outline is fixed at the second
-RTL freeze for 57% planned utilization: layout A10 for revision A and
-layout B12 for revision B. Revision A is recorded by sign-off run S17 and
-revision B by run S18. Section 8 gives the run that each figure below
-rests on, and section 2.1 what moved since release 1.1 (layouts A9 and
-B10).
+These notes describe release 2.1, which keeps the outline, pins, macro
+field, grid and bumps of release 2.0: layout A11 for revision A and layout
+B13 for revision B. Section 8 gives the run that each figure below rests
+on, section 2.2 what changed since release 2.0 (layouts A10 and B12), and
+section 2.1 what moved between releases 1.1 and 2.0.
 
 2 Revisions
 ===========
@@ -64,9 +63,11 @@ Its ECO removes revision A's clock tree, scan enable tree, hold buffers and
 repair buffers, places the cells again and builds those again, so only
 buffers and cell sizes differ. ``make revb-equivalence`` compares revision
 B's final netlist with revision A's, register by register with scan free,
-and with the RTL in function mode. The final layout of revision B also
-carries a scan-shift patch stage after the ECO, which on B12 grew three
-cells on shift-mode paths and added none.
+and with the RTL in function mode. Both revisions end with a threshold
+recovery and a shift check after the ECO, and revision B also carries a
+scan-shift patch stage between its ECO and its recovery. Revision B
+undoes revision A's recovery at its outline and recovers on its own
+routed database.
 
 2.1 Changes from release 1.1
 ----------------------------
@@ -103,6 +104,21 @@ Pins                                                   Edge    Release 1.1 (um) 
 ``scan_in[6:0]``, ``scan_out[6:0]``                    south   x 38.652 to 220.688               x 38.652 to 220.688
 ``scan_in[7]``, ``rst_rpt_n``, ``scan_out[7]``         south   x 269.052 to 272.124              x 274.092 to 277.164
 =====================================================  ======  ================================  ================================
+
+2.2 Changes from release 2.0
+----------------------------
+
+Release 2.1 changes no pin, outline, macro, grid or bump. The netlist
+holds RVT cells next to LVT and SLVT ones: hold repair uses RVT delay
+cells, and a recovery stage after the ECO turns cells with time to spare
+from SLVT to LVT and from LVT to RVT (block specification, sections 5.4
+and 5.5). About 60% of the standard cells are RVT on A11. A top that
+times the block flat with its netlist and SPEF, or merges its GDS, needs
+the kit's RVT Liberty, LEF and GDS (``asap7sc7p5t_*_RVT_*`` and
+``asap7sc7p5t_28_R_*``) beside the LVT and SLVT ones. The port registers
+keep their flavour, but cells on some port paths are RVT, so the port arcs
+move (section 7). The clock trees are built as in release 2.0, and their
+insertion moves by about a picosecond (section 4.1).
 
 3 Pins
 ======
@@ -168,34 +184,56 @@ sent, and read replies survive it.
 4.1 Clock trees
 ---------------
 
-Each clock has one tree in each revision, rooted at its pin. The
-insertion delay from the pin to the clock pins of the registers and banks
-and the skew between them are given below in ps, without the derates of
-the block's constraints. They were measured by ``make clock-tree`` and
-``make revb-clock-tree`` on layouts A10 and B12, one corner a session,
-over 23,086 ``clk`` and 95 ``clk_rpt`` registers and the 40 banks.
+Each clock has one tree in each revision, rooted at its pin. Release 2.1
+builds the trees as release 2.0 did, so a top level balanced to release
+2.0's views needs no change of its clock tree: the mean insertion to the
+registers moves by 1.3 ps at most on revision A and by 6.3 ps at most on
+revision B. The mean insertion to the registers of each clock, taken midway between the
+early and the late arrival of a rising edge without the derates of the
+block's constraints, is given below in ps for both releases
+(``make clock-groups`` and ``make revb-clock-groups``, one corner a
+session, extracted parasitics).
+
+=======  ========  =======  =======  =======  =======
+Clock    Corner    A10      A11      B12      B13
+=======  ========  =======  =======  =======  =======
+clk      slow      274.7    273.4    282.3    276.0
+clk      typical   206.2    205.3    210.9    204.7
+clk      fast      167.5    166.7    170.7    164.5
+clk_rpt  slow      129.9    130.0    132.1    133.1
+clk_rpt  typical   96.4     96.5     98.0     98.0
+clk_rpt  fast      77.5     77.6     78.7     78.0
+=======  ========  =======  =======  =======  =======
+
+A top that took revision B's ``clk`` latency from release 2.0's views sees
+the block's port registers clocked 6.3 ps sooner at the slow corner and
+6.2 ps sooner at the fast one. A ``chn_*`` input must then arrive that
+much sooner for setup and may change that much sooner for hold, and
+``chn_ready`` leaves that much sooner. The block's port budgets count from
+this mean and hold as they are, and the top should take the new views.
+
+The earliest and latest sinks of release 2.1, banks included, and their
+spread are given below in ps (``make clock-tree`` and
+``make revb-clock-tree``).
 
 =======  ========  ===========  ===========  ======  ===========  ===========  ======
 Clock    Corner    A minimum    A maximum    A skew  B minimum    B maximum    B skew
 =======  ========  ===========  ===========  ======  ===========  ===========  ======
-clk      slow      217.7        339.7        122.0   226.4        338.4        112.0
-clk      typical   162.2        250.7        88.5    163.5        252.0        88.4
-clk      fast      130.3        203.0        72.7    128.0        203.5        75.5
-clk_rpt  slow      118.9        138.3        19.4    118.5        139.8        21.3
-clk_rpt  typical   88.1         102.6        14.5    88.0         103.9        15.9
-clk_rpt  fast      70.7         82.1         11.4    70.8         83.5         12.7
+clk      slow      217.5        339.1        121.6   231.4        312.1        80.7
+clk      typical   162.0        250.4        88.4    166.7        236.3        69.6
+clk      fast      130.1        200.3        70.2    131.3        193.4        62.1
+clk_rpt  slow      118.9        137.6        18.7    123.2        140.5        17.3
+clk_rpt  typical   88.1         102.0        14.0    90.5         105.1        14.6
+clk_rpt  fast      70.7         81.6         10.9    72.0         85.2         13.2
 =======  ========  ===========  ===========  ======  ===========  ===========  ======
 
 The earliest sinks are banks, whose clocks lead the registers by design.
 Global route put one more clock buffer ahead of registers whose inputs
-missed setup and whose outputs had time to spare (33 buffers on A10 and
-43 on B12), and the ECO of neither revision added one. Over the registers
-alone, ``clk`` reaches 259.9 to 317.4 ps at the
-slow corner on A10 and 266.1 to 327.4 ps on B12, and the port registers of
-each interface lie within 15 ps of their clock's register mean (block
-specification, section 5.3). The tree builder was given a 40 ps skew
-bound, which also holds ``clk_rpt`` about 20 ps later than in release 1.1
-(105.3 to 121.9 ps at the slow corner on A9).
+missed setup and whose outputs had time to spare (30 buffers on A11, none
+on B13). Over the registers alone, ``clk`` spreads over 50.3 ps at the
+slow corner on A11 and 46.1 ps on B13 (57.5 and 61.2 ps on A10 and B12),
+and the port registers of each interface lie within 15 ps of their
+clock's register mean (block specification, section 5.3).
 
 5 Port timing
 =============
@@ -297,38 +335,52 @@ outputs at the smallest load of the table (5.23 fF). Of an arc's rise and
 fall tables the larger value is given, so setup and hold are the tighter
 of the two and the clock-to-output is the late one. ``make port-arcs``
 writes the table with ``scripts/port_arcs.py`` from the views that ``make
-views`` and ``make revb-views`` wrote on layouts A10 and B12 (section 8),
-and fails unless each fast view's clock-to-output is shorter than the slow
-view's, which a view written with both corners loaded would not be. It
-was seen to fail with the slow view given as the fast one.
+views`` and ``make revb-views`` wrote, and fails unless each fast view's
+clock-to-output is shorter than the slow view's, which a view written with
+both corners loaded would not be. It was seen to fail with the slow view
+given as the fast one. The arcs of both releases are given below, side by
+side, as ``scripts/port_arcs.py`` prints them from the views of A10, A11,
+B12 and B13 (``runs/port_arcs_2_1.txt`` holds the commands).
 
-==============================  =========  ========  =========  ========
-Arc                             A, slow    A, fast   B, slow    B, fast
-==============================  =========  ========  =========  ========
-``chn_data[0]`` setup           -106.0 ps  -73.7 ps  -126.1 ps  -88.0 ps
-``chn_data[0]`` hold            178.7 ps   119.9 ps  200.1 ps   131.4 ps
-``rpt_ready`` setup             227.6 ps   118.1 ps  232.7 ps   117.6 ps
-``rpt_ready`` hold              57.3 ps    42.6 ps   32.9 ps    32.1 ps
-``chn_ready`` from ``clk``      411.8 ps   242.6 ps  412.5 ps   245.6 ps
-``rpt_valid`` from ``clk_rpt``  251.6 ps   140.7 ps  251.2 ps   141.9 ps
-==============================  =========  ========  =========  ========
+==============================  ===========  ===========  ===========  ===========
+Arc                             A 2.0, slow  A 2.1, slow  A 2.0, fast  A 2.1, fast
+==============================  ===========  ===========  ===========  ===========
+``chn_data[0]`` setup           -106.0 ps    -86.9 ps     -73.7 ps     -76.7 ps
+``chn_data[0]`` hold            178.7 ps     161.6 ps     119.9 ps     118.5 ps
+``rpt_ready`` setup             227.6 ps     296.2 ps     118.1 ps     136.7 ps
+``rpt_ready`` hold              57.3 ps      39.0 ps      42.6 ps      38.1 ps
+``chn_ready`` from ``clk``      411.8 ps     413.2 ps     242.6 ps     242.9 ps
+``rpt_valid`` from ``clk_rpt``  251.6 ps     270.0 ps     140.7 ps     145.3 ps
+==============================  ===========  ===========  ===========  ===========
 
-Against release 1.1 (layouts A9 and B10), ``chn_data[0]`` needs 22 ps (A)
-and 30 ps (B) less setup at the slow corner and 11 ps and 22 ps more hold,
-because the hold repair at global route no longer pads the input repeater
-chains (run record "Runs A10 and B11: Outline at the Second Freeze",
-section 3), and ``rpt_valid`` leaves 17.6 ps later
-on A and 41.0 ps sooner on B at the slow corner, with the report clock tree
-built under the same skew bound in both revisions.
+==============================  ===========  ===========  ===========  ===========
+Arc                             B 2.0, slow  B 2.1, slow  B 2.0, fast  B 2.1, fast
+==============================  ===========  ===========  ===========  ===========
+``chn_data[0]`` setup           -126.1 ps    -88.3 ps     -88.0 ps     -76.1 ps
+``chn_data[0]`` hold            200.1 ps     175.3 ps     131.4 ps     123.8 ps
+``rpt_ready`` setup             232.7 ps     310.4 ps     117.6 ps     135.8 ps
+``rpt_ready`` hold              32.9 ps      50.1 ps      32.1 ps      39.9 ps
+``chn_ready`` from ``clk``      412.5 ps     401.8 ps     245.6 ps     237.1 ps
+``rpt_valid`` from ``clk_rpt``  251.2 ps     273.0 ps     141.9 ps     146.1 ps
+==============================  ===========  ===========  ===========  ===========
+
+The port registers keep their flavour in the recovery, but cells between
+a pin and its register are swapped where the path has time to spare. So
+``rpt_ready``, which also enables the load of the ``rpt_*`` registers
+directly, needs 69 ps (A) and 78 ps (B) more setup at the slow corner,
+within its 814 ps budget, and ``rpt_valid`` leaves 18 ps (A) and 22 ps (B)
+later. ``chn_data[0]`` needs 19 ps (A) and 38 ps (B) more setup and
+17 ps and 25 ps less hold at the slow corner, because its input buffers
+are slower. A top that was timed against release 2.0's views must be
+timed again against these.
 
 The timing model leaves out the exceptions between the two clocks, so
 paths that cross between them inside the model are timed tighter than
 the block's constraints time them. The SPEF is extracted with one set of
 rules, so the three corners' files carry the same net capacitances.
 
-The block closes hold at the fast corner with little to spare (+6.1 ps on
-revision A and +2.8 ps on revision B, the latter at the ``chn_valid``
-input, section 8), and the views carry no
+The block closes hold at the fast corner with little to spare (+6.0 ps on
+revision A and +4.3 ps on revision B, section 8), and the views carry no
 margin beyond it. A top that reads the block through the Liberty views
 sees only its port arcs; the port registers' hold against the top's own
 clock tree is best timed flat, with the block's netlist and SPEF, once the
@@ -348,24 +400,25 @@ Figure                               Value                                      
 ===================================  ==========================================  =========================================
 Outline of revision A                die 289.008 x 180.630 um                    block specification, section 5;
                                                                                  sign-off goal on ``die_area_um2`` in run
-                                                                                 S17
+                                                                                 S21
 Outline of revision B                589 of 661 rows, die 289.008 x 161.190 um   block specification, section 5.1;
-                                                                                 sign-off goal in run S18
-Revision A setup and hold            +9.2 ps and +6.1 ps, estimates              sign-off run S17 on layout A10
-Revision B setup and hold            +8.3 ps and +2.8 ps, estimates              sign-off run S18 on layout B12
-Shift-mode setup                     +74.1 ps (A), +31.9 ps (B), estimates       runs S17 and S18, reset bypass
-Port register skew, clk at SS        12.1 ps (A), 5.7 ps (B)                     runs S17 and S18, ``clocks``
-Clock insertion delay and skew       section 4.1                                 ``make clock-tree`` and
-                                                                                 ``make revb-clock-tree`` on A10 and B12
-Pins kept by revision B              232 of 232                                  ``make revb-compare-pins`` on layout B12
-Revision B logic and ports frozen    passed                                      run S18, ``frozen``
-Revision B equal to A and the RTL    equivalent                                  ``make revb-equivalence`` on layout B12
-Static drop                          1.58% VDD, 1.76% VSS (A); 1.57% VDD, 1.49%  runs S17 and S18, ``ir``, estimates
-                                     VSS (B)
-Power, workload at TT                143.0 mW (A), 142.1 mW (B)                  runs S17 and S18, ``power``, estimates
+                                                                                 sign-off goal in run S22
+Revision A setup and hold            +8.5 ps and +6.0 ps, estimates              sign-off run S21 on layout A11
+Revision B setup and hold            +8.0 ps and +4.3 ps, estimates              sign-off run S22 on layout B13
+Shift-mode setup                     +37.8 ps (A), +37.9 ps (B), estimates       runs S21 and S22, reset bypass
+Port register skew, clk at SS        9.9 ps (A), 6.8 ps (B)                      runs S21 and S22, ``clocks``
+Clock insertion delay and skew       section 4.1                                 ``make clock-tree``, ``make
+                                                                                 clock-groups`` and their revision B
+                                                                                 targets on A10, A11, B12 and B13
+Pins kept by revision B              232 of 232                                  ``make revb-compare-pins`` on layout B13
+Revision B logic and ports frozen    passed                                      run S22, ``frozen``
+Static drop                          1.52% VDD, 1.73% VSS (A); 1.28% VDD,        runs S21 and S22, ``ir``, estimates
+                                     1.87% VSS (B)
+Power, workload at TT                141.7 mW (A), 140.1 mW (B)                  runs S21 and S22, ``power``, estimates
 Bump rows                            section 6                                   sign-off configurations, written from the
-                                                                                 grid stages of A10 and B12
-Port arcs of the views               section 7                                   ``make port-arcs`` on the views of
-                                                                                 layouts A10 and B12
+                                                                                 grid stages of A11 and B13
+Port arcs of the views               section 7                                   ``scripts/port_arcs.py`` on the views of
+                                                                                 A10, A11, B12 and B13
+Revision B equal to A and the RTL    equivalent                                  ``make revb-equivalence`` on layout B13
 ===================================  ==========================================  =========================================
 

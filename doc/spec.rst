@@ -601,12 +601,27 @@ the scan_en tree and the repairs are then built again as in revision A.
 The tree and the repairs after placement add about 9% to the placed cells'
 area, and with placement filling the routes to capacity they left single
 gcell edges a track over at global route. Revision B's placement therefore
-aims its routes at 90% of capacity. Its repair at global route keeps only
-buffering and sizing, and may spend twice the area of revision A's for the
-same share of the period. Revision A padded every scan shift path to 25 ps
-of hold, which put a hold buffer on nearly every scan hop. Revision B pads shift paths to the 10 ps of
-function mode and keeps 25 ps at the chain heads alone, which take
-``scan_in`` from the pins.
+aims its routes at 90% of capacity. Its repairs at the tree stage and at
+global route keep only buffering and sizing, and may spend twice the area
+of revision A's for the same share of the period. On the netlist of
+release 2.1 the tree stage's repair at revision A's price stopped at
+-49.7 ps with half the cells' area free (trial B13a), so the tree stage
+takes the doubled price as well. Frozen logic leaves revision B's deep
+cones (the search's dot products, the quantizer's amplitude code) to
+sizing alone, so its setup repairs at the tree stage and at global route
+may take SLVT cells, as the ECO of both revisions does, and its recovery
+turns back those that the final timing does not need. Revision B starts
+from revision A's cells as revision A's ECO left them: the outline undoes
+every swap of revision A's recovery. Each frequency-domain bank brings its
+signal pins onto M4 along its 6 um west edge, which stands a micron east
+of a pair channel's mouth, and trials left one gcell edge over at the
+south bank of point 3, at its pin face (B13b) or its north-west corner
+(B13a, and B13e with the face alone kept free). A box reaching 4 um on
+either side of each bank's pin face and 4 um past both ends is therefore
+kept free of cells through global placement.
+Revision B pads shift paths to the 5 ps of revision A's shift stage and
+gives the chain heads alone, which take ``scan_in`` from the pins, 15 ps
+more.
 
 The grid is that of revision A. Its bump rows stay centred on the two macro
 bands, so the north row moves down with the north band by the 19.44 um
@@ -780,3 +795,73 @@ clock path is 1.4 to 1.9 times the distance from the pin. Without the skew
 bound the tree reaches the registers about 30 ps sooner, but then no feed
 is early enough to put the banks ahead of the registers. A shorter tree
 needs a trunk placed along the centre band and the pair channels.
+
+Release 2.1 tried such a trunk: a root at the pin, a head on the centre
+band's axis and one tap at each pair channel and one for the report
+region, with the tree builder below the taps and every gated net, and
+the large gates fed from the trunk. A trunk stage costs 38 to 45 ps at
+the slow corner with its wire, the builder's separate trees below the
+taps did not balance, and the array gate's own tree leaves about 265 ps
+as a floor for the mean. The best trial reached 270.8 ps of mean and
+60.2 ps of skew at slow on A10's placement, against 278.0 and 45.0 ps for
+this tree measured the same way, so release 2.1 keeps this tree and the
+plan's target of at most 240 ps of mean insertion stands missed (run
+record "Runs A11 and B13: Power and Area Recovery", sections 4 and 5,
+which give every group of A11 and B13 at the slow and fast corners).
+
+5.4 Hold repair and the flow's margins
+--------------------------------------
+
+The SDC's hold uncertainty of 8 ps is the specification's margin, and a
+sign-off hold slack of 0 or more meets it. The flow's own hold margins
+cover only what its estimates read above sign-off. They were set from the
+flow's fast-corner slack beside sign-off's own per-endpoint report at the
+200 worst hold ends of A10 and B12 (run record "Layouts A10 and B12:
+Added Cells, Power and the Flow's Margins", section 5), as listed below.
+
+================  ==================================  ========  ===========
+Stage             Flow above sign-off, A10 / B12       Margin    Before
+================  ==================================  ========  ===========
+Tree              4.5 / 3.6 ps (95th percentile)       5.0 ps    5 ps
+Shift             as the tree stage                    5.0 ps    5 / 10 ps
+Global route      4.0 / 5.4 ps (95th percentile)       5.5 ps    5 ps
+ECO, routed       2.0 / 3.2 ps (largest)               3.5 ps    4 ps
+Recovery          as the ECO                           3.5 ps    -
+================  ==================================  ========  ===========
+
+Hold repair takes the RVT delay cells ``HB1xp67`` to ``HB4xp67`` and the
+RVT ``BUFx2`` alone. An ``HB4xp67`` in RVT gives about 34 ps at the fast
+corner for 0.102 um2, where an LVT ``BUFx2`` gives about 11 ps for
+0.073 um2, at a tenth of its leakage. Every other repair keeps to LVT, so
+RVT cells come from hold repair and from the threshold recovery alone.
+
+5.5 Threshold recovery
+----------------------
+
+After the timing ECO, a recovery stage on the routed database swaps
+SLVT cells to LVT and then LVT cells to RVT. A swap keeps the footprint
+and the pins, so no wire changes. A cell is swapped one step where its
+worst path keeps 10 ps of setup at the slow corner and 3.5 ps of hold at
+the fast corner in function mode, and where its worst shift-mode setup
+slack before the swap is at least 200 ps. That floor only sorts out the
+cells of tight shift paths: an LVT to RVT step slows a cell by up to 43%
+at the slow corner in the kit's tables, so the shift check after the
+recovery is the guard. An RVT register needs up to 24.5 ps more hold at
+the fast corner, so a register whose shift hold is lower than its
+function hold must keep that much more. Cells are taken in bands of
+falling setup headroom (320 ps down to 5 ps); after each band, swaps on
+paths that fell below a margin are given back, largest delay first.
+
+Clock buffers, clock gates, the tuned bank and port leaves and dont_touch
+cells keep their flavour, because their delay moves every sink below
+them. The port registers keep theirs, because their arcs are handed to
+the top. XOR2 and XNOR2 stay LVT: the kit's fast RVT view of them has
+arcs that its slow view lacks, which a session of three corners drops,
+so the flow's fast hold through them would read optimistic.
+
+The ECO sessions read the function-mode SDC alone, and the shift reset
+bypass failed after function-mode changes before (B7 by 4.6 ps, B12 at
+-19.7 ps before its shift patch). So a shift check follows the recovery
+on both revisions. It times scan shift on the recovered database, gives
+back recovered cells on any path that misses, and repairs and routes
+again only if that is not enough, to 3.5 ps of hold as well.

@@ -283,7 +283,7 @@ with 28 and 29 checks passed. B12 holds setup at +8.3 ps, hold at +2.8 ps
 (the ``chn_valid`` input), shift setup at +31.9 ps, port skew at 5.7 ps,
 the worst slew at 299.8 ps at the fast corner, IR drop at 1.57% and
 1.49%, and 142.1 mW (``runs/signoff_s18.txt``). The release runs S19 and
-S20 are given in the README.
+S20 are given in the run record "Releases 1.0 to 2.0: Sign-off Runs and Targets".
 
 9 Not done
 ==========

@@ -1,31 +1,31 @@
 name,figure,value
 tortona_csi,bench_report_cycles,64926
 tortona_csi,bench_report_interval,26000
-tortona_csi,cell_area_um2,20661.2
+tortona_csi,cell_area_um2,20435.7
 tortona_csi,core_area_um2,51193.8
 tortona_csi,die_area_um2,52203.5
 tortona_csi,excepted_endpoints,3908
 tortona_csi,exceptions,11
-tortona_csi,hold_slack_ns,0.006113
+tortona_csi,hold_slack_ns,0.006027
 tortona_csi,max_delays_ns,0.667
 tortona_csi,period_ns,0.667
-tortona_csi,power_mw,142.98
-tortona_csi,setup_slack_ns,0.009196
+tortona_csi,power_mw,141.738
+tortona_csi,setup_slack_ns,0.008505
 tortona_csi,synth_cells,112569
 tortona_csi,timed_endpoints,96098
-tortona_csi,wire_length_um,1.10088e+06
+tortona_csi,wire_length_um,1.0896e+06
 tortona_csi_revb,bench_report_cycles,64926
 tortona_csi_revb,bench_report_interval,26000
-tortona_csi_revb,cell_area_um2,20547.7
+tortona_csi_revb,cell_area_um2,19995.8
 tortona_csi_revb,core_area_um2,45617.4
 tortona_csi_revb,die_area_um2,46585.2
 tortona_csi_revb,excepted_endpoints,3908
 tortona_csi_revb,exceptions,11
-tortona_csi_revb,hold_slack_ns,0.002808
+tortona_csi_revb,hold_slack_ns,0.004252
 tortona_csi_revb,max_delays_ns,0.667
 tortona_csi_revb,period_ns,0.667
-tortona_csi_revb,power_mw,142.111
-tortona_csi_revb,setup_slack_ns,0.008341
+tortona_csi_revb,power_mw,140.112
+tortona_csi_revb,setup_slack_ns,0.008021
 tortona_csi_revb,synth_cells,112569
 tortona_csi_revb,timed_endpoints,96098
-tortona_csi_revb,wire_length_um,1.19558e+06
+tortona_csi_revb,wire_length_um,1.19918e+06
