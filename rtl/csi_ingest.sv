@@ -298,8 +298,11 @@ module csi_ingest (
                 parse_state_next = PARSE_DISCARD;
                 parse_bad_next   = 1'b1;
               end else begin
+                // The point counts as not arrived until this packet ends
+                // well-formed: its beats overwrite the point in the banks.
                 parse_state_next = PARSE_CHAN;
                 beat_count_next  = 8'd0;
+                fill_mask_next   = fill_mask_next & ~(4'd1 << head_point[1:0]);
               end
             end
             TYPE_WRITE: begin
