@@ -169,7 +169,11 @@ clk_rpt  ``clk_rpt``  2.034 ns  5.0 ns    report FIFO read side, ``rpt_*``
 
 The only data crossing is the report FIFO, with Gray pointers and two-flop
 synchronizers. In shift mode ``scan_en`` and ``test_mode`` are 1, and the
-seven core chains and the one report chain never cross a domain.
+seven core chains and the one report chain never cross a domain. The 40
+macro clock gates have no test enable and follow the macros' chip enables,
+which come from scan flops in shift, so the macros are clocked and written
+at random cycles, addresses and data during scan shift. Their contents are
+not defined after a scan test.
 
 ``rst_n`` resets the core domain and ``rst_rpt_n`` the report domain. Both
 are active low and asynchronous, and both assertion and release are

@@ -75,17 +75,29 @@ the half's configuration, or its beat count differs from its length plus 1,
 or when a register packet has more than one beat. A malformed packet's beats
 are taken up to its ``chn_last``, it sets no mask bit and writes no
 register, and ``ERRORS`` counts it. A channel packet for a point that has
-already arrived in the same half overwrites it.
+already arrived in the same half overwrites it. A channel packet that is
+malformed by its beat count leaves its point not arrived, even one that had
+arrived, so the half waits for the next well-formed packet of that point. A
+packet that is malformed at its header (type, point, length, or a header
+alone) leaves the banks and the mask as they were.
 
 ``sb_slot`` at 1 in a cycle drops the half being filled: its mask is
 cleared, the rest of a channel packet in progress is taken and dropped, and
-the next channel header captures the staging configuration again.
+the next channel header captures the staging configuration again. It acts
+after every beat taken at or before the ``clk`` edge that samples it, so a
+channel header taken in that same cycle, or one taken earlier that still
+waits for a busy half, is dropped with its packet. A packet that ``sb_slot``
+cuts counts in ``ERRORS`` only if it was already found malformed when the
+slot acts, at its header (type, point, length, a register packet with more
+beats) or by a data beat past its length. A channel packet still within its
+length is dropped uncounted.
 
 3 Registers
 ===========
 
 Register writes go to the staging copy. A half captures the staging
-configuration with its first channel header. A register read returns the
+configuration and the header's report number with its first channel header,
+even a malformed one (bad point, bad length, or a header alone). A register read returns the
 staging value at the time the read is accepted. The registers are listed
 below.
 
@@ -132,13 +144,14 @@ Bits      Field               Meaning
 49:34     score               Best candidate's score
 ========  ==================  ================================================
 
-The point word of point n is given below.
+The point word of point n is given below. Bits 63:61 are 0.
 
 ========  ==================  ================================================
 Bits      Field               Meaning
 ========  ==================  ================================================
 27:0      beams               Beam l in bits 7 l + 6 : 7 l, 0 above L
-43:28     bases               Basis slot k in bits 28 + 4 k + 3 : 28 + 4 k
+43:28     bases               Basis slot k in bits 28 + 4 k + 3 : 28 + 4 k,
+                              0 at or above Mv
 46:44     amp_offset          Amplitude offset code
 50:47     phase_offset        Phase offset code
 53:51     strong_row0         Row of layer 0's strongest coefficient
@@ -153,7 +166,7 @@ the amplitude code in bits 6:4 and the phase code in bits 3:0. Slots at or
 above Mv are 0.
 
 A read reply is one word with ``rpt_last``: type 2 in bits 3:0, the address
-in bits 11:4 and the data in bits 63:32. An abort is one word with
+in bits 11:4 and the data in bits 63:32, and every other bit 0. An abort is one word with
 ``rpt_last``: type 15 and every other bit 0.
 
 5 Outcomes where requests meet
@@ -175,14 +188,17 @@ Second read while a reply waits             The read header waits with ``chn_rea
 Channel header while its half is busy       The header waits with ``chn_ready`` low.
 ``sb_slot`` and the last beat of a report   The beat completes the half first, so the report
 in one cycle                                stands and the drop has nothing to clear.
-``sb_report_req`` while no report is ready  The request stays pending for the next report.
+``sb_report_req`` while no report is        The request stays pending for the next report.
+ready, or while a report is being packed
 Two requests before one report              One report is sent. The request is a flag.
 Next report reaches its frequency-domain    Requested: the next report waits. Not requested: the
 phase while the previous one is unsent      previous report is discarded and counted in ``DROPS``.
 Core reset while a report is open           The report side sends one abort word with ``rpt_last``.
 Report reset while a report is sent         The rest of that report is dropped and counted.
 Report reset while a reply waits            The reply is sent once the report side is out of
-                                            reset. Every accepted read gets exactly one reply.
+                                            reset. A report reset never loses or repeats a reply.
+Core reset while a reply waits              The reply is dropped, so a read taken shortly
+                                            before ``rst_n`` falls can go unanswered.
 ==========================================  ======================================================
 
 6 Status

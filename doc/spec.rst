@@ -253,9 +253,12 @@ slot, the first on a tie. Each coefficient gets the amplitude code
 
 Each channel half is free, filling, full or busy. The ingest fills one half
 at a time, starting with half 0. When the first channel header of a report
-is accepted into a free half, the staging configuration and the header's
-report number are copied into that half. Each point's packet sets the
-point's bit in the half's mask. When every point below NP has arrived, the
+is taken into a free half, even a malformed one, the staging configuration
+and the header's report number are copied into that half. A well-formed
+channel header clears its point's bit in the half's mask, and only the
+well-formed end of that packet sets it, so a point counts as arrived only
+while the banks hold the beats of its last packet and that packet was
+well-formed. When every point below NP has arrived, the
 half is full, its last beat is the report's last input beat, and the ingest
 turns to the other half. A channel header that needs a half that is not
 free waits with ``chn_ready`` low, and so does everything behind it.
@@ -400,7 +403,15 @@ logic behind them one cycle later. A port therefore changes only on its
 own clock edge and never accepts a transfer while the logic behind it is in
 reset. Past the synchronizer every register resets synchronously, because
 ASAP7's scan flops have no reset pin, and every ``csi_clock_gate`` is
-forced open while its domain's reset is asserted.
+forced open while its domain's reset is asserted. The exception is the 40
+macro clock gates in the memory wrappers, which follow the macro's chip
+enable alone.
+
+Counting rising ``clk`` edges from the release of ``rst_n``, a strobe on
+``sb_slot`` or ``sb_report_req`` at the first two edges is ignored and one
+at the third is taken. ``chn_ready`` is 1 from the fourth edge, so the first
+beat can move at the fifth. Each figure can be one edge later, because the
+first synchronizer stage may miss the edge nearest the release.
 
 Each domain also sees the other's reset through a ``csi_sync``.
 
@@ -408,9 +419,13 @@ Each domain also sees the other's reset through a ``csi_sync``.
   packer. The report side closes a report that is open on ``rpt_*`` with one
   abort word carrying ``rpt_last``, then drops every other word in the
   FIFO. The FIFO write pointer is not cleared by the core reset, so the
-  report side never sees a pointer move that the reset caused.
+  report side never sees a pointer move that the reset caused. Every read
+  reply that has not been sent is dropped, so a read taken shortly before
+  ``rst_n`` falls can lose its reply.
 * A report reset alone drops the words in the FIFO and the rest of the
-  report being sent, which counts in ``DROPS``. A read reply is kept in the
+  report being sent, which counts in ``DROPS``. A report packed while the
+  report side is in reset is dropped and counted in ``DROPS`` in the same
+  way. A read reply is kept in the
   packer until the report side has sent it, and is sent again after a
   report reset that flushed it.
 * Both resets together return the block to its reset state.
@@ -430,8 +445,9 @@ In ``func`` both clocks run at their periods. In ``shift``, ``scan_en`` and
 Chains never cross a clock domain: seven core chains and one report chain,
 on ``scan_in[7:0]`` and ``scan_out[7:0]``, and no chain ends on a
 synchronizer's first stage. Every clock gate is an ``ICGx*`` cell behind
-``csi_clock_gate``, with its test enable on ``scan_en``. Gating is by unit
-and by lane slot.
+``csi_clock_gate``, with its test enable on ``scan_en``, except the 40
+macro clock gates, which have no test enable and follow the macro's chip
+enable alone. Gating is by unit and by lane slot.
 
 5 Floorplan
 ===========

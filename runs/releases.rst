@@ -240,9 +240,11 @@ The items below stood open at release 2.0, with nothing in
   (run S18), against +6.1 ps on A10.
 * Four mutants survive (run record "Runs S1 to S5: Full Sign-off of the
   Routed Revision A", section 7). Three have a full argument that no legal
-  input shows them. The ``DROPS`` saturation mutant needs more than 10^9
-  cycles of legal input, and the sign-off command's bench rules do not let
-  a test preload the counter.
+  input shows them. The ``DROPS`` saturation mutant needs the counter to
+  saturate, about 65,500 dropped reports of a few hundred cycles each, so a
+  few times 10^7 cycles of legal input. That is beyond the sign-off bench's
+  time for a run, and the sign-off command's bench rules do not let a test
+  preload the counter.
 * The remaining deep cones (lane multipliers, search, quantizer squarers)
   are closed by sizing and buffering, not in the RTL. The register read
   reply crosses the die through the read multiplexer of the register file

@@ -112,8 +112,9 @@ Open:
 * The routed pictures show the routing and the placement regions; the
   macros lie under the routing there and are drawn in the unit pictures.
 * Carried from release 2.0: four mutant survivors (three cannot be shown
-  by legal input, and the `DROPS` saturation mutant needs more than 10^9
-  cycles of it); deep cones closed by sizing, not in the RTL; the array's
+  by legal input, and the `DROPS` saturation mutant needs about 65,500
+  dropped reports, a few times 10^7 cycles, beyond the bench's time for a
+  run); deep cones closed by sizing, not in the RTL; the array's
   ports `xw_ant[3]` and `xw_data[127:96]` always 0; the sign-off `rtl`
   check resting some points on random cycles; the views' timing models
   without `-through` and `-to` exceptions; typical-only macro views; a GDS
