@@ -608,10 +608,18 @@ class Block:
         cfg = self.fill["cfg"]
         point = (header >> 4) & 0xF
         length = (header >> 16) & 0xFF
-        # The beats of a malformed packet are not kept. A packet whose length
-        # or end is wrong may still reach the banks in hardware, so it must be
-        # followed by a valid packet for the same point.
-        if point >= cfg.np or length != 16 * cfg.n3 or len(data) != length:
+        # A header with a bad point or length, or with chn_last on it, leaves
+        # the half as it was.
+        if point >= cfg.np or length != 16 * cfg.n3 or not data:
+            self.error()
+            return
+
+        # A good header takes its point out of the half even if the point had
+        # arrived, because its beats go over the point's bank words. Only a
+        # good end puts it back, so a packet cut short or run long leaves the
+        # half waiting for the point's next good packet.
+        self.fill["points"].pop(point, None)
+        if len(data) != length:
             self.error()
             return
         self.fill["points"][point] = channel_from_beats(data, cfg.n3)
