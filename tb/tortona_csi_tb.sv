@@ -9,7 +9,8 @@
 //               FIGURE report_interval and report_cycles (+interval=N)
 //   stalls      valid gaps and rpt_ready backpressure, nine small cases
 //   config      r5_config with SCRATCH traffic against reports
-//   malformed   malformed case, ERRORS to its limit, sb_status[7], sb_slot drops
+//   malformed   malformed and overwrite cases, ERRORS to its limit, sb_status[7],
+//               sb_slot drops
 //   shapes      r6_single_basis, four_points and regs
 //   reset_core  rst_n during a report, abort word, beat at release, rst_n
 //               at points of the grid phase at N3 = 13 and 1
@@ -231,6 +232,9 @@ module tortona_csi_tb;
           half_np   = int'(staging[1:0]) + 1;
           half_n3   = int'(staging[5:2]);
         end
+        // A good channel header clears its point until the packet ends well
+        if (kind == PKT_CHANNEL && !last && point < half_np && length == 16 * half_n3)
+          mask &= ~(1 << point);
         if (kind == PKT_READ && last) begin
           beat_read[i] = reads;
           reads++;
@@ -1348,6 +1352,52 @@ module tortona_csi_tb;
     check_idle("r5_config");
   endtask
 
+  // Feeds report k of the overwrite case in two steps. Before the last
+  // packet (point 0 again, 16 N3 + 1 beats at N3 = 1) the half must still
+  // be filling, with the array idle.
+  task automatic overwrite_part(input int report, input logic [3:0] status);
+    longint start;
+
+    feed(segment_first(report), segment_end[report] - 17, 0);
+    start = core_cycle;
+    while ((feed_next < feed_stop || offered) && core_cycle - start < 5000)
+      after_negedge();
+    wait_clk(200);
+    if (sb_status[3:0] !== status)
+      fail($sformatf("overwrite report %0d: sb_status %08b before the last packet of point 0, expected %04b",
+                     report, sb_status, status));
+
+    feed(segment_end[report] - 17, report + 1 < report_count ? segment_end[report] : in_count, 0);
+    wait_completion(report + 1, 5000);
+  endtask
+
+  // The report waits unsent until one request pulse
+  task automatic check_held_report(input string what);
+    longint start;
+    int     seen;
+    int     whole;
+
+    seen  = reports_seen;
+    whole = reports_complete;
+    start = core_cycle;
+    while (sb_status[4] !== 1'b1 && core_cycle - start < 20000)
+      after_negedge();
+    if (sb_status[4] !== 1'b1)
+      fail($sformatf("%s: sb_status %08b, no report waits for a request", what, sb_status));
+    wait_clk(200);
+    if (reports_seen != seen || packet_open)
+      fail($sformatf("%s: a report was sent without a request", what));
+    after_negedge();
+    sb_report_req = 1'b1;
+    after_negedge();
+    sb_report_req = 1'b0;
+    start = core_cycle;
+    while (reports_complete == whole && core_cycle - start < 20000)
+      after_negedge();
+    if (reports_complete == whole)
+      fail($sformatf("%s: no report after the request", what));
+  endtask
+
   task automatic test_malformed();
     logic [31:0] count;
     longint      start;
@@ -1366,6 +1416,21 @@ module tortona_csi_tb;
     if (sb_status[7] !== 1'b1)
       fail($sformatf("sb_status[7] is %b after the malformed case", sb_status[7]));
     check_idle("malformed");
+
+    // Bad beat counts over an arrived point. Report 0 is held for a request
+    // pulse and report 1 goes out on the held request.
+    sb_report_req = 1'b0;
+    reset_both(20);
+    start_case("overwrite");
+    status_checks = 1;
+    overwrite_part(0, 4'b0011);
+    check_held_report("overwrite report 0");
+    sb_report_req = 1'b1;
+    overwrite_part(1, 4'b0101);
+    wait_quiet(40000, "overwrite");
+    check_counters(report_count, 0);
+    check_idle("overwrite");
+    status_checks = 0;
 
     // sb_slot inside a channel packet drops the half
     reset_both(20);
