@@ -5,8 +5,9 @@
 `timescale 1ns/1ps
 
 // Runs (+test=NAME, optional +seed=N)
-//   workload    full reports alone, then paced at the minimum interval,
-//               FIGURE report_interval and report_cycles (+interval=N)
+//   workload    full reports alone, then paced at the minimum interval and
+//               at first chance, FIGURE report_interval, report_cycles and
+//               report_cycles_first_chance (+interval=N, +beams=N)
 //   stalls      valid gaps and rpt_ready backpressure, nine small cases
 //   config      r5_config with SCRATCH traffic against reports
 //   malformed   malformed and overwrite cases, ERRORS to its limit, sb_status[7],
@@ -34,6 +35,7 @@ module tortona_csi_tb;
   localparam int ERROR_PRINTS = 60;
 
   localparam longint LATENCY_LIMIT = 65000;
+  localparam longint MIN_INTERVAL  = 26000;
 
   localparam logic [3:0] PKT_CHANNEL = 4'd1;
   localparam logic [3:0] PKT_WRITE   = 4'd2;
@@ -1211,21 +1213,41 @@ module tortona_csi_tb;
     array_busy_seen = 0;
   endtask
 
+  // The workload back to back after a reset, with or without pacing
+  task automatic workload_pass(input bit pace, input string what);
+    reset_both(20);
+    use_case("workload");
+    start_array_runs();
+    worst_latency   = 0;
+    pace_last_beats = pace;
+    feed(0, in_count, 1);
+    wait_quiet(2000000, $sformatf("workload %s", what));
+    pace_last_beats = 0;
+    check_counters(report_count, 0);
+  endtask
+
   // The block is reset before each part, so that every report fills the
-  // same half in both and its array work can be compared cycle for cycle.
+  // same half in all of them and its array work can be compared cycle for
+  // cycle.
   task automatic test_workload();
-    longint alone;
     longint left;
     longint work_alone [REPORT_MAX];
+    longint interval_worst;
+    longint first_worst;
+    int     beams;
 
     watchdog_cycles = 2500000;
     show_latency    = 1;
+
+    // The bench may not look inside the design, so a build at another
+    // BEAMS states it with +beams=N. Without it the built setting holds.
+    if (!$value$plusargs("beams=%d", beams))
+      beams = 1;
 
     // each report alone
     reset_both(20);
     use_case("workload");
     start_array_runs();
-    alone = 0;
     for (int k = 0; k < report_count; k++) begin
       feed_segment(k, 1);
       wait_quiet(400000, $sformatf("workload report %0d alone", k));
@@ -1236,21 +1258,13 @@ module tortona_csi_tb;
       end
       array_work[k] = array_fall[k] - array_rise[k];
       work_alone[k] = array_fall[k] - complete_cycle[k];
-      if (report_latency[k] > alone)
-        alone = report_latency[k];
       $display("ALONE workload report %0d: last beat at cycle %0d, array from %0d to %0d, array work %0d after the last beat, latency %0d",
                k, complete_cycle[k], array_rise[k], array_fall[k], work_alone[k], report_latency[k]);
     end
 
     // minimum interval
-    if (!$value$plusargs("interval=%d", interval)) begin
-      interval = (LATENCY_LIMIT - alone) / 100 * 100;
-      if (interval < 0) begin
-        note($sformatf("a report alone takes %0d cycles, over the limit of %0d, so the interval is 0",
-                       alone, LATENCY_LIMIT));
-        interval = 0;
-      end
-    end
+    if (!$value$plusargs("interval=%d", interval))
+      interval = MIN_INTERVAL;
     $display("FIGURE report_interval %0d", interval);
 
     // An interval longer than a report's whole array work holds for any
@@ -1264,15 +1278,7 @@ module tortona_csi_tb;
                      interval));
 
     // back to back, each last beat paced by the interval
-    reset_both(20);
-    use_case("workload");
-    start_array_runs();
-    worst_latency   = 0;
-    pace_last_beats = paced;
-    feed(0, in_count, 1);
-    wait_quiet(2000000, "workload back to back");
-    pace_last_beats = 0;
-
+    workload_pass(paced, "at the interval");
     for (int k = 1; k < report_count; k++) begin
       if (array_runs < k || array_fall[k - 1] < 0) begin
         fail($sformatf("report %0d: the array work of report %0d was not seen", k, k - 1));
@@ -1288,12 +1294,27 @@ module tortona_csi_tb;
         fail($sformatf("report %0d: last beat taken with %0d cycles of array work left, not the interval %0d",
                        k, left, interval));
     end
-
-    $display("FIGURE report_cycles %0d", worst_latency);
-    if (worst_latency > LATENCY_LIMIT)
+    interval_worst = worst_latency;
+    $display("FIGURE report_cycles %0d", interval_worst);
+    if (interval_worst > LATENCY_LIMIT)
       fail($sformatf("report latency %0d cycles at an interval of %0d, over the limit of %0d",
-                     worst_latency, interval, LATENCY_LIMIT));
-    check_counters(report_count, 0);
+                     interval_worst, interval, LATENCY_LIMIT));
+
+    // back to back, each last beat at its first chance
+    if (paced) begin
+      workload_pass(0, "at first chance");
+      first_worst = worst_latency;
+      for (int k = 1; k < report_count && k <= array_runs; k++)
+        if (array_fall[k - 1] >= 0)
+          $display("FIRST workload report %0d: last beat at cycle %0d with %0d cycles of report %0d's array work left",
+                   k, complete_cycle[k], array_fall[k - 1] - complete_cycle[k], k - 1);
+    end else begin
+      first_worst = interval_worst;
+    end
+    $display("FIGURE report_cycles_first_chance %0d", first_worst);
+    if (beams >= 2 && first_worst > LATENCY_LIMIT)
+      fail($sformatf("report latency %0d cycles at first chance at BEAMS %0d, over the limit of %0d",
+                     first_worst, beams, LATENCY_LIMIT));
     check_idle("workload");
   endtask
 
