@@ -289,7 +289,8 @@ include flow/handoff.mk
 # The block is built at BEAMS = 1. The bench also runs the small cases and
 # the workload at 2 and 3, so that the results are shown not to depend on
 # the slot count. The top is copied with another default, because the
-# bench overrides no parameter.
+# bench overrides no parameter, and +beams passes the same value to the
+# bench, which binds the workload's first-chance latency from 2 up.
 BENCH_DIR   := build/bench
 BEAMS_TRIED := 2 3
 VERILATOR   ?= verilator
@@ -310,7 +311,7 @@ $(BENCH_DIR)/beams%/pass: $(RTL_SOURCES) tb/tortona_csi_tb.sv $(wildcard tb/mode
 	  models/fakeram7_64x28.sv -f $(@D)/files.f --top-module tortona_csi_tb > $(@D)/build.log 2>&1 \
 	  || { tail -20 $(@D)/build.log; exit 1; }
 	for run in stalls workload; do \
-	  timeout 600 $(@D)/obj/bench +test=$$run +seed=1 +period_ns=0.667 > $(@D)/$$run.log 2>&1; \
+	  timeout 600 $(@D)/obj/bench +test=$$run +seed=1 +beams=$* +period_ns=0.667 > $(@D)/$$run.log 2>&1; \
 	  ! grep -q 'BENCH FAIL' $(@D)/$$run.log && grep '^BENCH' $(@D)/$$run.log | tail -1 | grep -qx 'BENCH PASS' \
 	    || { echo "BEAMS $* $$run failed"; grep -m5 -E 'ERROR|BENCH' $(@D)/$$run.log; exit 1; }; \
 	  grep -h FIGURE $(@D)/$$run.log | sed 's/^/BEAMS $* /' || true; \
