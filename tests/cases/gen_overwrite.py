@@ -60,19 +60,38 @@ def part(s, rng, number, bad_beats):
         raise SystemExit("%s: reports from A, B over A and D are not all different" % NAME)
 
 
+def header_part(s, rng, number):
+    """A, then bad headers of point 0 (chn_last on the header, wrong length), then C"""
+    length = 16 * N3
+    first, rejected, other = (point_data(rng) for _ in range(3))
+    header = model.TYPE_CHANNEL | (number << 8) | (length << 16)
+
+    s.packet(header, first)
+    s.packet(header)
+    s.packet(model.TYPE_CHANNEL | (number << 8) | (2 * length << 16), rejected * 2)
+    s.read(model.ADDR_ERRORS)
+    s.packet(header | (1 << 4), other)
+
+    if report_words(number, first, other) == report_words(number, rejected, other):
+        raise SystemExit("%s: reports from A and from the rejected beats are the same" % NAME)
+
+
 def build():
     rng = random.Random(1017)
     s = Stream()
     s.config(NP, N3, L, RANK, MV)
     part(s, rng, 0x01, SHORT_BEATS)
     part(s, rng, 0x02, 16 * N3 + EXTRA_BEATS)
+    header_part(s, rng, 0x03)
     s.read(model.ADDR_ERRORS)
-    s.notes = ["Reports 0x01 and 0x02 at NP 2, N3 1, L 2, rank 1, Mv 1 (7 words each), from reset.",
+    s.notes = ["Reports 0x01 to 0x03 at NP 2, N3 1, L 2, rank 1, Mv 1 (7 words each), from reset.",
                "Point 0 arrives (A), then a packet of point 0 with a good header and %d data beats (B),"
                % SHORT_BEATS,
                "point 1 (C) and point 0 again (D): the report comes from D and C. Report 0x02 repeats",
-               "this with %d data beats in B. ERRORS is read after each B and at the end."
-               % (16 * N3 + EXTRA_BEATS)]
+               "this with %d data beats in B. In 0x03 point 0 arrives, then two bad headers of point 0"
+               % (16 * N3 + EXTRA_BEATS),
+               "(chn_last on the header, length 32) leave it arrived, and point 1 completes the report.",
+               "ERRORS is read after the bad packets of each report and at the end."]
     return s
 
 
