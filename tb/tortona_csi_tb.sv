@@ -1373,9 +1373,9 @@ module tortona_csi_tb;
     check_idle("r5_config");
   endtask
 
-  // Feeds report k of the overwrite case in two steps. Before the last
-  // packet (point 0 again, 16 N3 + 1 beats at N3 = 1) the half must still
-  // be filling, with the array idle.
+  // Feeds report k of the overwrite case in two steps. Before its last
+  // packet (16 N3 + 1 beats at N3 = 1) the half must still be filling,
+  // with the array idle.
   task automatic overwrite_part(input int report, input logic [3:0] status);
     longint start;
 
@@ -1385,11 +1385,20 @@ module tortona_csi_tb;
       after_negedge();
     wait_clk(200);
     if (sb_status[3:0] !== status)
-      fail($sformatf("overwrite report %0d: sb_status %08b before the last packet of point 0, expected %04b",
+      fail($sformatf("overwrite report %0d: sb_status %08b before the last packet, expected %04b",
                      report, sb_status, status));
 
     feed(segment_end[report] - 17, report + 1 < report_count ? segment_end[report] : in_count, 0);
     wait_completion(report + 1, 5000);
+  endtask
+
+  task automatic wait_reports_left(input int left, input longint limit, input string what);
+    longint start;
+    start = core_cycle;
+    while ((expected_reports.size() > left || packet_open) && core_cycle - start < limit)
+      after_negedge();
+    if (expected_reports.size() > left || packet_open)
+      fail($sformatf("%s: not sent within %0d cycles", what, limit));
   endtask
 
   // The report waits unsent until one request pulse
@@ -1438,8 +1447,8 @@ module tortona_csi_tb;
       fail($sformatf("sb_status[7] is %b after the malformed case", sb_status[7]));
     check_idle("malformed");
 
-    // Bad beat counts over an arrived point. Report 0 is held for a request
-    // pulse and report 1 goes out on the held request.
+    // Bad packets over an arrived point. Report 0 is held for a request
+    // pulse and the others go out on the held request.
     sb_report_req = 1'b0;
     reset_both(20);
     start_case("overwrite");
@@ -1448,6 +1457,8 @@ module tortona_csi_tb;
     check_held_report("overwrite report 0");
     sb_report_req = 1'b1;
     overwrite_part(1, 4'b0101);
+    wait_reports_left(1, 20000, "overwrite report 1");
+    overwrite_part(2, 4'b0011);
     wait_quiet(40000, "overwrite");
     check_counters(report_count, 0);
     check_idle("overwrite");
