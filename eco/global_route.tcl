@@ -12,6 +12,14 @@ source [file join [file dirname [info script]] keep_logic.tcl]
 # stages, that took trial B12d from -25.8 ps to -16.0 ps, and left B12c at
 # -24.0 ps (from -23.5 ps).
 set grt_area_per_period 40
+
+# Over the macro bands M6 is the one horizontal signal layer above the
+# banks' obstructions. On the third freeze's netlist both global routes
+# left one edge over at the west face of a north bank, where two nets
+# crossing the bank pair met a capacity of one track (B14a). The reserve
+# is kept for pin access, which the layers below carry, so M6 keeps none
+# here. From the same tree stage that gave no overflow.
+set grt_layer_reserves {M2-M3 0.20 M4-M5 0.10 M6 0.0 M7 0.10}
 source [file join [file dirname [info script]] repair_slvt.tcl]
 
 source [file join [file dirname [info script]] .. flow global_route.tcl]

@@ -24,8 +24,14 @@ source $platform/setRC.tcl
 # it with no violation, so the reserve was more than it needs. M2 and M3
 # keep a fifth for pin access and the layers above a tenth.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M3 0.20
-set_global_routing_layer_adjustment M4-M7 0.10
+
+# A revision's own stage may set its reserves before it sources this one.
+if {![info exists grt_layer_reserves]} {
+  set grt_layer_reserves {M2-M3 0.20 M4-M7 0.10}
+}
+foreach {layers reserve} $grt_layer_reserves {
+  set_global_routing_layer_adjustment $layers $reserve
+}
 
 # --------------------------------------------------------------------------
 # Global route
