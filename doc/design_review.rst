@@ -188,10 +188,11 @@ argument. No requirement was eased.
        assumed, not measured. With the earlier array it gave 65,073 cycles,
        and the phase budget added up to 63,670, not its stated 63,650.
      - Medium
-     - The ``workload`` run measures the worst latency alone, takes the
-       interval as 65,000 less that figure (26,000 cycles) and releases each
-       last beat with exactly that much of the previous report's array work
-       left.
+     - The interval is set as 65,000 less the worst latency of a report
+       alone, 26,000 cycles, and Specification 3.2 states it as a fixed
+       figure. The ``workload`` run releases each last beat with exactly
+       that much of the previous report's array work left, so a slower
+       report fails the goal.
      - ``workload``: 64,926 cycles with the wait.
    * - G5
      - The amplitude-offset code had a separate reset for a zero shift that
@@ -219,7 +220,8 @@ argument. No requirement was eased.
      - Where the interval exceeds a report's array work, the bench takes
        each last beat at its first chance and still checks the latency
        against 65,000 cycles (interval at most, not exactly). Specification
-       3.2 states that the interval binds only at ``BEAMS`` = 1.
+       3.2 states that the interval binds only at ``BEAMS`` = 1, and that
+       the first-chance latency is held to 65,000 cycles at ``BEAMS`` = 2.
      - ``make bench-beams`` (``workload`` at ``BEAMS`` = 2 and 3).
    * - T2
      - The specification says that ``se`` and ``so`` are turned ``b2 / 2``

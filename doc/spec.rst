@@ -350,14 +350,18 @@ passes also shorten. A report alone then measures 20,481 to 20,484 and
 The latency of a report is counted in core cycles from its last input beat
 to its last report beat. At the built setting it is at most 65,000 cycles
 for a report whose last beat arrives when at most 26,000 cycles of the
-previous report's array work remain. This minimum report interval is 65,000
-less the worst latency of a report alone, rounded down to a multiple of
-100 cycles. The ``workload`` bench run releases each last beat with exactly
-26,000 cycles of the previous report's array work left and measures a
-worst latency of 64,926 cycles. At ``BEAMS`` = 2 and 3 the same rule gives
-an interval longer than a report's whole array work, so it binds only at
-``BEAMS`` = 1. There the run takes each last beat at its first chance and
-measures 40,395 and 33,829 cycles.
+previous report's array work remain. This minimum report interval is a
+fixed figure, set as 65,000 less the worst latency of a report alone
+(38,930 cycles), rounded down to a multiple of 100 cycles. The
+``workload`` bench run releases each last beat with exactly 26,000 cycles
+of the previous report's array work left and measures a worst latency of
+64,926 cycles. A source that sends each report at its first chance sees
+78,948 cycles at the built setting. At ``BEAMS`` = 2 and 3 a report's
+array work (19,994 and 16,916 cycles) is shorter than the interval, so
+every last beat goes in at its first chance, and the run measures 40,395
+and 33,829 cycles. At ``BEAMS`` = 2 the requirement of 65,000 cycles from
+the last input beat applies at first chance, and the bench holds the
+figure to it there.
 
 3.3 Result banks and report release
 -----------------------------------
