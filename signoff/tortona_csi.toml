@@ -15,15 +15,17 @@ gds   = "build/a/final/tortona_csi.gds"
 # Outline
 # ----------------------------------------------------------------------------
 
-# The synthesized cells of commit dc1a652, their taps and the macros cover
-# 29,203.1 um2 on the grid stage (scripts/utilization.py). A die 1.6 times
-# as wide as high, with 1.08 um core margins, plans them at 57.1% for
-# 52,153 um2 and at 56.9% for 52,335 um2. The floorplan stage gives 661
-# rows by 5,312 sites, 289.008 x 180.630 um (52,203.5 um2, 57.04%).
+# The synthesized cells of the third freeze (commit ae7f4bb), their taps
+# and the macros cover 29,140.5 um2 on the grid stage
+# (scripts/utilization.py). A die 1.6 times as wide as high, with 1.08 um
+# core margins, plans them at 57.1% for 52,042 um2 and at 56.9% for
+# 52,223 um2. The floorplan stage gives 661 rows by 5,312 sites,
+# 289.008 x 180.630 um (52,203.5 um2, 56.92%), the outline of the second
+# freeze.
 [[goal]]
 figure = "die_area_um2"
-min    = 52153
-max    = 52335
+min    = 52042
+max    = 52223
 
 # ----------------------------------------------------------------------------
 # Modes

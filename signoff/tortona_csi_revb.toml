@@ -26,14 +26,14 @@ keep  = ["ports", "logic"]
 # ----------------------------------------------------------------------------
 
 # Revision A's die less the north strip that brings revision A's count
-# (29,203.1 um2 of synthesized cells, taps and macros on its grid stage)
-# to 64% of the core at revision A's 286.848 um core width. A core of 63.9%
-# to 64.1% gives a die of 46,670 to 46,526 um2; 589 of 661 rows give
-# 289.008 x 161.190 um (46,585.2 um2, 64.02%).
+# (29,140.5 um2 of synthesized cells, taps and macros on its grid stage at
+# the third freeze) to 64% of the core at revision A's 286.848 um core
+# width. A core of 63.9% to 64.1% gives a die of 46,571 to 46,428 um2; 588
+# of 661 rows give 289.008 x 160.920 um (46,507.2 um2, 63.99%).
 [[goal]]
 figure = "die_area_um2"
-min    = 46526
-max    = 46670
+min    = 46428
+max    = 46571
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -117,54 +117,54 @@ sources.VDD = [
   ["M9", 273.680, 14.080],
   ["M9", 273.680, 22.080],
   ["M9", 273.680, 30.080],
-  ["M9", 16.080, 131.110],
-  ["M9", 16.080, 139.110],
-  ["M9", 16.080, 147.110],
-  ["M9", 21.680, 131.110],
-  ["M9", 21.680, 139.110],
-  ["M9", 21.680, 147.110],
-  ["M9", 27.280, 131.110],
-  ["M9", 27.280, 139.110],
-  ["M9", 27.280, 147.110],
-  ["M9", 66.480, 131.110],
-  ["M9", 66.480, 139.110],
-  ["M9", 66.480, 147.110],
-  ["M9", 72.080, 131.110],
-  ["M9", 72.080, 139.110],
-  ["M9", 72.080, 147.110],
-  ["M9", 116.880, 131.110],
-  ["M9", 116.880, 139.110],
-  ["M9", 116.880, 147.110],
-  ["M9", 122.480, 131.110],
-  ["M9", 122.480, 139.110],
-  ["M9", 122.480, 147.110],
-  ["M9", 161.680, 131.110],
-  ["M9", 161.680, 139.110],
-  ["M9", 161.680, 147.110],
-  ["M9", 167.280, 131.110],
-  ["M9", 167.280, 139.110],
-  ["M9", 167.280, 147.110],
-  ["M9", 172.880, 131.110],
-  ["M9", 172.880, 139.110],
-  ["M9", 172.880, 147.110],
-  ["M9", 212.080, 131.110],
-  ["M9", 212.080, 139.110],
-  ["M9", 212.080, 147.110],
-  ["M9", 217.680, 131.110],
-  ["M9", 217.680, 139.110],
-  ["M9", 217.680, 147.110],
-  ["M9", 223.280, 131.110],
-  ["M9", 223.280, 139.110],
-  ["M9", 223.280, 147.110],
-  ["M9", 262.480, 131.110],
-  ["M9", 262.480, 139.110],
-  ["M9", 262.480, 147.110],
-  ["M9", 268.080, 131.110],
-  ["M9", 268.080, 139.110],
-  ["M9", 268.080, 147.110],
-  ["M9", 273.680, 131.110],
-  ["M9", 273.680, 139.110],
-  ["M9", 273.680, 147.110]
+  ["M9", 16.080, 130.840],
+  ["M9", 16.080, 138.840],
+  ["M9", 16.080, 146.840],
+  ["M9", 21.680, 130.840],
+  ["M9", 21.680, 138.840],
+  ["M9", 21.680, 146.840],
+  ["M9", 27.280, 130.840],
+  ["M9", 27.280, 138.840],
+  ["M9", 27.280, 146.840],
+  ["M9", 66.480, 130.840],
+  ["M9", 66.480, 138.840],
+  ["M9", 66.480, 146.840],
+  ["M9", 72.080, 130.840],
+  ["M9", 72.080, 138.840],
+  ["M9", 72.080, 146.840],
+  ["M9", 116.880, 130.840],
+  ["M9", 116.880, 138.840],
+  ["M9", 116.880, 146.840],
+  ["M9", 122.480, 130.840],
+  ["M9", 122.480, 138.840],
+  ["M9", 122.480, 146.840],
+  ["M9", 161.680, 130.840],
+  ["M9", 161.680, 138.840],
+  ["M9", 161.680, 146.840],
+  ["M9", 167.280, 130.840],
+  ["M9", 167.280, 138.840],
+  ["M9", 167.280, 146.840],
+  ["M9", 172.880, 130.840],
+  ["M9", 172.880, 138.840],
+  ["M9", 172.880, 146.840],
+  ["M9", 212.080, 130.840],
+  ["M9", 212.080, 138.840],
+  ["M9", 212.080, 146.840],
+  ["M9", 217.680, 130.840],
+  ["M9", 217.680, 138.840],
+  ["M9", 217.680, 146.840],
+  ["M9", 223.280, 130.840],
+  ["M9", 223.280, 138.840],
+  ["M9", 223.280, 146.840],
+  ["M9", 262.480, 130.840],
+  ["M9", 262.480, 138.840],
+  ["M9", 262.480, 146.840],
+  ["M9", 268.080, 130.840],
+  ["M9", 268.080, 138.840],
+  ["M9", 268.080, 146.840],
+  ["M9", 273.680, 130.840],
+  ["M9", 273.680, 138.840],
+  ["M9", 273.680, 146.840]
 ]
 sources.VSS = [
   ["M9", 41.280, 14.080],
@@ -206,45 +206,45 @@ sources.VSS = [
   ["M9", 248.480, 14.080],
   ["M9", 248.480, 22.080],
   ["M9", 248.480, 30.080],
-  ["M9", 41.280, 131.110],
-  ["M9", 41.280, 139.110],
-  ["M9", 41.280, 147.110],
-  ["M9", 46.880, 131.110],
-  ["M9", 46.880, 139.110],
-  ["M9", 46.880, 147.110],
-  ["M9", 52.480, 131.110],
-  ["M9", 52.480, 139.110],
-  ["M9", 52.480, 147.110],
-  ["M9", 91.680, 131.110],
-  ["M9", 91.680, 139.110],
-  ["M9", 91.680, 147.110],
-  ["M9", 97.280, 131.110],
-  ["M9", 97.280, 139.110],
-  ["M9", 97.280, 147.110],
-  ["M9", 142.080, 131.110],
-  ["M9", 142.080, 139.110],
-  ["M9", 142.080, 147.110],
-  ["M9", 147.680, 131.110],
-  ["M9", 147.680, 139.110],
-  ["M9", 147.680, 147.110],
-  ["M9", 186.880, 131.110],
-  ["M9", 186.880, 139.110],
-  ["M9", 186.880, 147.110],
-  ["M9", 192.480, 131.110],
-  ["M9", 192.480, 139.110],
-  ["M9", 192.480, 147.110],
-  ["M9", 198.080, 131.110],
-  ["M9", 198.080, 139.110],
-  ["M9", 198.080, 147.110],
-  ["M9", 237.280, 131.110],
-  ["M9", 237.280, 139.110],
-  ["M9", 237.280, 147.110],
-  ["M9", 242.880, 131.110],
-  ["M9", 242.880, 139.110],
-  ["M9", 242.880, 147.110],
-  ["M9", 248.480, 131.110],
-  ["M9", 248.480, 139.110],
-  ["M9", 248.480, 147.110]
+  ["M9", 41.280, 130.840],
+  ["M9", 41.280, 138.840],
+  ["M9", 41.280, 146.840],
+  ["M9", 46.880, 130.840],
+  ["M9", 46.880, 138.840],
+  ["M9", 46.880, 146.840],
+  ["M9", 52.480, 130.840],
+  ["M9", 52.480, 138.840],
+  ["M9", 52.480, 146.840],
+  ["M9", 91.680, 130.840],
+  ["M9", 91.680, 138.840],
+  ["M9", 91.680, 146.840],
+  ["M9", 97.280, 130.840],
+  ["M9", 97.280, 138.840],
+  ["M9", 97.280, 146.840],
+  ["M9", 142.080, 130.840],
+  ["M9", 142.080, 138.840],
+  ["M9", 142.080, 146.840],
+  ["M9", 147.680, 130.840],
+  ["M9", 147.680, 138.840],
+  ["M9", 147.680, 146.840],
+  ["M9", 186.880, 130.840],
+  ["M9", 186.880, 138.840],
+  ["M9", 186.880, 146.840],
+  ["M9", 192.480, 130.840],
+  ["M9", 192.480, 138.840],
+  ["M9", 192.480, 146.840],
+  ["M9", 198.080, 130.840],
+  ["M9", 198.080, 138.840],
+  ["M9", 198.080, 146.840],
+  ["M9", 237.280, 130.840],
+  ["M9", 237.280, 138.840],
+  ["M9", 237.280, 146.840],
+  ["M9", 242.880, 130.840],
+  ["M9", 242.880, 138.840],
+  ["M9", 242.880, 146.840],
+  ["M9", 248.480, 130.840],
+  ["M9", 248.480, 138.840],
+  ["M9", 248.480, 146.840]
 ]
 
 # ----------------------------------------------------------------------------
