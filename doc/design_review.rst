@@ -464,10 +464,10 @@ the run record "Runs A10 and B11: Outline at the Second Freeze".
      - The locked die limit holds only a maximum, so an outline that is too
        small passes it.
      - High
-     - Revision A's configuration holds the die between 52,153 and
-       52,335 um2 (56.9% to 57.1%), and the floorplan check fails when the
-       planned utilization lies outside 56.9% to 57.1%. Revision B's goal
-       is 46,526 to 46,670 um2.
+     - Revision A's configuration holds the die to the areas that plan
+       the freeze's count at 56.9% to 57.1%, and the floorplan check fails
+       when the planned utilization lies outside 56.9% to 57.1%. Revision
+       B's goal holds its die to 63.9% to 64.1% of the same count.
      - The floorplan check fails on A9's outline (59.56%, 50,003.1 um2);
        ``make check-floorplan`` passes on A10.
    * - O4
@@ -690,3 +690,32 @@ the ``clk`` mean moved from 274.7 to 273.7 ps at the slow corner, and the
 enable keeps +15.0 ps of setup against the gate's early clock. ``rst_n``
 keeps 32.70 ps in shift after recovery, and the worst fast hold is 6.17 ps
 whether the fast corner is timed alone or with the others.
+
+6 Third freeze
+==============
+
+A fault in the ingest was found after release 2.0, by a probe of the
+malformed-packet rule against a point that had already arrived. The mend is the third RTL
+freeze. It changes one register's next state and no unit, memory, clock
+or floorplan, so it was not reviewed by a reader with no part in it. The
+finding is given below.
+
+.. list-table:: Finding of the third freeze
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - F1
+     - A channel packet of an arrived point, with a well-formed header and
+       too few or too many data beats, wrote its beats over the point and
+       left its mask bit set, so the report was computed from the beats of
+       a packet that ``ERRORS`` counted as malformed.
+     - High
+     - A well-formed channel header clears its point's bit, and only the
+       packet's well-formed end sets it again (Specification 3.1).
+     - ``malformed`` run, case ``overwrite``, which fails on the RTL of
+       the second freeze.

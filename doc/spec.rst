@@ -457,7 +457,8 @@ enable alone. Gating is by unit and by lane slot.
 ===========
 
 The outline is the die, 1.6 times as wide as it is high, and it is fixed
-at the second RTL freeze (commit dc1a652) for 57% planned utilization.
+at RTL freeze for 57% planned utilization. It was set at the second RTL
+freeze (commit dc1a652), and the third freeze (commit ae7f4bb) keeps it.
 Planned utilization is one count, used for both revisions and in every
 document: the project's utilization script on revision A's grid stage, which
 holds the synthesized cells before the scan swap, the taps and the macros,
@@ -467,8 +468,9 @@ stage. The floorplan stage of release 1.1 estimated the taps instead and
 overcounted them by 61 um2, which gave its 59.69% where this count gives
 59.56%.
 
-The count for the frozen netlist is 15,934.1 um2 of cells, 12,991.4 um2 of
-macros and 277.6 um2 of taps (9,520 at 661 rows), 29,203.1 um2 in all. The
+The count for the netlist of the third freeze is 15,871.5 um2 of cells,
+12,991.4 um2 of macros and 277.6 um2 of taps (9,520 at 661 rows), 29,140.5
+um2 in all (29,203.1 um2 at the second freeze). The
 floorplan stage tries one outline a row, each with its macro field and taps,
 with the die 1.6 times its height to the nearest site after the 1.08 um core
 margins, and keeps the outline nearest 57.0%. It takes no outline as a
@@ -485,9 +487,12 @@ Die aspect                 1.594                     1.600
 Planned utilization        59.56%                    57.04%
 =========================  ========================  ========================
 
-Revision A's sign-off configuration holds the die between 52,153 and
-52,335 um2, the areas of a 1.6 to 1 die that plans the count at 57.1% and
-56.9%. The floorplan check fails when the planned utilization lies outside
+The third freeze's count gives the same outline as release 2.0's, at
+56.92%.
+
+Revision A's sign-off configuration holds the die between 52,042 and
+52,223 um2, the areas of a 1.6 to 1 die that plans the third freeze's count
+at 57.1% and 56.9%. The floorplan check fails when the planned utilization lies outside
 56.9% to 57.1% or the die is more than one row off 1.6 to 1, and it fails on
 release 1.1's outline on all three counts.
 
@@ -553,11 +558,12 @@ M9     1.800        5.6           vertical straps, power only
 --------------
 
 Revision B takes a full-width strip off the north edge, so that the same
-count as revision A's (29,203.1 um2 of cells, taps and macros on revision
-A's grid stage) fills 64% of the core. The strip is whole rows: 589 of 661
-rows stay, 72 rows (19.44 um) come off, and the core is 286.848 x
-159.030 um in a die of 289.008 x 161.190 um (46,585.2 um2, 64.02%).
-Revision B's configuration holds its die between 46,526 and 46,670 um2,
+count as revision A's (29,140.5 um2 of cells, taps and macros on revision
+A's grid stage) fills 64% of the core. The strip is whole rows: 588 of 661
+rows stay, 73 rows (19.71 um) come off, and the core is 286.848 x
+158.760 um in a die of 289.008 x 160.920 um (46,507.2 um2, 63.99%). At
+the second freeze's count the strip was 72 rows (19.44 um, 64.02%).
+Revision B's configuration holds its die between 46,428 and 46,571 um2,
 the dies at revision A's width that plan the count at 64.1% and 63.9%.
 Revision B keeps revision A's netlist, scan chains and port registers and
 changes only buffers and cell sizes. The west, east
@@ -568,7 +574,7 @@ Both macro bands keep their width and stay flush with the north and south
 core edges, because the west and south pins and the sideband pins east of
 the north band are fixed. The strip
 therefore comes out of the centre band alone, which falls from 94.4 um to
-75.0 um (21%) while the core loses 10.9%. When revision B was first placed with
+74.7 um (21%) while the core loses 11.0%. When revision B was first placed with
 revision A's floorplan compressed, the centre band held 60.0% cell density
 and the regions east of the bands 60 to 65%, against 56.7% and 29 to 58% in
 revision A, while the pair channels were 41% full (on the outline of the
@@ -593,16 +599,16 @@ The macro positions are given below, as lower left corners.
 ========================  ======  ==================  =======  ======
 Macros                    Points  x (um)              y (um)   Orient
 ========================  ======  ==================  =======  ======
-North band, half 0        0 to 3  1.080 by pairs      118.080  MY, R0
+North band, half 0        0 to 3  1.080 by pairs      117.840  MY, R0
 South band, half 1        0 to 3  1.080 by pairs      1.104    MY, R0
-Beam-domain, north        0, 1    206.840             118.080  MY, R0
+Beam-domain, north        0, 1    206.840             117.840  MY, R0
 Beam-domain, south        2, 3    206.840             1.104    MY, R0
-Frequency-domain, north   0, 1    173.826, 199.530    112.080  R0
+Frequency-domain, north   0, 1    173.826, 199.530    111.840  R0
 Frequency-domain, south   2, 3    173.826, 199.530    44.208   R0
 ========================  ======  ==================  =======  ======
 
 The band pairs step by 25.72 um from the west core edge, as in revision A.
-The y positions are those of the 589-row core.
+The y positions are those of the 588-row core.
 
 Revision A's clock tree, scan_en tree, hold and repair buffers are removed
 at the new outline, and all cells are placed again with a target density of
@@ -644,8 +650,8 @@ gives the chain heads alone, which take ``scan_in`` from the pins, 15 ps
 more.
 
 The grid is that of revision A. Its bump rows stay centred on the two macro
-bands, so the north row moves down with the north band by the 19.44 um
-strip, to a centre at 139.11 um (points at 131.11, 139.11 and 147.11 um).
+bands, so the north row moves down with the north band by the 19.71 um
+strip, to a centre at 138.84 um (points at 130.84, 138.84 and 146.84 um).
 The grid-stage drop analysis leaves 150.3 mW of logic power within the 3%
 limit on revision B (VSS, against 162.2 mW on revision A), which is
 revision B's logic power budget.
@@ -808,6 +814,19 @@ by up to 4 ps more than the plan allows and the beam-domain banks by up to
 39.1 ps at fast against 45 and 35, and ``clk_rpt`` reaches 16.0 ps against
 15 at slow. The port registers, the array and the channel store meet the
 plan.
+
+Release 2.1's layouts A12 and B14 (third freeze) were judged against the
+same windows. On A12 the ``clk`` register skew is 41.1 ps at slow and
+32.4 ps at fast, within the plan, and the means are 268.3 and 162.5 ps.
+The channel banks spread from 39 ps ahead to 25 ps behind at slow, the
+beam-domain banks lead by 20 to 31 ps against at most 15, and the array's
+earliest register is 17 ps ahead against 15. Every other group meets the
+plan. On B14 the register skew is 51.6 ps at slow and 44.4 ps at fast,
+because the channel banks spread from 47 ps ahead to 46 ps behind and a
+beam-domain bank and the search end late (+68 and +36 ps at slow), and
+the frequency-domain banks lead by 2 ps more than the plan allows at fast.
+The port registers, the array, the channel store, the report units and
+the report clock meet it.
 
 The mean insertion stays near 300 ps at the slow corner, 45% of the period.
 The branches are placed at the centroids of their sinks, and a register's
