@@ -1,19 +1,20 @@
 name,figure,value
 tortona_csi,bench_report_cycles,64926
+tortona_csi,bench_report_cycles_first_chance,78948
 tortona_csi,bench_report_interval,26000
-tortona_csi,cell_area_um2,20435.7
+tortona_csi,cell_area_um2,19901
 tortona_csi,core_area_um2,51193.8
 tortona_csi,die_area_um2,52203.5
 tortona_csi,excepted_endpoints,3908
 tortona_csi,exceptions,11
-tortona_csi,hold_slack_ns,0.006027
+tortona_csi,hold_slack_ns,0.006034
 tortona_csi,max_delays_ns,0.667
 tortona_csi,period_ns,0.667
-tortona_csi,power_mw,141.738
-tortona_csi,setup_slack_ns,0.008505
-tortona_csi,synth_cells,112569
+tortona_csi,power_mw,139.602
+tortona_csi,setup_slack_ns,0.008437
+tortona_csi,synth_cells,111996
 tortona_csi,timed_endpoints,96098
-tortona_csi,wire_length_um,1.0896e+06
+tortona_csi,wire_length_um,1.10546e+06
 tortona_csi_revb,bench_report_cycles,64926
 tortona_csi_revb,bench_report_interval,26000
 tortona_csi_revb,cell_area_um2,19995.8
