@@ -49,7 +49,7 @@ def project_lines(log):
             lines.append("%s (final netlist): %s" % (found.group(1), found.group(2)))
         if re.match(r"signoff/\S+\.toml holds the sources", line):
             lines.append(line)
-        if re.match(r"\S*pins? (kept|moved)|revb-compare|compare_pins", line):
+        if re.match(r"\d+ pins kept|\S*pins? moved|compare_pins", line):
             lines.append(line.strip())
     shares = [line for line in text if line.startswith("SLVT share")]
     if shares:
