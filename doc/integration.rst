@@ -18,30 +18,31 @@ the report format are in the interface specification (Tortona-CSI
 Interface), and the behaviour and floorplan in the block specification
 (Tortona-CSI Specification).
 
-These notes describe release 2.1, which keeps the outline, pins, macro
-field, grid and bumps of release 2.0: layout A11 for revision A and layout
-B13 for revision B. Section 8 gives the run that each figure below rests
-on, section 2.2 what changed since release 2.0 (layouts A10 and B12), and
-section 2.1 what moved between releases 1.1 and 2.0.
+These notes describe release 2.1, built from the third RTL freeze (commit
+ae7f4bb): layout A12 for revision A and layout B14 for revision B. It keeps
+revision A's outline, macro field and grid from release 2.0. Section 8 gives
+the run that each figure below rests on, section 2.2 what changed since
+release 2.0 (layouts A10 and B12), and section 2.1 what moved between
+releases 1.1 and 2.0.
 
 2 Revisions
 ===========
 
 Revision B removes whole rows from the north edge, so that the frozen
-netlist, its taps and its macros fill 64% of the core. The netlist of
-commit dc1a652 fills 57.04% of revision A's core, which gives 589 of 661
+netlist, its taps and its macros fill 64% of the core. The netlist of the
+third freeze fills 56.92% of revision A's core, which gives 588 of 661
 rows. The two outlines are compared below.
 
 =========================  ========================  ========================
 Figure                     Revision A                Revision B
 =========================  ========================  ========================
-Die (um)                   289.008 x 180.630         289.008 x 161.190
-Die area (um2)             52,204                    46,585
-Core (um)                  286.848 x 178.470         286.848 x 159.030
-Rows                       661                       589
-North edge                 y 180.630                 y 161.190, 19.44 um lower
-North bump row centre      y 158.55                  y 139.11
-Planned utilization        57.04%                    64.02%
+Die (um)                   289.008 x 180.630         289.008 x 160.920
+Die area (um2)             52,204                    46,507
+Core (um)                  286.848 x 178.470         286.848 x 158.760
+Rows                       661                       588
+North edge                 y 180.630                 y 160.920, 19.71 um lower
+North bump row centre      y 158.55                  y 138.84
+Planned utilization        56.92%                    63.99%
 =========================  ========================  ========================
 
 The strip is taken from the centre band alone, because both macro bands
@@ -108,17 +109,32 @@ Pins                                                   Edge    Release 1.1 (um) 
 2.2 Changes from release 2.0
 ----------------------------
 
-Release 2.1 changes no pin, outline, macro, grid or bump. The netlist
-holds RVT cells next to LVT and SLVT ones: hold repair uses RVT delay
-cells, and a recovery stage after the ECO turns cells with time to spare
-from SLVT to LVT and from LVT to RVT (block specification, sections 5.4
-and 5.5). About 60% of the standard cells are RVT on A11. A top that
+Release 2.1 is built from the third RTL freeze, which changes one outcome
+at the ports: a channel packet that is malformed by its beat count now
+leaves its point not arrived, even one that had arrived, where release 2.0
+computed the report from its beats (interface specification, section 2).
+A source that sends only well-formed packets sees no change.
+
+The third freeze's count is 29,140.5 um2 against 29,203.1 um2. Revision A
+keeps its outline at 56.92%. Revision B's strip grows by one row to 73
+rows (19.71 um), so its north edge, north pins and north bump row lie
+0.27 um lower than in release 2.0, and its north macro band and north
+frequency-domain banks 0.24 um lower. The west and east pins of both
+revisions are centred in revision B's centre band, so they move down by
+0.128 to 0.144 um in both revisions (section 3). The south pins and the
+north pins' x positions do not move.
+
+The netlist holds RVT cells next to LVT and SLVT ones: hold repair uses
+RVT delay cells, and a recovery stage after the ECO turns cells with time
+to spare from SLVT to LVT and from LVT to RVT (block specification,
+sections 5.4 and 5.5). About 64% of the standard cells are RVT on A12 and
+60% on B14. A top that
 times the block flat with its netlist and SPEF, or merges its GDS, needs
 the kit's RVT Liberty, LEF and GDS (``asap7sc7p5t_*_RVT_*`` and
 ``asap7sc7p5t_28_R_*``) beside the LVT and SLVT ones. The port registers
 keep their flavour, but cells on some port paths are RVT, so the port arcs
 move (section 7). The clock trees are built as in release 2.0, and their
-insertion moves by about a picosecond (section 4.1).
+insertion is shorter by up to 14 ps (section 4.1).
 
 3 Pins
 ======
@@ -133,9 +149,9 @@ the west and east edges and as x on the north and south edges.
 =====================================================  ======  =======  ======================
 Pins                                                   Edge    Layers   Position (um)
 =====================================================  ======  =======  ======================
-``chn_*``                                              west    M4, M6   y 55.644 to 105.564
+``chn_*``                                              west    M4, M6   y 55.500 to 105.420
 ``sb_*``                                               north   M5, M7   x 235.644 to 242.576
-``clk_rpt``, ``rpt_*``                                 east    M4, M6   y 67.740 to 93.456
+``clk_rpt``, ``rpt_*``                                 east    M4, M6   y 67.596 to 93.328
 ``clk``, ``rst_n``, ``scan_en``, ``test_mode``         south   M5       x 142.188 to 146.796
 ``scan_in[6:0]``, ``scan_out[6:0]``                    south   M5, M7   x 38.652 to 220.688
 ``scan_in[7]``, ``rst_rpt_n``, ``scan_out[7]``         south   M5, M7   x 274.092 to 277.164
@@ -189,32 +205,32 @@ sent, and read replies survive it.
 ---------------
 
 Each clock has one tree in each revision, rooted at its pin. Release 2.1
-builds the trees as release 2.0 did, so a top level balanced to release
-2.0's views needs no change of its clock tree: the mean insertion to the
-registers moves by 1.3 ps at most on revision A and by 6.3 ps at most on
-revision B. The mean insertion to the registers of each clock, taken midway between the
+builds the trees as release 2.0 did, but on the third freeze's placement
+the mean insertion to the registers at the slow corner is 6.4 ps (``clk``)
+and 13.5 ps (``clk_rpt``) shorter on revision A, and 9.2 ps and 14.3 ps
+shorter on revision B. The mean insertion to the registers of each clock, taken midway between the
 early and the late arrival of a rising edge without the derates of the
 block's constraints, is given below in ps for both releases
 (``make clock-groups`` and ``make revb-clock-groups``, one corner a
 session, extracted parasitics).
 
 =======  ========  =======  =======  =======  =======
-Clock    Corner    A10      A11      B12      B13
+Clock    Corner    A10      A12      B12      B14
 =======  ========  =======  =======  =======  =======
-clk      slow      274.7    273.4    282.3    276.0
-clk      typical   206.2    205.3    210.9    204.7
-clk      fast      167.5    166.7    170.7    164.5
-clk_rpt  slow      129.9    130.0    132.1    133.1
-clk_rpt  typical   96.4     96.5     98.0     98.0
-clk_rpt  fast      77.5     77.6     78.7     78.0
+clk      slow      274.7    268.3    282.3    273.1
+clk      typical   206.2    200.6    210.9    203.7
+clk      fast      167.5    162.5    170.7    164.5
+clk_rpt  slow      129.9    116.4    132.1    117.8
+clk_rpt  typical   96.4     86.9     98.0     87.6
+clk_rpt  fast      77.5     69.9     78.7     70.3
 =======  ========  =======  =======  =======  =======
 
-A top that took revision B's ``clk`` latency from release 2.0's views sees
-the block's port registers clocked 6.3 ps sooner at the slow corner and
-6.2 ps sooner at the fast one. A ``chn_*`` input must then arrive that
-much sooner for setup and may change that much sooner for hold, and
-``chn_ready`` leaves that much sooner. The block's port budgets count from
-this mean and hold as they are, and the top should take the new views.
+A top that took the latencies from release 2.0's views sees the block's
+registers clocked sooner by these differences. A ``chn_*`` input must then
+arrive that much sooner for setup and may change that much sooner for
+hold, and the outputs leave that much sooner. The block's port budgets
+count from this mean and hold as they are, and the top should take the new
+views.
 
 The earliest and latest sinks of release 2.1, banks included, and their
 spread are given below in ps (``make clock-tree`` and
@@ -223,19 +239,21 @@ spread are given below in ps (``make clock-tree`` and
 =======  ========  ===========  ===========  ======  ===========  ===========  ======
 Clock    Corner    A minimum    A maximum    A skew  B minimum    B maximum    B skew
 =======  ========  ===========  ===========  ======  ===========  ===========  ======
-clk      slow      217.5        339.1        121.6   231.4        312.1        80.7
-clk      typical   162.0        250.4        88.4    166.7        236.3        69.6
-clk      fast      130.1        200.3        70.2    131.3        193.4        62.1
-clk_rpt  slow      118.9        137.6        18.7    123.2        140.5        17.3
-clk_rpt  typical   88.1         102.0        14.0    90.5         105.1        14.6
-clk_rpt  fast      70.7         81.6         10.9    72.0         85.2         13.2
+clk      slow      226.3        302.0        75.7    223.3        347.5        124.3
+clk      typical   166.0        229.7        63.7    162.3        255.1        92.9
+clk      fast      130.2        189.4        59.2    127.7        202.7        75.0
+clk_rpt  slow      105.2        121.9        16.6    106.7        127.5        20.8
+clk_rpt  typical   78.8         91.5         12.8    78.8         94.7         15.9
+clk_rpt  fast      63.6         74.4         10.9    62.9         76.5         13.7
 =======  ========  ===========  ===========  ======  ===========  ===========  ======
 
 The earliest sinks are banks, whose clocks lead the registers by design.
 Global route put one more clock buffer ahead of registers whose inputs
-missed setup and whose outputs had time to spare (30 buffers on A11, none
-on B13). Over the registers alone, ``clk`` spreads over 50.3 ps at the
-slow corner on A11 and 46.1 ps on B13 (57.5 and 61.2 ps on A10 and B12),
+missed setup and whose outputs had time to spare (none on A12, 20 buffers
+on B14). On B14 the latest sink is also a bank, a beam-domain bank 74 ps
+after the register mean at the slow corner. Over the
+registers alone, ``clk`` spreads over 41.1 ps at the slow corner on A12
+and 51.6 ps on B14 (57.5 and 61.2 ps on A10 and B12),
 and the port registers of each interface lie within 15 ps of their
 clock's register mean (block specification, section 5.3).
 
@@ -277,8 +295,8 @@ apart. The bump rows are given below.
 =======  ========================  =================  ========================
 Net      Pad centres, x (um)       South row, y (um)  North row, y (um)
 =======  ========================  =================  ========================
-``VDD``  19.504 + 50 k, k = 0..5   22.08              158.55 (A), 139.11 (B)
-``VSS``  44.504 + 50 k, k = 0..4   22.08              158.55 (A), 139.11 (B)
+``VDD``  19.504 + 50 k, k = 0..5   22.08              158.55 (A), 138.84 (B)
+``VSS``  44.504 + 50 k, k = 0..4   22.08              158.55 (A), 138.84 (B)
 =======  ========================  =================  ========================
 
 Each pad takes the M9 straps of its net that pass under it, at its centre
@@ -343,40 +361,41 @@ views`` and ``make revb-views`` wrote, and fails unless each fast view's
 clock-to-output is shorter than the slow view's, which a view written with
 both corners loaded would not be. It was seen to fail with the slow view
 given as the fast one. The arcs of both releases are given below, side by
-side, as ``scripts/port_arcs.py`` prints them from the views of A10, A11,
-B12 and B13 (``runs/port_arcs_2_1.txt`` holds the commands).
+side, as ``scripts/port_arcs.py`` prints them from the views of A10, A12,
+B12 and B14 (``runs/port_arcs_2_1.txt`` holds the command).
 
 ==============================  ===========  ===========  ===========  ===========
 Arc                             A 2.0, slow  A 2.1, slow  A 2.0, fast  A 2.1, fast
 ==============================  ===========  ===========  ===========  ===========
-``chn_data[0]`` setup           -106.0 ps    -86.9 ps     -73.7 ps     -76.7 ps
-``chn_data[0]`` hold            178.7 ps     161.6 ps     119.9 ps     118.5 ps
-``rpt_ready`` setup             227.6 ps     296.2 ps     118.1 ps     136.7 ps
-``rpt_ready`` hold              57.3 ps      39.0 ps      42.6 ps      38.1 ps
-``chn_ready`` from ``clk``      411.8 ps     413.2 ps     242.6 ps     242.9 ps
-``rpt_valid`` from ``clk_rpt``  251.6 ps     270.0 ps     140.7 ps     145.3 ps
+``chn_data[0]`` setup           -106.0 ps    -85.2 ps     -73.7 ps     -74.4 ps
+``chn_data[0]`` hold            178.7 ps     156.0 ps     119.9 ps     115.4 ps
+``rpt_ready`` setup             227.6 ps     307.4 ps     118.1 ps     149.0 ps
+``rpt_ready`` hold              57.3 ps      33.8 ps      42.6 ps      31.7 ps
+``chn_ready`` from ``clk``      411.8 ps     404.4 ps     242.6 ps     240.0 ps
+``rpt_valid`` from ``clk_rpt``  251.6 ps     301.2 ps     140.7 ps     154.5 ps
 ==============================  ===========  ===========  ===========  ===========
 
 ==============================  ===========  ===========  ===========  ===========
 Arc                             B 2.0, slow  B 2.1, slow  B 2.0, fast  B 2.1, fast
 ==============================  ===========  ===========  ===========  ===========
-``chn_data[0]`` setup           -126.1 ps    -88.3 ps     -88.0 ps     -76.1 ps
-``chn_data[0]`` hold            200.1 ps     175.3 ps     131.4 ps     123.8 ps
-``rpt_ready`` setup             232.7 ps     310.4 ps     117.6 ps     135.8 ps
-``rpt_ready`` hold              32.9 ps      50.1 ps      32.1 ps      39.9 ps
-``chn_ready`` from ``clk``      412.5 ps     401.8 ps     245.6 ps     237.1 ps
-``rpt_valid`` from ``clk_rpt``  251.2 ps     273.0 ps     141.9 ps     146.1 ps
+``chn_data[0]`` setup           -126.1 ps    -71.0 ps     -88.0 ps     -69.9 ps
+``chn_data[0]`` hold            200.1 ps     160.9 ps     131.4 ps     116.4 ps
+``rpt_ready`` setup             232.7 ps     285.9 ps     117.6 ps     138.9 ps
+``rpt_ready`` hold              32.9 ps      32.1 ps      32.1 ps      33.5 ps
+``chn_ready`` from ``clk``      412.5 ps     368.7 ps     245.6 ps     223.0 ps
+``rpt_valid`` from ``clk_rpt``  251.2 ps     255.2 ps     141.9 ps     138.8 ps
 ==============================  ===========  ===========  ===========  ===========
 
 The port registers keep their flavour in the recovery, but cells between
 a pin and its register are swapped where the path has time to spare. So
 ``rpt_ready``, which also enables the load of the ``rpt_*`` registers
-directly, needs 69 ps (A) and 78 ps (B) more setup at the slow corner,
-within its 814 ps budget, and ``rpt_valid`` leaves 18 ps (A) and 22 ps (B)
-later. ``chn_data[0]`` needs 19 ps (A) and 38 ps (B) more setup and
-17 ps and 25 ps less hold at the slow corner, because its input buffers
-are slower. A top that was timed against release 2.0's views must be
-timed again against these.
+directly, needs 80 ps (A) and 53 ps (B) more setup at the slow corner,
+within its 814 ps budget, and ``rpt_valid`` leaves 50 ps (A) and 4 ps (B)
+later. ``chn_data[0]`` needs 21 ps (A) and 55 ps (B) more setup and
+23 ps and 39 ps less hold at the slow corner, because its input buffers
+are slower, and ``chn_ready`` leaves 7 ps (A) and 44 ps (B) sooner. A top
+that was timed against release 2.0's views must be timed again against
+these.
 
 The timing model leaves out the exceptions between the two clocks, so
 paths that cross between them inside the model are timed tighter than
@@ -384,7 +403,7 @@ the block's constraints time them. The SPEF is extracted with one set of
 rules, so the three corners' files carry the same net capacitances.
 
 The block closes hold at the fast corner with little to spare (+6.0 ps on
-revision A and +4.3 ps on revision B, section 8), and the views carry no
+revision A and +6.4 ps on revision B, section 8), and the views carry no
 margin beyond it. A top that reads the block through the Liberty views
 sees only its port arcs; the port registers' hold against the top's own
 clock tree is best timed flat, with the block's netlist and SPEF, once the
@@ -404,25 +423,25 @@ Figure                               Value                                      
 ===================================  ==========================================  =========================================
 Outline of revision A                die 289.008 x 180.630 um                    block specification, section 5;
                                                                                  sign-off goal on ``die_area_um2`` in run
-                                                                                 S21
-Outline of revision B                589 of 661 rows, die 289.008 x 161.190 um   block specification, section 5.1;
-                                                                                 sign-off goal in run S22
-Revision A setup and hold            +8.5 ps and +6.0 ps, estimates              sign-off run S21 on layout A11
-Revision B setup and hold            +8.0 ps and +4.3 ps, estimates              sign-off run S22 on layout B13
-Shift-mode setup                     +37.8 ps (A), +37.9 ps (B), estimates       runs S21 and S22, reset bypass
-Port register skew, clk at SS        9.9 ps (A), 6.8 ps (B)                      runs S21 and S22, ``clocks``
+                                                                                 S23
+Outline of revision B                588 of 661 rows, die 289.008 x 160.920 um   block specification, section 5.1;
+                                                                                 sign-off goal in run S24
+Revision A setup and hold            +8.4 ps and +6.0 ps, estimates              sign-off run S23 on layout A12
+Revision B setup and hold            +9.3 ps and +6.4 ps, estimates              sign-off run S24 on layout B14
+Shift-mode setup                     +109.6 ps (A), +73.5 ps (B), estimates      runs S23 and S24, reset bypass
+Port register skew, clk at SS        9.0 ps (A), 7.5 ps (B)                      runs S23 and S24, ``clocks``
 Clock insertion delay and skew       section 4.1                                 ``make clock-tree``, ``make
                                                                                  clock-groups`` and their revision B
-                                                                                 targets on A10, A11, B12 and B13
-Pins kept by revision B              232 of 232                                  ``make revb-compare-pins`` on layout B13
-Revision B logic and ports frozen    passed                                      run S22, ``frozen``
-Static drop                          1.52% VDD, 1.73% VSS (A); 1.28% VDD,        runs S21 and S22, ``ir``, estimates
-                                     1.87% VSS (B)
-Power, workload at TT                141.7 mW (A), 140.1 mW (B)                  runs S21 and S22, ``power``, estimates
+                                                                                 targets on A10, A12, B12 and B14
+Pins kept by revision B              232 of 232                                  ``make revb-compare-pins`` on layout B14
+Revision B logic and ports frozen    passed                                      run S24, ``frozen``
+Static drop                          1.50% VDD, 1.57% VSS (A); 1.42% VDD,        runs S23 and S24, ``ir``, estimates
+                                     1.50% VSS (B)
+Power, workload at TT                139.6 mW (A), 139.9 mW (B)                  runs S23 and S24, ``power``, estimates
 Bump rows                            section 6                                   sign-off configurations, written from the
-                                                                                 grid stages of A11 and B13
+                                                                                 grid stages of A12 and B14
 Port arcs of the views               section 7                                   ``scripts/port_arcs.py`` on the views of
-                                                                                 A10, A11, B12 and B13
-Revision B equal to A and the RTL    equivalent                                  ``make revb-equivalence`` on layout B13
+                                                                                 A10, A12, B12 and B14
+Revision B equal to A and the RTL    equivalent                                  ``make revb-equivalence`` on layout B14
 ===================================  ==========================================  =========================================
 

@@ -66,6 +66,9 @@ B13d-b1  -        global route  -30.2     -        -        1         -     rout
 B13e-b1  -        global route  -18.1     -        -        1         -     route stage stopped
 B13f-b1  -        global route  -29.8     -        -        0         -     route stage stopped
 B13-b1   8c6eeff  recovered     +2.4      0        +5.9     0         0     137,672 cells, 72.88%
+A12-b1   ae7f4bb  recovered     +2.0      0        +6.2     0         0     134,685 cells, 64.79%
+B14a-b1  -        global route  -0.1      -        -        1         -     route stage stopped
+B14-b1   8820e61  recovered     +6.0      0        +6.4     0         0     135,100 cells, 72.55%
 =======  =======  ============  ========  =======  =======  ========  ====  ==========================
 
 A3 was built again from commit 89d05dc with the same figures. A4 gated
@@ -100,13 +103,17 @@ B11a to B12f are the trials on the outline of the second freeze (run
 record "Runs A10 and B11: Outline at the Second Freeze"). A10 and B12 are
 the layouts of release 2.0; B11a to B11d stopped at the route stage's
 entry check, and B12 passes it.
-A11 and B13 are the layouts of release 2.1, with RVT hold cells, the
+A11 and B13 are the release 2.1 flow on the second freeze, with RVT hold cells, the
 flow's hold margins from the measured difference to sign-off and a
 threshold recovery after the ECO; B13a to B13f are revision B's trials on
 them (run record "Runs A11 and B13: Power and Area Recovery"). The
 figures of A11 and B13 are those after the recovery, whose overflow is the
-global route's. The releases before 2.1, their sign-off runs and targets
-are in the run record "Releases 1.0 to 2.0: Sign-off Runs and Targets".
+global route's. A12 and B14 are the same flow on the RTL of the third
+freeze and the layouts of release 2.1, and B14a stopped at the route
+stage's entry check (run record
+"Runs A12 and B14: Third Freeze"). The releases before 2.1, their
+sign-off runs and targets are in the run record "Releases 1.0 to 2.0:
+Sign-off Runs and Targets".
 The run records are "Run A1: Trial Synthesis and BEAMS", "Run B1:
 Revision B Placement", "Runs B3 to B9: Revision B ECO", "Runs S1 to S5:
 Full Sign-off of the Routed Revision A" (sign-off runs on A3 to A7) and

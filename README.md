@@ -10,58 +10,72 @@ stream in the report clock domain. It is one flat ASAP7 block with 36
 revisions: A on the frozen outline, and B with a full-width north strip
 given to the neighbouring block.
 
-![Macros, units, placement regions and pin groups of revision A (layout A10)](runs/tortona_csi_a_units.png)
+![Macros, units, placement regions and pin groups of revision A (layout A12)](runs/tortona_csi_a_units.png)
 
 ## Release 2.1
 
-Release 2.1 recovers power and area on release 2.0's outline, pins, macro
-field, grid and bumps, with the RTL of the second freeze (commit dc1a652).
-Hold repair takes RVT delay cells, with the flow's margins set from its
-measured difference to sign-off on A10 and B12 (run record "Layouts A10
-and B12: Added Cells, Power and the Flow's Margins"). After the ECO a
-recovery stage swaps SLVT cells to LVT and LVT cells to RVT wherever paths
-keep their margins, and a shift check times scan shift on the result
-(Specification 5.4 and 5.5). Revision B starts from revision A's cells as
-revision A's ECO left them, and may take SLVT cells in its setup repairs.
-The layouts are A11 and B13 (run record "Runs A11 and B13: Power and Area
-Recovery"). They are recorded by sign-off runs S21 (A11, commit cc90c73)
-and S22 (B13, commit 8c6eeff). No release run has been made, so release
-2.1 has no commit yet and is not signed off.
+Release 2.1 recovers power and area on release 2.0's macro field and grid,
+and is built from the RTL of the third freeze (commit ae7f4bb). That
+freeze mends the ingest: a channel packet that is malformed by its beat
+count now leaves its point not arrived, even one that had arrived, where
+the report was computed from its beats before (Tortona-CSI Interface,
+section 2). Hold repair takes RVT delay cells, with the flow's margins set
+from its measured difference to sign-off on A10 and B12 (run record
+"Layouts A10 and B12: Added Cells, Power and the Flow's Margins"). After
+the ECO a recovery stage swaps SLVT cells to LVT and LVT cells to RVT
+wherever paths keep their margins, and a shift check times scan shift on
+the result (Specification 5.4 and 5.5). Revision B starts from revision
+A's cells as revision A's ECO left them, and may take SLVT cells in its
+setup repairs. The layouts are A12 and B14 (run record "Runs A12 and B14:
+Third Freeze"), recorded by sign-off runs S23 (A12, commit 87bfca8) and
+S24 (B14, commit 0e2075a). No release run has been made, so release
+2.1 has no release commit yet. A11 and B13 (runs S21 and S22) were the
+same flow on the second freeze's RTL.
+
+The third freeze's count is 0.2% smaller, so revision A keeps its outline
+at 56.92% planned utilization and revision B's strip grows by one row to
+588 rows (63.99%). Revision B's north edge and north pins lie 0.27 um
+lower than in release 2.0, and the west and east pins of both revisions
+0.128 to 0.144 um lower, since they are centred in revision B's centre
+band (integration notes, section 2.2).
 
 The table below gives each target of the requirements and of this
 release's plan against the recorded runs, with release 2.0's figures
 (S17, S18) in brackets.
 
-| Target | Limit | Revision A, A11 (S21) | Revision B, B13 (S22) |
+| Target | Limit | Revision A, A12 (S23) | Revision B, B14 (S24) |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 667 ps, setup slack >= 0 | +8.5 ps (+9.2) | +8.0 ps (+8.3) |
-| Hold at FF, function and shift modes | slack >= 0 | +6.0 ps (+6.1) | +4.3 ps (+2.8) |
-| Scan shift, reset-bypass bound | 667 ps | +37.8 ps (+74.1) | +37.9 ps (+31.9) |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 667 ps, setup slack >= 0 | +8.4 ps (+9.2) | +9.3 ps (+8.3) |
+| Hold at FF, function and shift modes | slack >= 0 | +6.0 ps (+6.1) | +6.4 ps (+2.8) |
+| Scan shift, reset-bypass bound | 667 ps | +109.6 ps (+74.1) | +73.5 ps (+31.9) |
 | Report clock and port budgets (west, north, east) | 2.034 ns; 433, 300, 814 ps | met | met |
-| Port register skew, `clk` at SS | at most 33.4 ps | 9.9 ps (12.1) | 6.8 ps (5.7) |
-| Slew and load | 320 ps, Liberty load | met, worst 279.1 ps SS, 280.1 ps FF | met, worst 280.0 ps SS, 261.2 ps FF |
-| SLVT share | at most 28% of instances | 1.31% (2.94%) | 8.88% (7.31%) |
-| RVT share | none | 60.0% | 59.1% |
-| Static IR drop per rail | at most 3% | 1.52% VDD, 1.73% VSS | 1.28% VDD, 1.87% VSS |
+| Port register skew, `clk` at SS | at most 33.4 ps | 9.0 ps (12.1) | 7.5 ps (5.7) |
+| Slew and load | 320 ps, Liberty load | met, worst 228.9 ps SS, 199.5 ps FF | met, worst 237.6 ps SS, 227.8 ps FF |
+| SLVT share | at most 28% of instances | 3.79% (2.94%) | 10.56% (7.31%) |
+| RVT share | none | 63.8% | 59.5% |
+| Static IR drop per rail | at most 3% | 1.50% VDD, 1.57% VSS | 1.42% VDD, 1.50% VSS |
 | Signal layers, router DRC, opens | M1 to M7, none | met, 0, 0 | met, 0, 0 |
-| Pin edges, die, outline | as release 2.0 | met (`make check-floorplan`) | met (`make revb-check-floorplan`) |
-| Utilization, planned and final | 57% (A), 64% (B) planned | 57.04%, 65.84% (66.28%) | 64.02%, 72.88% (74.09%) |
-| Report latency, full four-point report | 65,000 cycles | 64,926 | 64,926 |
+| Pin edges, die, outline | as the requirements give them | met (`make check-floorplan`) | met (`make revb-check-floorplan`) |
+| Utilization, planned and final | 57% (A), 64% (B) planned | 56.92%, 64.79% (66.28%) | 63.99%, 72.55% (74.09%) |
+| Report latency, full four-point report, at the specification's minimum report interval (26,000 cycles) | 65,000 cycles | 64,926 | 64,926 |
+| Report latency at first chance | 65,000 cycles at `BEAMS` = 2 | 78,948 at `BEAMS` = 1, not bound (S23); 40,395 at `BEAMS` = 2 (`make bench-beams`) | 78,948 at `BEAMS` = 1, not bound (S24) |
 | Line and branch coverage, mutants | 90%; 26 of 30, 14 of 20 | 97.9%, 95.1%; 28 of 30, 18 of 20 | 97.9%, 95.1%; 28 of 30, 18 of 20 |
 | Revision B pins, ports and logic | kept, equal to revision A | - | 232 of 232 kept; `make revb-equivalence` equivalent |
-| Power, `workload` at TT (estimate) | none | 141.7 mW (143.0) | 140.1 mW (142.1) |
-| Logic power (total less macros) | 5% lower (plan) | 68.70 mW (69.94), 1.8% lower, missed | 67.10 mW (69.10), 2.9% lower, missed |
-| Leakage, standard cells, TT | 40% lower (plan) | 0.126 mW (0.233), 46% lower | 0.228 mW (0.307), 26% lower, missed |
-| Leakage figure, TT, macros included | 40% lower (plan) | 5.282 mW (5.389), 2.0% lower, missed | 5.384 mW (5.463), 1.4% lower, missed |
-| Added cells' area | 25% lower (plan) | 3,209.3 um2 (3,352.2), 4.3% lower, missed | 2,862.5 um2 (3,276.2), 12.6% lower, missed |
-| `clk` mean insertion at SS | at most 240 ps (plan) | 273.4 ps (274.7), missed | 276.0 ps (282.3), missed |
-| `clk` register skew at SS / FF | 45 / 35 ps (plan) | 50.3 / 33.9 ps (57.5 / 40.1) | 46.1 / 39.5 ps (61.2 / 39.1) |
-| Sink groups of the clock plan | inside their windows (plan) | banks and search outside, missed | banks and the array's early end outside, missed |
+| Power, `workload` at TT (estimate) | none | 139.6 mW (143.0) | 139.9 mW (142.1) |
+| Logic power (total less macros) | 5% lower (plan) | 66.52 mW (69.94), 4.9% lower, missed | 66.82 mW (69.10), 3.3% lower, missed |
+| Leakage, standard cells, TT | 40% lower (plan) | 0.160 mW (0.233), 31% lower, missed | 0.258 mW (0.307), 16% lower, missed |
+| Leakage figure, TT, macros included | 40% lower (plan) | 5.316 mW (5.389), 1.4% lower, missed | 5.414 mW (5.463), 0.9% lower, missed |
+| Added cells' area | 25% lower (plan) | 2,746.7 um2 (3,352.2), 18.1% lower, missed | 2,687.9 um2 (3,276.2), 18.0% lower, missed |
+| `clk` mean insertion at SS | at most 240 ps (plan) | 268.3 ps (274.7), missed | 273.1 ps (282.3), missed |
+| `clk` register skew at SS / FF | 45 / 35 ps (plan) | 41.1 / 32.4 ps (57.5 / 40.1) | 51.6 / 44.4 ps (61.2 / 39.1), missed |
+| Sink groups of the clock plan | inside their windows (plan) | channel and beam-domain banks, array's early end outside, missed | channel and beam-domain banks, search, frequency-domain banks at FF outside, missed |
 
 Planned utilization is revision A's grid-stage count over each core
 (Specification 5), and logic power is the sign-off power less the macros'.
 Power, total leakage, IR drop and the paths through the macros rest on
-typical-only macro views and are estimates.
+typical-only macro views and are estimates. The first-chance latency is
+the figure that a source sending each report at its first chance sees
+(Specification 3.2).
 
 Earlier releases, each of which signed off both revisions:
 
@@ -78,37 +92,45 @@ Sign-off Runs and Targets" keeps their status, runs, targets and RTL freeze.
 
 Release 2.0 closed every target of the requirements on both revisions
 (S19, S20), and `signoff/pending` is empty. In release 2.1 the recorded
-runs S21 and S22 give SIGNOFF PASS on A11 (28 passed) and B13 (29 passed). Closed by this release:
+runs S23 and S24 give SIGNOFF PASS on A12 (28 passed) and B14
+(29 passed). Closed by this release:
 
-* Hold cells are RVT delay cells, 37% less hold area on both revisions.
+* A malformed channel packet no longer becomes report data (third freeze,
+  design review row F1); the bench's `malformed` run holds the case and
+  fails on the second freeze's RTL.
+* The `workload` run takes the specification's minimum report interval as
+  a fixed figure, so a slower report fails the latency goal (seen to fail
+  at an interval of 27,000 cycles), and it gives the first-chance figure.
+* Hold cells are RVT delay cells, 37% less hold area on both revisions
+  (measured on A11 and B13).
 * The flow's hold margins are the measured difference to sign-off, and
   the ECO patches hold below its own margin (review rows W4 and T1).
-* Threshold recovery with a shift check on both revisions: standard-cell
-  leakage 46% lower on A11 at TT (S21 against S17), reset bypass kept.
-* Revision B enters detailed routing with margin: +4.6 ps at global route
-  against the -20 ps bound, where B12 had -16.0 ps.
+* Threshold recovery with a shift check on both revisions.
+* Revision B keeps no global-route reserve on M6, where it crosses the
+  bank pairs, and enters detailed routing with no overflow.
 
 Open:
 
-* No release run of 2.1 has been made, and the local CI was not run on
-  this state. Release 2.1 is not signed off until
-  `make signoff SIGNOFF_ARGS=--release` passes from one commit.
+* No release run of 2.1 has been made. Release 2.1 is not released until
+  `make signoff SIGNOFF_ARGS=--release` passes from one commit. The local
+  CI was not run on this state; its steps were run one by one on A12 and
+  B14 (sign-off runs S23 and S24, `make equivalence-final`,
+  `make revb-equivalence`, the floorplan, scan and reset checks).
 * Targets of this release's plan that three attempts missed (run record
-  "Runs A11 and B13", sections 5 and 6): a designed clock trunk (skew
-  60.2 ps at best against the release tree's 45.0 ps), so the `clk` mean
-  stays at 273 to 276 ps against 240 and the banks and the search miss
-  the clock plan (review rows R2 and W1); the added cells' area, 4.3% (A)
-  and 12.6% (B) lower against 25%; the logic power, 1.8% lower on A11
-  against 5%; and the leakage figure, which the macros' 5.156 mW hold to
-  within a few percent.
-* The hold margins were measured on layouts without RVT logic. On A11
-  (60% RVT) the routed flow reads hold at most 1.12 ps above sign-off, so
-  they hold there, but shift mode and B13 have not been compared (review
-  row T2).
-* Revision B's setup repairs take SLVT cells, and its standard-cell
-  leakage is 26% lower at TT (S22 against S18), short of 40%.
-* The port arcs of the views move with the recovery (integration notes,
-  section 7), and a top must be timed again against release 2.1's views.
+  "Runs A11 and B13", sections 5 and 6): a designed clock trunk, so the
+  `clk` mean stays at 268 to 273 ps against 240 and the banks miss the
+  clock plan (review rows R2 and W1); the added cells' area, 18% lower on
+  both revisions against 25%; the logic power, 4.9% lower on A12 against
+  5%; and the leakage figure, which the macros' 5.156 mW hold to within a
+  few percent. Standard-cell leakage at TT is 31% lower on A12 and 16%
+  lower on B14, short of 40% (A11 on the second freeze reached 46%), and
+  the logic power 3.3% lower on B14. Revision B's setup repairs take SLVT
+  cells (10.56% on B14).
+* The hold margins were measured on layouts without RVT logic and
+  checked on A11 in function mode only (review row T2).
+* The port arcs and the clock insertion of the views move (integration
+  notes, sections 4.1 and 7), and the west and east pins move by up to
+  0.144 um, so a top must take release 2.1's views and pins.
 * The routed pictures show the routing and the placement regions; the
   macros lie under the routing there and are drawn in the unit pictures.
 * Carried from release 2.0: four mutant survivors (three cannot be shown
