@@ -213,9 +213,10 @@ on ``scan_en``, and the 40 macro clock gates have neither. The
   and coverage among their checks), ``make equivalence-final``, the
   floorplan, scan and reset checks inside ``make signoff-a`` and
   ``make signoff-b``, and ``make revb-equivalence``.
-* The hand-off sets of release 2.1 were not built, so
-  ``runs/handoff_a.txt`` and ``runs/handoff_b.txt`` still list release
-  2.0's.
+* The hand-off sets were built from the recorded runs' layouts and
+  reports (``make handoff`` and ``make revb-handoff`` at commit 0ed5444,
+  ``runs/handoff_a.txt`` and ``runs/handoff_b.txt``), not from a release
+  run.
 * The mend of the ingest was not reviewed by a reader with no part in it.
 * The flow's hold margins were not measured again on A12 and B14.
 * Revision B's global route was tried only with the M6 reserve removed
