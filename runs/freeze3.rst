@@ -171,7 +171,10 @@ Leakage, TT                       5.282 mW      5.316 mW      5.384 mW      5.41
 Standard cells                    139,821       134,685       137,672       135,100
 ================================  ============  ============  ============  ============
 
-The excerpts are ``runs/signoff_s23.txt`` and ``runs/signoff_s24.txt``.
+The excerpts are ``runs/signoff_s23.txt`` and ``runs/signoff_s24.txt``,
+the worst endpoints of both layouts by cone ``runs/worst_a12.txt`` and
+``runs/worst_b14.txt`` (``make worst-paths``, ``make revb-worst-paths``),
+and their clock figures ``runs/clocks_a12_b14.txt``.
 The shift-mode setup is bound by a reset bypass in each run (``rst_n`` on
 A12, ``rst_rpt_n`` on B14), and its figure follows where placement puts
 that path's registers; the change from A11 was not analysed further. The standard cells' leakage at TT
