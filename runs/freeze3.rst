@@ -221,7 +221,12 @@ on ``scan_en``, and the 40 macro clock gates have neither. The
   ``runs/handoff_a.txt`` and ``runs/handoff_b.txt``), not from a release
   run.
 * The mend of the ingest was not reviewed by a reader with no part in it.
-* The flow's hold margins were not measured again on A12 and B14.
+* The flow's hold margins were checked again in function mode only. The
+  routed flow (``scripts/stage_timing.tcl`` on ``12_shift.odb`` with its
+  SPEF, then ``scripts/flow_vs_signoff.py`` against S23 and S24) read at
+  most 0.98 ps (A12) and 2.07 ps (B14) more hold slack than sign-off at
+  the 200 worst hold ends, inside the ECO's 3.5 ps. Shift mode was not
+  compared.
 * Revision B's global route was tried only with the M6 reserve removed
   after B14a. Other ways to clear the edge (moving the channel's drivers,
   a blockage at the bank face) were not tried.

@@ -127,7 +127,9 @@ Open:
   the logic power 3.3% lower on B14. Revision B's setup repairs take SLVT
   cells (10.56% on B14).
 * The hold margins were measured on layouts without RVT logic and
-  checked on A11 in function mode only (review row T2).
+  checked in function mode only: on A12 and B14 the routed flow reads at
+  most 0.98 and 2.07 ps more hold slack than sign-off, inside the ECO's
+  3.5 ps margin (review row T2).
 * The port arcs and the clock insertion of the views move (integration
   notes, sections 4.1 and 7), and the west and east pins move by up to
   0.144 um, so a top must take release 2.1's views and pins.
