@@ -211,11 +211,11 @@ on ``scan_en``, and the 40 macro clock gates have neither. The
   this state. Both layouts were built a second time from an empty build
   folder in a clean worktree, and A12's and B14's final DEF files came out
   byte-identical.
-* ``make ci`` was not run as a whole. Its steps were run on A12 and B14
-  one by one: the sign-off runs S23 and S24 (lock, design, bench, mutants
-  and coverage among their checks), ``make equivalence-final``, the
-  floorplan, scan and reset checks inside ``make signoff-a`` and
-  ``make signoff-b``, and ``make revb-equivalence``.
+* ``.ci/run`` was run once, on a clean checkout of commit eb551d2 with
+  an empty build folder and an empty HOME: ``ci: 11 passed, 0 failed``,
+  not run: none, in 87 minutes. The lock check was not applicable there,
+  because that checkout had no lock beside it; the sign-off runs S23 and
+  S24 passed it.
 * The hand-off sets were built from the recorded runs' layouts and
   reports (``make handoff`` and ``make revb-handoff`` at commit 0ed5444,
   ``runs/handoff_a.txt`` and ``runs/handoff_b.txt``), not from a release

@@ -112,10 +112,11 @@ runs S23 and S24 give SIGNOFF PASS on A12 (28 passed) and B14
 Open:
 
 * No release run of 2.1 has been made. Release 2.1 is not released until
-  `make signoff SIGNOFF_ARGS=--release` passes from one commit. The local
-  CI was not run on this state; its steps were run one by one on A12 and
-  B14 (sign-off runs S23 and S24, `make equivalence-final`,
-  `make revb-equivalence`, the floorplan, scan and reset checks).
+  `make signoff SIGNOFF_ARGS=--release` passes from one commit. `.ci/run`
+  passed on a clean checkout of commit eb551d2 with an empty build folder
+  and an empty HOME (11 steps passed, none failed or not run, 87 minutes);
+  the later commits change only documents, run records and the excerpt
+  script.
 * Targets of this release's plan that three attempts missed (run record
   "Runs A11 and B13", sections 5 and 6): a designed clock trunk, so the
   `clk` mean stays at 268 to 273 ps against 240 and the banks miss the
